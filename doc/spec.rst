@@ -1,0 +1,433 @@
+==========================================
+Lenana-MTP Specification
+==========================================
+
+1 Design
+========
+
+Lenana-MTP is the sagitta momentum processor of an endcap muon trigger chip
+in IHP SG13G2. One chip serves four trigger sectors, and 36 chips cover both
+endcaps. For every candidate on a sector's two links it forms a table address
+from the three station segments, reads one table cell, interpolates a signed
+charge over momentum (q/p) and ranks the candidate. Each sector keeps its
+best two candidates per bunch crossing. The top level merges the eight
+sector results into the best four per crossing, drives them to the trigger
+output and keeps them for 512 crossings for readout on trigger accept.
+
+The core has two levels. The partition ``mtp_sector`` is hardened once and
+placed four times, ``u_sector0`` at the north to ``u_sector3`` at the south. The
+top level ``mtp_top`` holds the four instances, the crossing counter, the
+merge, the readout with its two buffers, the register bridge and register
+file, the memory BIST controller and an IEEE 1149.1 TAP.
+
+Every memory is the kit macro RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 x
+191.34 um, signal pins on one long edge, Metal1 to Metal4 blocked) behind the
+wrapper ``mtp_sram_512x64``: four table banks in each sector and two readout
+buffers at the top, 18 in all.
+
+Ports, registers and the outcome of every request that meets another are
+given in the Lenana-MTP Interface Specification.
+
+2 Clocks and modes
+==================
+
+The three clocks are asynchronous to each other. They are listed below with
+their period in each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 12 42
+
+   * - clock
+     - func
+     - bist
+     - shift
+     - logic
+   * - ``core_clk``
+     - 8.3167 ns
+     - 8.3167 ns
+     - 50 ns
+     - sectors, crossing counter, merge, readout, register file, BIST controller, core side of the bridge
+   * - ``reg_clk``
+     - 25 ns
+     - 25 ns
+     - 50 ns
+     - register side of the bridge
+   * - ``tck``
+     - 50 ns
+     - 50 ns
+     - 50 ns
+     - TAP controller and its data registers
+
+The core clock is three times the 40.08 MHz bunch-crossing clock. Three
+modes are constrained, one SDC file each: ``func``; ``shift``, scan shift at
+20 MHz with ``scan_en`` = 1 and ``test_mode`` = 1; and ``bist``, memory BIST at
+the core clock. Uncertainty is 0.25 ns for setup and 0.05 ns for hold on
+every clock in every mode. Timing is signed off at the slow corner
+(1.08 V, 125 C) and the fast corner (1.32 V, -40 C) with 5% on-chip
+variation on cells and nets.
+
+Signals cross between clocks only at these places:
+
+* the register bridge: the request and acknowledge levels through two-stage
+  synchronizers, and the held address, data and read data as qualified
+  data that is stable while the level that guards it is seen;
+* the TAP: the BIST request level into ``core_clk`` and the BIST status into
+  ``tck``, each bit through a two-stage synchronizer (the status bits change
+  only at the start and the end of a run);
+* the resets, each through a two-stage synchronizer, and the core reset into
+  ``reg_clk`` and the register reset into ``core_clk`` for the bridge's clears.
+
+3 Sector
+========
+
+3.1 Pipeline
+------------
+
+The sector pipeline has one stage per core cycle, counted from the edge that
+captures the candidate, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 64
+
+   * - cycle
+     - unit
+     - work
+   * - 1
+     - link input
+     - registers each link's word and valid at the west edge
+   * - 2
+     - address generation A
+     - sagitta, angle difference, tile from the thresholds, quality sum
+   * - 3
+     - address generation B
+     - per-tile scale and clamp to cell index and fractions; bank, word and charge
+   * - 4
+     - lane queue
+     - QUEUE_DEPTH entries per lane, registered head, bypass when empty
+   * - 5
+     - arbiter and address crossbar
+     - one-cycle grant of each bank; granted heads pop; the memory captures its inputs
+   * - 6
+     - bank read
+     - memory access; a 64-bit read register at each bank's output pins
+   * - 7
+     - read crossbar
+     - bank-to-lane selection, carried east to the interpolators
+   * - 8 to 10
+     - interpolator and fusion
+     - bilinear interpolation, saturation and charge; the rank in cycle 10
+   * - 11
+     - sorter
+     - insertion into the best two of the candidate's crossing
+   * - close + 1
+     - output
+     - the crossing's two results, once a crossing
+
+3.2 Address generation
+----------------------
+
+With the fields of the Interface Specification, section 3, cycle 2 forms
+
+* sagitta s = 2 x\ :sub:`m` - x\ :sub:`i` - x\ :sub:`o` (14-bit signed),
+* angle difference d = a\ :sub:`o` - a\ :sub:`i` (9-bit signed),
+* tile T = the number of thresholds ETA_THR\ *k*, k = 0 to 6, with
+  x\ :sub:`i` >= ETA_THR\ *k* (0 to 7),
+* quality sum Q = q\ :sub:`i` + q\ :sub:`m` + q\ :sub:`o` (0 to 45).
+
+Cycle 3 scales by the tile's sagitta scale S\ :sub:`s` and angle scale
+S\ :sub:`a` (TILE_SCALE\ *T*) and clamps:
+
+* y = min(( abs(s) x S\ :sub:`s` ) >> 6, 4095), row = y[11:8], fy = y[7:0],
+* x = min(( abs(d) x S\ :sub:`a` ) >> 2, 4095), column = x[11:8], fx = x[7:0],
+* bank = T[2:1] and word = {T[0], row, column},
+* charge = 1 when s < 0, else 0.
+
+3.3 Interpolation and rank
+--------------------------
+
+A cell holds base B, c1, c2 and c3, each a signed 16-bit number. With fx and
+fy taken as unsigned integers 0 to 255, cycles 8 to 10 compute
+
+* A = B x 2\ :sup:`16` + (c1 x fx + c2 x fy) x 2\ :sup:`8` + c3 x fx x fy,
+  exactly (35 bits),
+* v = floor(A / 2\ :sup:`16`), negated when the charge is 1,
+* q/p = v clamped to -32767 to +32767.
+
+The rank is {P, C}, where the pt class P = 31 - (abs(q/p) >> 10) (5 bits)
+and the quality class C = Q >> 2 (4 bits, 0 to 11). A larger rank is a
+higher momentum, and among equal momentum classes a better quality.
+
+3.4 Latency and crossing slack
+------------------------------
+
+A phase-*p* candidate of a crossing whose phase-0 candidates are captured at
+edge *e*\ :sub:`0` is captured at *e*\ :sub:`0` + *p*, enters its queue at
+*e*\ :sub:`0` + *p* + 3, is granted at the earliest at *e*\ :sub:`0` + *p* + 4,
+and is inserted into the sorter six edges after its grant. Without
+contention the phase-2 candidate is inserted at *e*\ :sub:`0` + 12.
+
+Crossing *N* closes a fixed S cycles after its phase-2 candidate's on-time
+insertion, at *e*\ :sub:`0` + 13 + S. The sector's output register, the two
+merge stages and the top's output register add three edges after the close,
+so the trigger output of a phase-0 candidate is loaded at *e*\ :sub:`0` +
+16 + S and appears in the cycle after it. Counted from the cycle in which
+the candidate is at the pins, the latency is 17 + S cycles. The bound of 22
+cycles gives S = 5, so every crossing is output exactly 22 cycles after its
+phase-0 capture cycle, and the latest insertion allowed is at
+*e*\ :sub:`0` + 17, the latest grant at *e*\ :sub:`0` + 11. A candidate
+can therefore wait 7, 6 and 5 cycles for a bank in phases 0, 1 and 2.
+
+3.5 Contention
+--------------
+
+A lane pops at most one entry a cycle, so an entry with *k* entries ahead of
+it waits at least *k* cycles. Three rules bound the effect of bank
+collisions.
+
+* Before arbitration, a lane discards every entry whose crossing can no
+  longer meet its close, that is every entry whose crossing began before
+  *g* − 11 at grant edge *g*, and counts them. Entries of one crossing
+  expire together and lie together at the front of the queue, so all of them
+  leave at one edge and the first live entry competes at that same edge. The
+  queue finds these entries one cycle ahead, from the next edge's time, so
+  that the head register already holds the first live entry when the cycle
+  begins and the arbiter's path stays short.
+* A candidate that finds its queue full is discarded and counted.
+* QUEUE_DEPTH is at most the phase-0 slack plus one, 8: a deeper entry could
+  never meet its close.
+
+Under a sustained collision of both lanes on one bank, the bank is then
+granted every cycle and the sector delivers one candidate a cycle; the rest
+are discarded and counted. QUEUE_DEPTH is 8, the largest value allowed. It
+was to be set from the first synthesis to come nearest the planned size, but
+a smaller queue lowers the cell count by only a few hundred cells a sector,
+well inside the uncertainty of the estimate, and loses candidates under
+collision bursts, so the bound decides (runs record, trial netlist).
+
+3.6 Arbiter and crossbars
+-------------------------
+
+Each bank is granted, in one cycle, to the control port if its registered
+table request names the bank, else to the older of the two heads that name
+it, lane 0 on equal capture edges. The head registers, the grant and the
+2 x 4 address crossbar drive the memory's inputs directly, and the memory
+captures them at the end of cycle 5. The grant path crosses up to 1.6 mm of
+the strip. The memory's enable inputs need up to 0.53 ns of setup at the slow
+corner (0.97 ns at 0.6 ns slew) while its address and data inputs need none,
+so, with the memory clocked about 0.8 ns ahead of the registers, about 6.4 ns
+remain for the path. A control-port request is registered beside the
+arbiter before it competes, so that its 2 mm from the east edge do not add
+to that path.
+
+Each bank's 64-bit read register sits at the bank's output pins with no
+logic before it. The memory's clock-to-output at the slow corner is 6.42 to
+6.56 ns in its Liberty, 6.9 ns with 5% variation, which leaves no time for
+wire or logic. The read crossbar then selects, for each lane, the bank that
+its granted lookup read, and carries the word east to the lane's
+interpolator.
+
+3.7 Sorter
+----------
+
+A crossing stays open from its phase-0 capture until its close 18 edges
+later, and ``ttc_bc0`` can shorten a crossing to one cycle. The sorter keeps a
+best-two set for each of four crossings, selected by a 2-bit crossing tag
+that every candidate carries from its capture. Four sets suffice when at
+least three full crossings separate two shortened ones, which the top
+guarantees (Interface Specification, section 4.2): four consecutive
+crossings then span at least ten cycles, and the phase-0 candidate of the
+fourth after crossing *N* is inserted no earlier than *e*\ :sub:`0` + 20,
+after *N* has closed. Two insertions a cycle, one for each lane, are made in
+one cycle into the sets that their tags select.
+
+3.8 Control port, counters and BIST collar
+------------------------------------------
+
+The control port sits at the east end. A request is taken into a register
+beside the arbiter, where a table access competes for its bank ahead of
+both lanes (Interface Specification, section 7). Register accesses are
+performed there too. The four discard counters and the threshold and scale
+registers are in the sector.
+
+The BIST collar registers each operation from the top, drives the four
+banks' BIST inputs from registers, and compares each bank's read register
+with the expected word. Fail flags are sticky until a clear operation.
+
+3.9 Sector port budgets
+-----------------------
+
+The sector's port budgets are derived from the top's and from the
+floorplan, as listed below. Each is counted from the mean clock arrival at
+the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - ports
+     - budget
+     - derivation
+   * - ``cand*`` in
+     - 3.6 ns
+     - the top's 3.3 ns plus a port buffer and 20 um of wire at the top
+   * - ``bx_first``, ``ctl_*`` in, ``bist_*`` in, ``core_rst_n``
+     - 2.5 ns
+     - driven by top registers in the east column, up to 0.4 mm from the sector's east edge
+   * - ``res_*``, ``ctl_ack``, ``ctl_rdata``, ``bist_fail``, ``stat_*``
+     - 4.0 ns
+     - captured by top registers in the east column after the wire and, for results, the first merge stage's comparison
+   * - ``scan_in``, ``scan_out`` (shift)
+     - 10 ns
+     - the top's scan budget at 50 ns
+
+4 Top level
+===========
+
+4.1 Crossing counter and trigger output
+---------------------------------------
+
+The crossing counter holds the phase and the crossing number and drives
+``bx_first`` to the four sectors from a register. It free-runs from reset and
+is realigned by ``ttc_bc0`` (Interface Specification, section 4.2). Each
+sector closes a crossing at the same edge and presents its two results. The
+merge takes the eight results in two registered stages, first sectors 0
+and 1 and sectors 2 and 3 into two sorted lists of four, then those two into
+the best four, and the output register drives ``trig_data``. The crossing
+number of each output is carried with it, so ``trig_bcid`` is exact even
+across a ``ttc_bc0``.
+
+4.2 Readout
+-----------
+
+The two readout buffers form one 128-bit memory. It is written with each
+trigger output, at the edge that loads the output register, and read in the
+next cycle when an accept is pending. A 10-bit count of writes since reset,
+saturating at 512, marks which entries are valid, so an entry not written
+since the last core reset reads as empty slots.
+
+4.3 Register bridge and register file
+-------------------------------------
+
+The bridge carries a four-phase request from ``reg_clk`` to ``core_clk``. Its
+register side registers the port's request and holds address and data; its
+core side sees the synchronized request rise, takes the held fields, runs
+the access in the register file and raises its acknowledge, which is
+synchronized back to ``reg_clk``. Each side is cleared by its own reset and by
+the other side's reset, synchronized into its clock and applied as a
+synchronous clear, so that no register of a running domain is cleared
+between its edges. The held fields have no reset.
+
+The register file performs a top register access in one cycle and a sector
+access through that sector's control port, and returns read data with its
+done signal.
+
+4.4 Memory BIST controller and TAP
+----------------------------------
+
+The BIST controller issues one operation a cycle to all four sectors and to
+the readout buffers' own collar, in March C- order, and collects the fail
+flags when the pipeline has drained. A run starts from MBIST_CTRL or on a
+rise of the TAP's request level that follows a low level seen since the
+last core reset.
+
+5 Reset
+=======
+
+Every core register has either no reset or a reset that is both asserted
+and released at a core clock edge. A register that is cleared between edges
+can change a memory's address, data or enables inside the memory's setup
+and hold window, and so corrupt a word that is being written; with every
+core register reset at an edge, a table write in progress is completed or
+not started. The register and TAP domains use a reset that is asserted at
+once and released at an edge, since neither drives a memory. The minimum
+length of each reset is given in the Interface Specification, section 8:
+100 ns covers the three-edge synchronizers on the slowest clock that must
+see each reset (four ``reg_clk`` cycles for the core reset, whose clear must
+reach the bridge's register side).
+
+6 Scan and clock gating
+=======================
+
+Every ``core_clk`` and ``reg_clk`` register is on a scan chain, four chains a
+sector and four of the top's own, 20 in all, each within one clock, so no
+lockup latch is needed. The TAP's registers are left off the chains. Flops
+are swapped for scan flops after the floorplan and stitched by location
+after a first global placement. No chain ends on a synchronizer's first
+stage.
+
+Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``mtp_clock_gate``, with
+``scan_en`` on the test input. They gate the lane queues' storage, the
+threshold and scale registers, and other register groups that load rarely.
+
+7 Floorplan
+===========
+
+7.1 Sector
+----------
+
+The sector is a strip of about 2,780 x 695 um (4:1) at 52% utilization,
+counted as standard cells plus macros over the core area, on Metal1 to
+Metal5 and TopMetal1. The data flows from west to east. Banks 0 and 1 lie
+flush with the north edge in R0 and banks 2 and 3 flush with the south edge
+in MX, so every pin edge faces the central channel of about 280 um. The
+west end holds the link inputs, address generation, queues and the
+arbiter. The channel holds the address crossbar, the read registers along
+each bank's pin edge, the read crossbar and the interpolators. The east end
+holds the sorter, the output, the control port and the BIST collar.
+Candidates enter on the west edge; all other ports are on the east edge,
+with ``core_clk`` at its middle.
+
+7.2 Top
+-------
+
+The die is about 3,250 x 2,970 um. The sectors are stacked north to south in
+R0 with their west edges on the core's west edge, behind a strip of about
+20 um for port buffers, and plain channels of at most 30 um between them.
+The east column, about 400 um wide, holds the readout buffers in R90 with
+their pins facing the logic, and the shared logic. Outputs, the register
+port, TAP, ``ttc``, scan, clocks and resets are on the east edge, and each
+sector's candidate links on the west edge beside it.
+
+8 Clock distribution
+====================
+
+The core clock enters at the middle of the east edge and runs a trunk north
+to south in the east column, which feeds each sector's clock pin at the
+middle of its east edge. The top's tree is balanced to the sector's
+insertion delay as its timing view gives it. Inside the sector the
+memories' clock pins are clocked about 0.8 ns ahead of the registers at the
+slow corner. This gives the read path the time that the memory's
+clock-to-output takes, and covers the memory's input hold of 0.85 to 1.05 ns
+at slow.
+
+9 Power
+=======
+
+At the peak workload the sectors make eight reads a cycle at 69 pJ
+(typical Liberty), about 66 mW, the readout about 12 mW, and logic and
+clocks an estimated 60 to 80 mW, so about 150 mW or 125 mA a rail at
+1.2 V. The static drop must stay within 2% at 1.25 times that power. Drop
+is linear in current, so at the workload's own power the levels share 1.6%:
+1.0% at the top and 0.6% in the sector. These figures are estimates from
+typical Liberty.
+
+Current density must stay under 70% of the technology LEF's DC limit in
+every wire and via: 0.28 mA a cut on Via1 to Via4 and 1.4 mA/um on Metal2 to
+Metal5.
+
+The sector grid uses Metal1 follow-pins, Metal5 horizontal straps that also
+cross the memories' Metal4 supply pins, and TopMetal1 vertical straps that
+are its supply pins. The top's TopMetal2 straps run north to south over the
+whole core, each on a sector TopMetal1 strap of its net, and continue over
+the east column on the column's own TopMetal1 straps. TopMetal1 buses in
+the north and south margins join them to six taps per rail at 1/6, 1/2 and
+5/6 of each edge. TopMetal2 lines keep 5 um apart where one is wider than
+5 um and they run side by side for over 50 um.
+
+10 Sizes
+========
+
+The plan estimates 17,000 cells a sector and 11,000 for the top's own
+logic, 79,000 in all. Measured counts are recorded in the runs table.

@@ -1,0 +1,26 @@
+# mtp_sector: the sector partition, hardened once and placed four times
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func", "bist"]
+period_ns = 8.3167
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 50.0
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.05, 0.25]
