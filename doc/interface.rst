@@ -473,6 +473,8 @@ below. "Granted at edge *g*" means that the bank's input is captured at *g*.
      - Acknowledged; a write is dropped and a read returns 0.
    * - lookups during a BIST run
      - Candidates are dropped at the link input and not counted.
+   * - threshold or scale write while lookups run
+     - The new value takes effect at one edge. A candidate in address generation at that edge may use either value; the order is free.
 
 7.4 Lane queue, arbitration and crossing close
 ----------------------------------------------

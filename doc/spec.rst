@@ -200,11 +200,8 @@ collisions.
 
 Under a sustained collision of both lanes on one bank, the bank is then
 granted every cycle and the sector delivers one candidate a cycle; the rest
-are discarded and counted. QUEUE_DEPTH is 8, the largest value allowed. It
-was to be set from the first synthesis to come nearest the planned size, but
-a smaller queue lowers the cell count by only a few hundred cells a sector,
-well inside the uncertainty of the estimate, and loses candidates under
-collision bursts, so the bound decides (runs record, trial netlist).
+are discarded and counted. QUEUE_DEPTH is 8, the upper end of its bound; the
+runs table records the first synthesis from which it was set.
 
 3.6 Arbiter and crossbars
 -------------------------

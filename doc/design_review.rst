@@ -1,0 +1,110 @@
+==========================================
+Lenana-MTP Design Review
+==========================================
+
+The plan was reviewed against the requirements before design work began, in
+passes that worked concrete cases through it and recomputed its budgets. A
+second reading of the plan raised five more cases. Each fault that was shown
+is listed below with its failing case, its severity, the fix now in the
+Lenana-MTP Specification or the reason for none, and the bench run or flow
+run that covers it. Bench runs are named by their ``+test`` argument.
+
+1 Findings
+==========
+
+The first review's findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Both links full and colliding on one bank: waits grow past the 4 to 6 cycles of crossing slack, late candidates spend bank reads and are dropped at the sorter, and the sector delivers nothing.
+     - high
+     - A stale head is discarded before arbitration without a bank cycle; a full queue discards the arriving candidate; both are counted. QUEUE_DEPTH is at most the phase-0 slack plus one. Fusion moved into the last interpolator cycle, for a slack of 5, 6 and 7 cycles (Specification 3.4, 3.5).
+     - ``collisions``, ``workload``, ``random``
+   * - 2
+     - The sorter emitted a crossing at its own stage 15 with 2 cycles of slack, ignoring that three crossings are in flight at once.
+     - medium
+     - Crossing N closes 13 + S cycles after its phase-0 capture (S = 5); the sorter keeps a set per open crossing, selected by a tag; the output is exactly 22 cycles after the phase-0 capture (Specification 3.4, 3.7).
+     - ``collisions`` (a candidate granted at its last edge is kept, one a cycle later discarded), ``workload`` (latency 22), ``random``
+   * - 3
+     - A BIST request held in the TAP restarts March C- after a core reset alone and overwrites the tables.
+     - medium
+     - A run starts only on a rise of the request that follows a low level seen since the core reset (Interface Specification 10).
+     - ``bist`` (core reset with the request held, released in each cycle of the synchronizer; tables read back)
+   * - 4
+     - A core reset asserted inside the memories' setup and hold window clears enable, address and data registers between edges and corrupts a word being written.
+     - medium
+     - Every core register has no reset or one that is asserted and released at a clock edge (Specification 5).
+     - ``resets`` (core reset during table writes in every cycle phase, whole table read back)
+   * - 5
+     - Four results plus a sector number made 136 bits, and an empty slot looked like a result.
+     - low
+     - The 32-bit result word carries its own valid bit and the sector number (Interface Specification 4.1).
+     - ``random``, ``workload`` (crossings with 0 to 8 candidates)
+   * - 6
+     - Crossing numbers modulo 4096 are wrong after each ``ttc_bc0``.
+     - low
+     - Crossing numbers wrap at 3564 and offsets subtract modulo 3564 (Interface Specification 4.2, 4.4).
+     - ``bc0``, ``readout``
+   * - 7
+     - After a core reset alone the readout returns pre-reset entries as valid; a ``ttc_bc0`` in phase 1 or 2 can double-write or skip a read.
+     - low
+     - Unwritten entries read as empty slots; reads happen only in read slots, so a shortened crossing delays a read and never doubles a write (Interface Specification 4.4).
+     - ``readout`` (latency 0 and 511 after reset), ``bc0``
+   * - 8
+     - The grant path was claimed to have negative setup at the memories; their enables need up to 0.97 ns, and a control request from the east end would add 2 mm.
+     - low
+     - Budget corrected to 6.4 ns; the control request is registered beside the arbiter (Specification 3.6).
+     - placed timing at the slow corner, trial netlist run record
+   * - 9
+     - TopMetal2 only over the sectors leaves the east column's TopMetal1 straps unable to reach both margin buses; the R90 buffers' Metal4 pins run parallel to Metal5.
+     - low
+     - TopMetal2 straps continue over the column; the column's TopMetal1 straps reach the buffers through via stacks (Specification 9).
+     - top grid and IR runs (not yet run)
+
+2 Second reading
+================
+
+The cases of the second reading are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 10
+     - Under a sustained collision, all entries of a crossing expire together but each lane discards one a cycle, so the bank idles and the sector delivers one candidate every three cycles.
+     - high
+     - Expiry is found one cycle ahead, and every expired entry of a lane leaves at one edge, so the first live entry competes in that cycle (Specification 3.5).
+     - ``collisions`` (sustained same-bank collision: one candidate a cycle)
+   * - 11
+     - Only the enable registers had a synchronous reset; address and data cleared asynchronously, so a core reset during a table write could write zeros to another word.
+     - high
+     - Every core register has no reset or a synchronous one, address and data included (Specification 5).
+     - ``resets`` (whole table read back after resets during writes)
+   * - 12
+     - A register-port reset alone cleared the bridge's core side asynchronously while the core ran, so a table write could see some address bits cleared.
+     - medium
+     - Each side of the bridge takes the other side's reset through a synchronizer as a synchronous clear; held address and data have no reset (Specification 4.3, Interface Specification 8.2).
+     - ``resets`` (register reset during a table write)
+   * - 13
+     - A TAP reset lowers a held BIST request, which a controller that starts on any change takes as a start, erasing the tables.
+     - medium
+     - The request is a level, and only a rise after a low level seen since core reset starts a run (Interface Specification 10).
+     - ``bist`` (TAP reset with the request held)
+   * - 14
+     - With ``ttc_bc0`` shortening a crossing, a fourth crossing's candidate reaches the sorter before crossing N closes, and three sets are too few.
+     - medium
+     - Four sets selected by two tag bits, and a ``ttc_bc0`` within the first three crossings after the last one is ignored, so two shortened crossings are at least three full crossings apart (Specification 3.7, Interface Specification 4.2).
+     - ``bc0`` (``ttc_bc0`` in phases 1 and 2 with candidates in every surrounding crossing)
