@@ -1,0 +1,76 @@
+# ============================================================================
+# mtp_sector.common.sdc   sector budgets and limits for every mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock margins
+# ----------------------------------------------------------------------------
+
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks core_clk]
+}
+
+# ----------------------------------------------------------------------------
+# Electrical limits and boundary
+# ----------------------------------------------------------------------------
+
+# The slew limit is the memory library's default, which every cell meets
+# well inside its tables at the slow corner.
+set_max_fanout     8   [current_design]
+set_max_transition 1.0 [current_design]
+
+# Every port faces a buffer of the top's own logic.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load         0.010                         [all_outputs]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# core_clk ports
+# ----------------------------------------------------------------------------
+
+# Budgets count from the mean clock arrival at the sector's registers and
+# are derived from the top's, at 8.3167 ns less 0.25 ns of uncertainty.
+#
+#   cand*       3.6 ns in   the top's 3.3 ns at its pins, plus about 0.3 ns
+#                           for the top's port buffer and 20 um of wire
+#                           to the sector's west edge
+#   bx_first,   2.5 ns in   launched by top registers in the east column up
+#   ctl_*,                  to 0.4 mm from the sector's east edge: about
+#   bist_*,                 0.6 ns clock to output, 1.2 ns of buffered wire
+#   core_rst_n              and 0.7 ns for skew between the two levels
+#   res_*,      4.0 ns out  captured by top registers in the east column
+#   ctl_ack,                after the same wire and, for results, the first
+#   ctl_rdata,              merge stage's rank comparison; 4.07 ns remain
+#   bist_fail,              inside the sector for the output registers
+#   stat_*
+#
+# Shift mode adds 10 ns on scan_in and scan_out, the top's scan budget.
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+
+# West edge: candidate links
+set link_inputs [get_ports {cand0_data* cand0_valid cand1_data* cand1_valid}]
+set_input_delay {*}$core_edge -max 3.6 $link_inputs
+set_input_delay {*}$core_edge -min 0.0 $link_inputs
+
+# East edge: crossing start, control, BIST and reset
+set east_inputs [get_ports {bx_first ctl_req ctl_we ctl_addr* ctl_wdata* bist_en bist_op* bist_addr* bist_bg* core_rst_n}]
+set_input_delay {*}$core_edge -max 2.5 $east_inputs
+set_input_delay {*}$core_edge -min 0.0 $east_inputs
+
+# East edge: results, control, BIST and discard events
+set east_outputs [get_ports {res_valid res_word0* res_word1* ctl_ack ctl_rdata* bist_fail* stat_stale* stat_full*}]
+set_output_delay {*}$core_edge -max 4.0 $east_outputs
+set_output_delay {*}$core_edge -min 0.0 $east_outputs

@@ -1,0 +1,39 @@
+# ============================================================================
+# mtp_top.shift.sdc   top-level constraints, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set core_period 50.0
+set reg_period  50.0
+set tck_period  50.0
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name reg_clk  -period $reg_period  [get_ports reg_clk]
+create_clock -name tck      -period $tck_period  [get_ports tck]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan enable is high while shifting, so every flop takes its scan input
+# and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+# test_mode is high while shifting, so each reset comes straight from its
+# pin and the memories' enables are held low.
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/mtp_top.common.sdc
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+set scan_inputs  [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay  {*}$core_edge -max 10.0 $scan_inputs
+set_input_delay  {*}$core_edge -min  0.0 $scan_inputs
+set_output_delay {*}$core_edge -max 10.0 $scan_outputs
+set_output_delay {*}$core_edge -min  0.0 $scan_outputs
