@@ -1,0 +1,38 @@
+{
+  "top": "mtp_top",
+  "files": [
+    "rtl/mtp_pkg.sv",
+    "rtl/mtp_sync.sv",
+    "rtl/mtp_reset_sync.sv",
+    "rtl/mtp_clock_gate.sv",
+    "rtl/mtp_sram_512x64.sv",
+    "rtl/mtp_sector.sv",
+    "rtl/mtp_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.3167, "target_ns": 8.3167},
+    {"port": "reg_clk", "period_ns": 25.0, "target_ns": 25.0},
+    {"port": "tck", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "reg_rst_n", "active": "low", "sync": false},
+    {"port": "trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "mtp_tb",
+    "files": ["tb/mtp_model_pkg.sv", "tb/mtp_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/mtp_model_pkg.sv",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "mtp_sector"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": null, "sdc": ["constraints/mtp_top.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

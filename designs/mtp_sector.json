@@ -1,0 +1,36 @@
+{
+  "top": "mtp_sector",
+  "files": [
+    "rtl/mtp_pkg.sv",
+    "rtl/mtp_clock_gate.sv",
+    "rtl/mtp_sram_512x64.sv",
+    "rtl/mtp_sector.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.3167, "target_ns": 8.3167}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "mtp_tb",
+    "instance": "dut.u_sector0",
+    "files": [
+      "rtl/mtp_sync.sv",
+      "rtl/mtp_reset_sync.sv",
+      "rtl/mtp_top.sv",
+      "tb/mtp_model_pkg.sv",
+      "tb/mtp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/mtp_model_pkg.sv",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": null, "sdc": ["constraints/mtp_sector.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
