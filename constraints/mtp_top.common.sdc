@@ -84,8 +84,8 @@ set tap_inputs [get_ports {tms tdi}]
 set_input_delay {*}$tck_edge -max 10.0 $tap_inputs
 set_input_delay {*}$tck_edge -min  0.0 $tap_inputs
 
-# tdo leaves a falling-edge register, so half a period remains before the
-# budget begins.
+# tdo is launched at the falling edge, so its path has half a period less
+# the budget.
 set_output_delay {*}$tck_edge -max 10.0 [get_ports tdo]
 set_output_delay {*}$tck_edge -min  0.0 [get_ports tdo]
 
