@@ -1,0 +1,162 @@
+# ============================================================================
+# Makefile   Lenana-MTP implementation flow
+# ============================================================================
+
+THREADS       := 8
+PLATFORM      := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF      := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF      := $(PLATFORM)/lef/sg13g2_stdcell.lef
+SRAM_LEF      := $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+LIB_SLOW      := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB_SLOW := $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+SECTOR        := build/mtp_sector
+TOP           := build/mtp_top
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# ------------------------------------------------------------ content stamps
+# $(call stamp,FILES) rewrites $@ only when the content of FILES or the
+# words of STAMP_WORDS change, so a stage reruns on content, not on dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$(1)); echo '$(STAMP_WORDS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# ----------------------------------------------------------------------- RTL
+RTL_COMMON    := rtl/mtp_pkg.sv rtl/mtp_sram_512x64.sv rtl/mtp_clock_gate.sv \
+                 rtl/mtp_sync.sv rtl/mtp_reset_sync.sv
+SECTOR_RTL    ?= rtl/mtp_sector.sv
+SECTOR_EXTRA  ?= $(filter-out rtl/mtp_pkg.sv rtl/mtp_sram_512x64.sv rtl/mtp_clock_gate.sv \
+                 rtl/mtp_sync.sv rtl/mtp_reset_sync.sv rtl/mtp_sector.sv rtl/mtp_top.sv, \
+                 $(wildcard rtl/*.sv))
+SECTOR_FILES  := rtl/mtp_pkg.sv $(SECTOR_EXTRA) $(SECTOR_RTL) $(filter-out rtl/mtp_pkg.sv,$(RTL_COMMON))
+TOP_RTL       ?= rtl/mtp_top.sv
+TOP_FILES     := $(SECTOR_FILES) $(TOP_RTL)
+
+SECTOR_SDC    ?= constraints/mtp_sector.func.sdc
+TOP_SDC       ?= constraints/mtp_top.func.sdc
+
+# ------------------------------------------------------------ stage settings
+SECTOR_ENV = DESIGN=mtp_sector OUT_DIR=$(SECTOR) THREADS=$(THREADS) \
+             SDC_FILE=$(SECTOR_SDC) \
+             LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+             LIB_FILES="$(LIB_SLOW) $(SRAM_LIB_SLOW)"
+TOP_ENV    = DESIGN=mtp_top OUT_DIR=$(TOP) THREADS=$(THREADS) \
+             SDC_FILE=$(TOP_SDC) \
+             LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SECTOR)/mtp_sector.lef" \
+             LIB_FILES="$(LIB_SLOW) $(SRAM_LIB_SLOW)"
+SYNTH_ENV  = THREADS=$(THREADS) TECH_LEF=$(TECH_LEF) LIB_SLOW=$(LIB_SLOW) \
+             SRAM_LIB_SLOW=$(SRAM_LIB_SLOW)
+
+# ============================================================================
+# Sector
+# ============================================================================
+
+sector-synth:     $(SECTOR)/synth.v
+sector-floorplan: $(SECTOR)/1_floorplan.odb
+sector-scan:      $(SECTOR)/2_scan.odb
+sector-pdn:       $(SECTOR)/3_pdn.odb
+sector-place:     $(SECTOR)/4_place.odb
+sector-timing:    $(SECTOR)/4_place_timing.rpt
+sector-abstract:  $(SECTOR)/mtp_sector.lef
+sector-equiv:     $(SECTOR)/equiv.pass
+sector-check:     $(SECTOR)/floorplan_check.pass
+.PHONY: sector-synth sector-floorplan sector-scan sector-pdn sector-place \
+        sector-timing sector-abstract sector-equiv sector-check
+
+# ---------------------------------------------------------------- synthesis
+$(SECTOR)/synth.md5: STAMP_WORDS = $(SECTOR_FILES) $(THREADS)
+$(SECTOR)/synth.md5: $(SECTOR_FILES) $(SECTOR_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(SECTOR_FILES) $(SECTOR_SDC) tools/synth.tcl)
+
+$(SECTOR)/synth.v: $(SECTOR)/synth.md5
+	@mkdir -p $(SECTOR)/logs
+	rm -rf $(SECTOR)/stages
+	$(SYNTH_ENV) DESIGN=mtp_sector OUT_DIR=$(SECTOR) BLACKBOXES="" \
+	RTL_FILES="$(SECTOR_FILES)" SDC_FILE=$(SECTOR_SDC) \
+	$(call synthesize,$(SECTOR)/logs/synth.log)
+
+# ---------------------------------------------------------------- floorplan
+$(SECTOR)/1_floorplan.md5: $(SECTOR)/synth.v FORCE
+	$(call stamp,$^ flow/views.tcl flow/settings/mtp_sector.floorplan.tcl flow/sector_floorplan.tcl $(SECTOR_SDC))
+
+$(SECTOR)/1_floorplan.odb: $(SECTOR)/1_floorplan.md5
+	$(SECTOR_ENV) NETLIST=$(SECTOR)/synth.v \
+	$(call pnr,flow/sector_floorplan.tcl,$(SECTOR)/logs/1_floorplan.log)
+
+# --------------------------------------------------------------------- scan
+$(SECTOR)/2_scan.md5: $(SECTOR)/1_floorplan.odb FORCE
+	$(call stamp,$^ flow/views.tcl flow/settings/mtp_sector.scan.tcl flow/scan_swap.tcl)
+
+$(SECTOR)/2_scan.odb: $(SECTOR)/2_scan.md5
+	$(SECTOR_ENV) INPUT_DB=$(SECTOR)/1_floorplan.odb \
+	$(call pnr,flow/scan_swap.tcl,$(SECTOR)/logs/2_scan.log)
+
+# --------------------------------------------------------------- power grid
+$(SECTOR)/3_pdn.md5: $(SECTOR)/2_scan.odb FORCE
+	$(call stamp,$^ flow/views.tcl flow/settings/mtp_sector.pdn.tcl flow/pdn.tcl)
+
+$(SECTOR)/3_pdn.odb: $(SECTOR)/3_pdn.md5
+	$(SECTOR_ENV) INPUT_DB=$(SECTOR)/2_scan.odb \
+	$(call pnr,flow/pdn.tcl,$(SECTOR)/logs/3_pdn.log)
+
+# ---------------------------------------------------------------- placement
+$(SECTOR)/4_place.md5: $(SECTOR)/3_pdn.odb FORCE
+	$(call stamp,$^ flow/views.tcl flow/settings/mtp_sector.place.tcl flow/settings/mtp_sector.timing.tcl flow/place.tcl $(SECTOR_SDC))
+
+$(SECTOR)/4_place.odb: $(SECTOR)/4_place.md5
+	$(SECTOR_ENV) INPUT_DB=$(SECTOR)/3_pdn.odb \
+	$(call pnr,flow/place.tcl,$(SECTOR)/logs/4_place.log)
+
+$(SECTOR)/4_place_timing.rpt: $(SECTOR)/4_place.odb flow/timing.tcl flow/settings/mtp_sector.timing.tcl
+	$(SECTOR_ENV) INPUT_DB=$(SECTOR)/4_place.odb STAGE=4_place \
+	$(call pnr,flow/timing.tcl,$(SECTOR)/logs/4_place_timing.log)
+
+# ----------------------------------------------------------------- abstract
+$(SECTOR)/mtp_sector.lef: $(SECTOR)/3_pdn.odb flow/abstract.tcl
+	$(SECTOR_ENV) INPUT_DB=$(SECTOR)/3_pdn.odb \
+	$(call pnr,flow/abstract.tcl,$(SECTOR)/logs/abstract.log)
+
+# -------------------------------------------------------------- equivalence
+$(SECTOR)/equiv.pass: $(SECTOR)/4_place.odb tools/equiv.sh
+	rm -f $@
+	DESIGN=mtp_sector RTL_FILES="$(SECTOR_FILES)" BLACKBOXES="" \
+	LIB_SLOW=$(LIB_SLOW) SRAM_LIB_SLOW=$(SRAM_LIB_SLOW) THREADS=$(THREADS) \
+	CLOCKS=core_clk REMOVE_PORTS=scan_out HELD_INPUTS="scan_en=0" \
+	STAGES_DIR=$(SECTOR)/stages \
+	$(call equivalence,$(SECTOR)/4_place_equiv.v,$(SECTOR)/equiv,$(SECTOR)/logs/equiv.log)
+	touch $@
+
+# ------------------------------------------------------------ floorplan check
+CHECK_ENV = LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DESIGN=mtp_sector
+
+$(SECTOR)/floorplan_check.pass: $(SECTOR)/4_place.def flow/check_floorplan.tcl $(wildcard flow/settings/mtp_sector.*.tcl)
+	rm -f $@
+	$(CHECK_ENV) DEF_FILE=$(SECTOR)/4_place.def \
+	openroad -no_init -no_splash -exit flow/check_floorplan.tcl 2>&1 | tee $(SECTOR)/logs/floorplan_check.log
+	grep -q '^floorplan check: PASS' $(SECTOR)/logs/floorplan_check.log
+	touch $@
+
+$(SECTOR)/4_place.def: $(SECTOR)/4_place.odb
+
+# The check must fail on a placed sector with a turned bank, an open gap,
+# a candidate pin on the east edge and a chain that ends on a synchronizer.
+BAD_RULES := orientation keepout pins scan
+
+sector-check-bad: $(SECTOR)/4_place.def
+	$(CHECK_ENV) DEF_FILE=$(SECTOR)/4_place.def BAD_DEF=$(SECTOR)/tests/floorplan_bad.def \
+	openroad -no_init -no_splash -exit tests/cases/sector_floorplan_bad.tcl > $(SECTOR)/logs/floorplan_bad.log 2>&1
+	! $(CHECK_ENV) DEF_FILE=$(SECTOR)/tests/floorplan_bad.def \
+	openroad -no_init -no_splash -exit flow/check_floorplan.tcl > $(SECTOR)/logs/floorplan_check_bad.log 2>&1
+	@for rule in $(BAD_RULES); do \
+	    grep -q "^FAIL $$rule:" $(SECTOR)/logs/floorplan_check_bad.log || \
+	    { echo "floorplan check missed the broken $$rule"; exit 1; }; \
+	done
+	@grep "^FAIL" $(SECTOR)/logs/floorplan_check_bad.log
+	@echo "floorplan check fails on the broken sector as it should"
+.PHONY: sector-check-bad
