@@ -160,3 +160,60 @@ sector-check-bad: $(SECTOR)/4_place.def
 	@grep "^FAIL" $(SECTOR)/logs/floorplan_check_bad.log
 	@echo "floorplan check fails on the broken sector as it should"
 .PHONY: sector-check-bad
+
+# ============================================================================
+# Top
+# ============================================================================
+
+top-synth:     $(TOP)/synth.v
+top-floorplan: $(TOP)/1_floorplan.odb
+.PHONY: top-synth top-floorplan
+
+# The top is synthesized with the sector as a black box of its RTL ports.
+$(TOP)/synth.md5: STAMP_WORDS = $(TOP_FILES) $(THREADS)
+$(TOP)/synth.md5: $(TOP_FILES) $(TOP_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(TOP_FILES) $(TOP_SDC) tools/synth.tcl)
+
+$(TOP)/synth.v: $(TOP)/synth.md5
+	@mkdir -p $(TOP)/logs
+	rm -rf $(TOP)/stages
+	$(SYNTH_ENV) DESIGN=mtp_top OUT_DIR=$(TOP) BLACKBOXES=mtp_sector \
+	RTL_FILES="$(TOP_FILES)" SDC_FILE=$(TOP_SDC) \
+	$(call synthesize,$(TOP)/logs/synth.log)
+
+$(TOP)/1_floorplan.md5: $(TOP)/synth.v $(SECTOR)/mtp_sector.lef FORCE
+	$(call stamp,$^ flow/views.tcl flow/settings/mtp_top.floorplan.tcl flow/top_floorplan.tcl $(TOP_SDC))
+
+$(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.md5
+	$(TOP_ENV) NETLIST=$(TOP)/synth.v \
+	$(call pnr,flow/top_floorplan.tcl,$(TOP)/logs/1_floorplan.log)
+
+# ============================================================================
+# CI
+# ============================================================================
+
+# Levels whose sign-off configuration CI runs. Their order is the order of
+# the runs, one at a time.
+SIGNOFF_LEVELS := mtp_top mtp_sector
+
+ci: ci-signoff ci-flow ci-early
+	@echo "ci: every step passed"
+
+# Sign-off's lock, design and bench checks on every level
+ci-signoff:
+	@for level in $(SIGNOFF_LEVELS); do \
+	    echo "== signoff $$level: lock, design, bench"; \
+	    signoff run signoff/$$level.toml --only lock,design,bench || exit 1; \
+	done
+
+# The sector through global placement, proved equal to its RTL and held to
+# its floorplan and scan targets
+ci-flow: sector-place sector-timing sector-equiv sector-check sector-check-bad
+
+# Constraints and taps before routing: the placed sector and the
+# synthesized top
+ci-early: sector-place top-synth
+	signoff run signoff/mtp_sector.toml --early $(SECTOR)/4_place.def
+	signoff run signoff/mtp_top.toml --early $(TOP)/synth.v
+
+.PHONY: ci ci-signoff ci-flow ci-early

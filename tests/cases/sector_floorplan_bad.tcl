@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 
 # Gap blockages between the banks removed
 foreach blockage [$block getBlockages] {
-    if {[[$blockage getBBox] dx] < 60000} {
+    if {[[$blockage getBBox] getDX] < 60000} {
         odb::dbBlockage_destroy $blockage
     }
 }
@@ -32,12 +32,14 @@ set die [$block getDieArea]
 foreach bpin [[$block findBTerm {cand0_data[0]}] getBPins] {
     set box [lindex [$bpin getBoxes] 0]
     set layer [$box getTechLayer]
-    set width [$box dx]
+    set width [$box getDX]
     odb::dbBox_destroy $box
     odb::dbBox_create $bpin $layer [expr {[$die xMax] - $width}] [$die yMin] [$die xMax] [expr {[$die yMin] + 400}]
 }
 
-# Chain 2 ending on a synchronizer's first stage
+# Chain 2 ending on a synchronizer's first stage: the first stage leaves
+# its own chain, which closes behind it, and is hung after chain 2's last
+# flop.
 foreach inst [$block getInsts] {
     foreach pattern $sync_first_stage {
         if {[string match $pattern [$inst getName]]} {
@@ -45,9 +47,19 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set before [[$stage1 findITerm SCD] getNet]
+set after  [[$stage1 findITerm Q] getNet]
+foreach iterm [$after getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+        $iterm disconnect
+        $iterm connect $before
+    }
+}
 set port [$block findBTerm [lindex $scan_out_ports 2]]
+set last_net [$port getNet]
 $port disconnect
-set q [$stage1 findITerm Q]
-$port connect [$q getNet]
+[$stage1 findITerm SCD] disconnect
+[$stage1 findITerm SCD] connect $last_net
+$port connect $after
 
 write_def $::env(BAD_DEF)
