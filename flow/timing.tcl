@@ -52,19 +52,45 @@ report_checks -path_delay max -fields {slew cap fanout}          >> $report
 report_checks -path_delay min                                    >> $report
 
 # --------------------------------------------------------------- bank read
-# From each bank's clock through A_DOUT to the read register.
+# From each bank's clock through A_DOUT to the read register, the flops
+# whose D pins A_DOUT reaches through buffers alone.
 set banks [get_cells * -filter "ref_name == $sram_master"]
 set bank_outputs [get_pins -of_objects $banks -filter "direction == output"]
-report_checks -path_delay max -through $bank_outputs -group_path_count [llength $banks] \
-    -endpoint_path_count 1 -fields {slew cap fanout}           >> $report
+
+set data_pins {}
+foreach pin [all_registers -data_pins] {
+    dict set data_pins [get_full_name $pin] 1
+}
+set read_pins {}
+set nets [get_nets -of_objects $bank_outputs]
+while {[llength $nets] > 0} {
+    set next {}
+    foreach load [get_pins -of_objects $nets -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[dict exists $data_pins [get_full_name $load]]} {
+            lappend read_pins $load
+        } elseif {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+            lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+    }
+    set nets $next
+}
+if {[llength $read_pins] == 0} {
+    error "no read register found at the banks' outputs"
+}
+foreach bank $banks {
+    report_checks -path_delay max -through [get_pins -of_objects $bank -filter "direction == output"] \
+        -to $read_pins -fields {slew cap fanout} >> $report
+}
 
 # ------------------------------------------------------------------- grant
-# Queue head through the arbiter to the banks' address and enables.
-set grant_pins {}
-foreach pin [get_pins -of_objects $banks -filter "direction == input"] {
-    if {[regexp {^A_(ADDR|MEN|WEN|REN)} [get_property $pin lib_pin_name]]} {
-        lappend grant_pins $pin
+# Queue head through the arbiter to each bank's address and enables.
+foreach bank $banks {
+    set grant_pins {}
+    foreach pin [get_pins -of_objects $bank -filter "direction == input"] {
+        if {[regexp {^A_(ADDR|MEN|WEN|REN)} [get_property $pin lib_pin_name]]} {
+            lappend grant_pins $pin
+        }
     }
+    report_checks -path_delay max -to $grant_pins -fields {slew cap fanout} >> $report
 }
-report_checks -path_delay max -to $grant_pins -group_path_count [llength $banks] \
-    -endpoint_path_count 1 -fields {slew cap fanout}           >> $report
