@@ -1,6 +1,6 @@
-=========================================
+===========================================
 r01  Sector power grid: unrepaired channels
-=========================================
+===========================================
 
 1. Run
 ======

@@ -1,6 +1,6 @@
-==================================================
+===================================================
 r03  Sector placement: unconstrained scan port ends
-==================================================
+===================================================
 
 1. Run
 ======
