@@ -1,10 +1,12 @@
 #!/bin/bash
 # ============================================================================
-# check_log.sh   fails a stage whose log holds a fatal message
+# check_log.sh   fails a router stage on its exit status or its log
 # ============================================================================
-set -euo pipefail
+# Usage: check_log.sh LOG [EXIT_STATUS]
+set -uo pipefail
 
 log=$1
+status=${2:-0}
 rules=$(dirname "$0")/log_rules.txt
 
 if [ ! -s "$log" ]; then
@@ -12,13 +14,12 @@ if [ ! -s "$log" ]; then
     exit 1
 fi
 
-status=0
-while read -r pattern; do
-    case "$pattern" in ''|'#'*) continue ;; esac
-    if grep -E -- "$pattern" "$log" > /dev/null; then
-        echo "check_log: $log holds $pattern:" >&2
-        grep -E -- "$pattern" "$log" | head -5 >&2
+while read -r label pattern; do
+    case "$label" in ''|'#'*) continue ;; esac
+    match=$(grep -E -m 1 -- "$pattern" "$log")
+    if [ -n "$match" ]; then
+        echo "check_log: $log: $label: $match" >&2
         status=1
     fi
 done < "$rules"
-exit $status
+exit "$status"

@@ -12,9 +12,9 @@ EQUIV_TOOL   := eqcheck
 synthesize = $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
 
 # ---------------------------------------------------------- place and route
-# $(call pnr,SCRIPT,LOG) runs one stage script and then holds its log to
-# the messages that tools/log_rules.txt calls fatal.
-pnr = $(PNR_TOOL) -exit $(1) > $(2) 2>&1 && tools/check_log.sh $(2)
+# $(call pnr,SCRIPT,LOG) runs one stage script and fails on its exit
+# status or on a message of its log that tools/log_rules.txt lists.
+pnr = $(PNR_TOOL) -exit $(1) > $(2) 2>&1; tools/check_log.sh $(2) $$?
 
 # --------------------------------------------------------------- simulation
 # $(call simulate,FILELIST,TOP,SEED)
