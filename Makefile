@@ -208,7 +208,7 @@ ci-signoff:
 
 # The sector through global placement, proved equal to its RTL and held to
 # its floorplan and scan targets
-ci-flow: sector-place sector-timing sector-equiv sector-check sector-check-bad
+ci-flow: sector-place sector-timing sector-equiv sector-check sector-check-bad sector-place-bad
 
 # Constraints and taps before routing: the placed sector and the
 # synthesized top
@@ -217,3 +217,38 @@ ci-early: sector-place top-synth
 	signoff run signoff/mtp_top.toml --early $(TOP)/synth.v
 
 .PHONY: ci ci-signoff ci-flow ci-early
+
+# The placement stage must stop on an overlapping or off-grid macro, an
+# open supply pin, a constraint that matches nothing and an unconstrained
+# end. The first three break the grid database, the last two the
+# constraints, and each case expects its own message.
+PLACE_BAD_DATABASES := macro_overlap:.overlaps. macro_off_grid:manufacturing.grid \
+                       supply_open:supply.pins.are.unconnected
+PLACE_BAD_CONSTRAINTS := sector_no_match:no-match sector_unconstrained:res_valid
+
+sector-place-bad: $(SECTOR)/3_pdn.odb
+	@for entry in $(PLACE_BAD_DATABASES); do \
+	    case=$${entry%%:*}; message=$${entry#*:}; dir=$(SECTOR)/tests/$$case; \
+	    mkdir -p $$dir; \
+	    $(SECTOR_ENV) OUT_DIR=$$dir INPUT_DB=$(SECTOR)/3_pdn.odb CASE=$$case \
+	    $(call pnr,tests/cases/sector_place_bad.tcl,$$dir/make_case.log) || exit 1; \
+	    if $(SECTOR_ENV) OUT_DIR=$$dir INPUT_DB=$$dir/3_pdn_bad.odb \
+	        $(call pnr,flow/place.tcl,$$dir/4_place.log) 2> $$dir/check.log; then \
+	        echo "placement passed the broken case $$case"; exit 1; \
+	    fi; \
+	    grep -h -E "$$message" $$dir/4_place.log $$dir/check.log > $$dir/found.log || \
+	        { echo "placement failed $$case without '$$message'"; exit 1; }; \
+	    echo "placement stops on $$case: $$(head -1 $$dir/found.log)"; \
+	done
+	@for entry in $(PLACE_BAD_CONSTRAINTS); do \
+	    case=$${entry%%:*}; message=$${entry#*:}; dir=$(SECTOR)/tests/$$case; \
+	    mkdir -p $$dir; \
+	    if $(SECTOR_ENV) OUT_DIR=$$dir INPUT_DB=$(SECTOR)/3_pdn.odb SDC_FILE=tests/cases/$$case.sdc \
+	        $(call pnr,flow/place.tcl,$$dir/4_place.log) 2> $$dir/check.log; then \
+	        echo "placement passed the broken case $$case"; exit 1; \
+	    fi; \
+	    grep -h -E "$$message" $$dir/check.log $$dir/4_place_unconstrained.rpt > $$dir/found.log 2> /dev/null || \
+	        { echo "placement failed $$case without '$$message'"; exit 1; }; \
+	    echo "placement stops on $$case: $$(head -1 $$dir/found.log)"; \
+	done
+.PHONY: sector-place-bad
