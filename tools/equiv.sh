@@ -5,6 +5,7 @@
 # Usage: equiv.sh NETLIST WORK_DIR
 # Environment: DESIGN RTL_FILES LIB_SLOW SRAM_LIB_SLOW BLACKBOXES CLOCKS
 #              REMOVE_PORTS HELD_INPUTS STAGES_DIR THREADS
+#              EXPECT_DIFFERENCE=1 passes only on a difference found
 set -euo pipefail
 
 netlist=$(realpath "$1")
@@ -65,6 +66,17 @@ if [ -d "$work/in/stages" ]; then
 fi
 
 # ------------------------------------------------------------------ run
-# Only exit 0 is a proof; 2 (no answer) fails like a difference.
+# Only exit 0 is a proof. Exit 2 (no answer) fails like a difference, and a
+# broken case passes only on exit 1, a difference shown.
 cd "$work"
-eqcheck --config job.yaml
+status=0
+eqcheck --config job.yaml || status=$?
+if [ "${EXPECT_DIFFERENCE:-0}" = 1 ]; then
+    if [ "$status" = 1 ]; then
+        echo "equiv: difference found, as expected"
+        exit 0
+    fi
+    echo "equiv: expected a difference, eqcheck exited $status" >&2
+    exit 1
+fi
+exit "$status"
