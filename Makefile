@@ -132,6 +132,19 @@ $(SECTOR)/equiv.pass: $(SECTOR)/4_place.odb tools/equiv.sh
 	$(call equivalence,$(SECTOR)/4_place_equiv.v,$(SECTOR)/equiv,$(SECTOR)/logs/equiv.log)
 	touch $@
 
+# The equivalence check must find one changed gate in the placed netlist.
+sector-equiv-bad: $(SECTOR)/4_place.odb tools/equiv.sh
+	@mkdir -p $(SECTOR)/tests/equiv_bad
+	$(SECTOR_ENV) OUT_DIR=$(SECTOR)/tests/equiv_bad INPUT_DB=$(SECTOR)/4_place.odb \
+	$(call pnr,tests/cases/sector_equiv_bad.tcl,$(SECTOR)/tests/equiv_bad/make_case.log)
+	EXPECT_DIFFERENCE=1 DESIGN=mtp_sector RTL_FILES="$(SECTOR_FILES)" BLACKBOXES="" \
+	LIB_SLOW=$(LIB_SLOW) SRAM_LIB_SLOW=$(SRAM_LIB_SLOW) THREADS=$(THREADS) \
+	CLOCKS=core_clk REMOVE_PORTS=scan_out HELD_INPUTS="scan_en=0" \
+	STAGES_DIR=$(SECTOR)/stages \
+	$(call equivalence,$(SECTOR)/tests/equiv_bad/4_place_equiv_bad.v,$(SECTOR)/tests/equiv_bad/work,$(SECTOR)/tests/equiv_bad/equiv.log)
+	@echo "equivalence check finds the changed gate as it should"
+.PHONY: sector-equiv-bad
+
 # ------------------------------------------------------------ floorplan check
 CHECK_ENV = LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DESIGN=mtp_sector
 
@@ -208,7 +221,8 @@ ci-signoff:
 
 # The sector through global placement, proved equal to its RTL and held to
 # its floorplan and scan targets
-ci-flow: sector-place sector-timing sector-equiv sector-check sector-check-bad sector-place-bad
+ci-flow: sector-place sector-timing sector-equiv sector-equiv-bad sector-check sector-check-bad \
+         sector-place-bad
 
 # Constraints and taps before routing: the placed sector and the
 # synthesized top
