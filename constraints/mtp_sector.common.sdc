@@ -55,7 +55,10 @@ set_timing_derate -late  1.05 -net_delay
 #   bist_fail,              inside the sector for the output registers
 #   stat_*
 #
-# Shift mode adds 10 ns on scan_in and scan_out, the top's scan budget.
+#   scan_in,    4.5 ns      outside shift mode, from the top's 2.5 ns at its
+#   scan_out    each way    pins and up to 2 ns of wire to the sector; the
+#                           3.57 ns left inside cross the whole strip
+#               10 ns       in shift mode, the top's scan budget at 50 ns
 
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
