@@ -90,7 +90,7 @@ set_output_delay {*}$tck_edge -max 10.0 [get_ports tdo]
 set_output_delay {*}$tck_edge -min  0.0 [get_ports tdo]
 
 # ----------------------------------------------------------------------------
-# Asynchronous resets
+# Asynchronous resets and clock domain crossings
 # ----------------------------------------------------------------------------
 
 # Every crossing touches core_clk, the fastest clock in each mode, and is
@@ -102,5 +102,37 @@ set reset_inputs [get_ports {core_rst_n reg_rst_n trst_n}]
 # Each reset pin is asynchronous to all three clocks and feeds only its
 # synchronizers, or with test_mode high its whole domain; bound that delay.
 set_max_delay -ignore_clock_latency -from $reset_inputs $crossing_bound
-# No edge of any clock is related to a reset pin, so it has no hold check.
+# A reset pin has no clock edge to hold against.
 set_false_path -hold -from $reset_inputs
+
+# Synchronizer instances are named u_*_sync, and their first stage is the
+# only register that samples another clock's signal or a reset pin. Only
+# the D pins are named, so that scan shift paths keep their hold checks.
+set sync_inputs [get_pins {*_sync.stage1*/D}]
+
+# A synchronizer input is asynchronous to its register's clock; bound its
+# delay so that it adds no more than one core cycle to the crossing.
+set_max_delay -ignore_clock_latency -to $sync_inputs $crossing_bound
+# The synchronizer input has no related launch edge to hold against.
+set_false_path -hold -to $sync_inputs
+
+# The bridge's request fields are reg_clk registers, held from before the
+# request rises until its acknowledge falls, and the core takes them two
+# synchronizer stages after the request.
+set held_request [get_cells {u_bridge.access_we* u_bridge.access_addr* u_bridge.access_wdata*}]
+
+# Held request fields reach the core within one core period, well before
+# the synchronized request that qualifies them.
+set_max_delay -ignore_clock_latency -from $held_request -to [get_clocks core_clk] $crossing_bound
+# Held request fields are stable while the core samples them.
+set_false_path -hold -from $held_request -to [get_clocks core_clk]
+
+# The register file holds its read data while its acknowledge is high, and
+# the bridge loads it as the synchronized acknowledge is first seen.
+set read_data_capture [get_pins {u_bridge.reg_rdata*/D}]
+
+# Held read data reaches the bridge within one core period, well before
+# the synchronized acknowledge that loads it.
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $read_data_capture $crossing_bound
+# Held read data is stable while the bridge loads it.
+set_false_path -hold -from [get_clocks core_clk] -to $read_data_capture

@@ -30,6 +30,12 @@ source constraints/mtp_top.common.sdc
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# scan_out shows each chain's last register, which the tester reads only
-# while shifting, so it has no functional budget.
-set_false_path -to [get_ports scan_out*]
+# The scan flops time their scan inputs whatever scan_en holds, so the
+# scan ports keep a budget at the core clock. Up to 2 ns of wire lie
+# between these pins and a sector, which keeps 3.57 ns inside.
+set scan_inputs  [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay  {*}$core_edge -max 2.5 $scan_inputs
+set_input_delay  {*}$core_edge -min 0.0 $scan_inputs
+set_output_delay {*}$core_edge -max 2.5 $scan_outputs
+set_output_delay {*}$core_edge -min 0.0 $scan_outputs
