@@ -27,6 +27,40 @@ name = "bist"
 sdc  = ["constraints/mtp_sector.bist.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets, derived from the top's
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["cand*"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name     = ["bx_first", "ctl_req", "ctl_we", "ctl_addr", "ctl_wdata",
+            "bist_en", "bist_op", "bist_addr", "bist_bg", "core_rst_n"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = ["res_*", "ctl_ack", "ctl_rdata", "bist_fail", "stat_*"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# ----------------------------------------------------------------------------
 # Macros and inserted logic
 # ----------------------------------------------------------------------------
 

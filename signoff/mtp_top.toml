@@ -27,6 +27,61 @@ name = "bist"
 sdc  = ["constraints/mtp_top.bist.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# Shift mode keeps the functional budgets of the specification's ports.
+[[timing.port]]
+name     = ["cand*"]
+modes    = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name      = ["trig_*"]
+modes     = ["shift"]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name      = ["ro_*"]
+modes     = ["shift"]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name      = ["reg_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
+[[timing.port]]
+name     = ["ttc_bc0", "ttc_accept"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name     = ["tms", "tdi"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["tdo"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# ----------------------------------------------------------------------------
 # Macros and inserted logic
 # ----------------------------------------------------------------------------
 
@@ -34,12 +89,12 @@ sdc  = ["constraints/mtp_top.bist.sdc"]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
-name = "mtp_sector"
-lef         = "build/mtp_sector/views/mtp_sector.lef"
-gds         = "build/mtp_sector/views/mtp_sector.gds"
-lib.slow    = "build/mtp_sector/views/mtp_sector_slow.lib"
-lib.typical = "build/mtp_sector/views/mtp_sector_typ.lib"
-lib.fast    = "build/mtp_sector/views/mtp_sector_fast.lib"
+name        = "mtp_sector"
+lef         = "build/mtp_sector/mtp_sector.lef"
+gds         = "build/mtp_sector/final.gds"
+lib.slow    = "build/mtp_sector/mtp_sector_slow.lib"
+lib.typical = "build/mtp_sector/mtp_sector_typ.lib"
+lib.fast    = "build/mtp_sector/mtp_sector_fast.lib"
 
 [[inserted]]
 hold   = { scan_en = 0 }
