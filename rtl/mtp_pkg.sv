@@ -57,4 +57,13 @@ package mtp_pkg;
     localparam logic [1:0] BIST_READ  = 2'b10;
     localparam logic [1:0] BIST_CLEAR = 2'b11;
 
+    // Memories tested by one BIST run: 16 table banks, 2 readout buffers
+    localparam int BIST_MACROS = 18;
+
+    // TAP instructions
+    localparam logic [3:0] IR_CAPTURE      = 4'b0101;
+    localparam logic [3:0] IR_IDCODE       = 4'b0001;
+    localparam logic [3:0] IR_MBIST_REQ    = 4'b1000;
+    localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+
 endpackage
