@@ -11,6 +11,19 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------ outline
+set sector_lef    [[ord::get_db] findMaster $sector_master]
+set sector_width  [expr {[$sector_lef getWidth] / double($dbu)}]
+set sector_height [expr {[$sector_lef getHeight] / double($dbu)}]
+
+set core_width  [expr {$port_strip_width + $sector_width + $column_gap + $column_width}]
+set core_height [expr {4 * $sector_height + 3 * $channel_height + 2 * $stack_margin}]
+set die_width   [expr {$core_width + 2 * $core_margin_x}]
+set die_height  [expr {$core_height + 2 * $core_margin_y}]
+set die_area    [list 0 0 $die_width $die_height]
+set core_area   [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] \
+                     [expr {$die_height - $core_margin_y}]]
+puts [format "top outline: %.2f x %.2f um" $die_width $die_height]
+
 initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 dict for {layer pitch} $track_pitch {
     make_tracks $layer -x_pitch [lindex $pitch 0] -y_pitch [lindex $pitch 1] \
@@ -46,13 +59,10 @@ if {[llength $buffers] != 2} {
     error "expected two readout buffers, found [llength $buffers]"
 }
 
-set sector_master_db [[dict get $sectors 0] getMaster]
-set sector_width  [expr {[$sector_master_db getWidth] / double($dbu)}]
-set sector_height [expr {[$sector_master_db getHeight] / double($dbu)}]
-set sector_x      [expr {$core_x0 + $port_strip_width}]
+set sector_x [expr {$core_x0 + $port_strip_width}]
 
 dict for {index inst} $sectors {
-    set y [expr {$core_y0 + $south_margin + (3 - $index) * ($sector_height + $channel_height)}]
+    set y [expr {$core_y0 + $stack_margin + (3 - $index) * ($sector_height + $channel_height)}]
     place_macro -macro_name [$inst getName] -location [list $sector_x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
 }
@@ -113,9 +123,7 @@ dict for {index inst} $sectors {
         -region left:[expr {[$box yMin] / double($dbu)}]-[expr {[$box yMax] / double($dbu)}]
 }
 
-set die_x1 [lindex $die_area 2]
-set die_y1 [lindex $die_area 3]
-place_pin -pin_name $clock_port -layer $pin_layer -location [list $die_x1 [expr {$die_y1 / 2.0}]] \
+place_pin -pin_name $clock_port -layer $pin_layer -location [list $die_width [expr {$die_height / 2.0}]] \
     -force_to_die_boundary
 set_io_pin_constraint -pin_names $east_ports -region right:*
 place_pins -hor_layers $pin_layer -ver_layers Metal2 -min_distance $pin_min_distance \

@@ -2,19 +2,23 @@
 # mtp_sector.floorplan.tcl   sector outline, banks, keep-outs and pins
 # ============================================================================
 
-# Outline. The core holds four banks of 784.48 x 191.34 um (600,412 um2)
-# and the standard cells of the first synthesis. At 52 % of the core counted
-# as cells plus macros, and 4:1, the plan gives about 2,780 x 695 um. The
-# height is set by two bank rows and the channel between them:
-#   175 rows x 3.78 um         = 661.50 um core height
-#   661.50 - 2 x 191.34        = 278.82 um channel
-#   661.50 + 2 x 15.12 margin  = 691.74 um die height
-# The width is 5,722 sites of 0.48 um (2,746.56 um) plus 16.80 um margins,
-# so the core is 1,816,849 um2 and 52 % of it leaves 344,350 um2 of cells.
-# Margins are whole rows and sites, so rows and tracks start on the core.
-set die_area              {0 0 2780.16 691.74}
-set core_area             {16.80 15.12 2763.36 676.62}
+# Outline, from the first synthesis of the sector RTL (16,310 cells):
+#   cells 266,298 um2 + four banks 600,410 um2  =   866,708 um2
+#   at 52 % of the core                         = 1,666,746 um2
+# The height holds two bank rows and the channel between them, and is set
+# so that the strip stays near 4:1 with a channel near 280 um:
+#   172 rows x 3.78 um            =   650.16 um core height
+#   650.16 - 2 x 191.34           =   267.48 um channel
+#   1,666,746 / 650.16            = 2,563.6 um, 5,341 sites of 0.48 um
+# With margins of 16.80 um across and 15.12 um along, whole sites and
+# rows, the die is 2,597.28 x 680.40 um (3.8:1) and the core 1,666,802 um2.
+set die_area              {0 0 2597.28 680.40}
+set core_area             {16.80 15.12 2580.48 665.28}
 set site                  CoreSite
+
+# The check's band leaves room for scan flops, repair buffers and tie
+# cells on top of the 52 % at synthesis, and stops a grown netlist before
+# it crowds the channel.
 set utilization_band      {45.0 60.0}
 
 # Tracks on the cells' own grid (0.48 um across, 0.42 um along the rows).
@@ -24,11 +28,13 @@ set min_routing_layer     Metal2
 set max_routing_layer     TopMetal1
 
 # Banks. The west end (link inputs, address generation, queues, arbiter)
-# takes 560 um, and the banks of one row stand 40 um apart. Banks 0 and 1 lie
-# on the north edge, 2 and 3 on the south edge, even banks to the west.
+# takes 480 um, and the banks of one row stand 40 um apart. The east end
+# (sorter, output, control port, BIST collar) keeps the other 474 um.
+# Banks 0 and 1 lie on the north edge, 2 and 3 on the south edge, even
+# banks to the west.
 set sram_master           RM_IHPSG13_1P_512x64_c2_bm_bist
 set bank_index_pattern    {bank\D{0,3}(\d)}
-set west_end_width        560.16
+set west_end_width        480.00
 set bank_gap              40.32
 
 # Keep-outs around the banks, in um.

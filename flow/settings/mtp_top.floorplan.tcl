@@ -2,16 +2,16 @@
 # mtp_top.floorplan.tcl   top outline, sector stack, east column and pins
 # ============================================================================
 
-# Outline. Four sectors of 2,780.16 x 691.74 um are stacked north to south,
-# with plain channels of 8 rows between them:
-#   4 x 691.74 + 3 x 30.24     = 2,857.68 um stack
-#   777 rows x 3.78 um         = 2,937.06 um core height
-#   (2,937.06 - 2,857.68) / 2  =    39.69 um margins, 10 rows at the south
-# Across the core, a 20.16 um strip for the candidate port buffers stands
-# west of the sectors, and the east column takes what is left, 399.84 um:
-#   15.36 + 20.16 + 2,780.16 + 19.20 + 399.84 + 15.36 = 3,250.08 um
-set die_area              {0 0 3250.08 2967.30}
-set core_area             {15.36 15.12 3234.72 2952.18}
+# Outline. The die follows the sector's own size, read from its abstract.
+# Four sectors are stacked north to south with plain channels of 8 rows
+# and 10 rows of margin above and below the stack. Across, a 20.16 um
+# strip for the candidate port buffers stands west of the sectors and the
+# east column east of them. For the sector of 2,597.28 x 680.40 um:
+#   4 x 680.40 + 3 x 30.24 + 2 x 37.80           = 2,887.92 um core height
+#   2,887.92 + 2 x 15.12                         = 2,918.16 um die height
+#   15.36 + 20.16 + 2,597.28 + 19.20 + 399.84 + 15.36 = 3,067.20 um die width
+set core_margin_x         15.36
+set core_margin_y         15.12
 set site                  CoreSite
 
 set track_pitch           {Metal1 {0.48 0.42} Metal2 {0.48 0.42} Metal3 {0.48 0.42}
@@ -23,13 +23,14 @@ set max_routing_layer     TopMetal1
 set sector_master         mtp_sector
 set sector_index_pattern  {sector\D{0,3}(\d)}
 set port_strip_width      20.16
-set south_margin          37.80
+set stack_margin          37.80
 set channel_height        30.24
 
 # East column and readout buffers, turned R90 so that their pins face east
 # into the column's logic, one on each side of the core's middle.
 set sram_master           RM_IHPSG13_1P_512x64_c2_bm_bist
 set column_gap            19.20
+set column_width          399.84
 set buffer_gap            37.80
 set halo_pin_edge         2.52
 set halo_side             10.08
