@@ -23,7 +23,6 @@ module mtp_arbiter (
     output logic [3:0][8:0] bank_addr
 );
 
-    logic [4:0] age;
     logic       lane0_first;
     logic [3:0] table_hit;
     logic [3:0] want0;
@@ -37,8 +36,7 @@ module mtp_arbiter (
 
     // Live heads are at most eleven edges apart, so the sign of the stamp
     // difference orders them. Lane 0 wins on equal stamps.
-    assign age         = head_stamp[1] - head_stamp[0];
-    assign lane0_first = !age[4];
+    assign lane0_first = 5'(head_stamp[1] - head_stamp[0]) < 5'd16;
 
     for (genvar b = 0; b < 4; b++) begin : g_request
         assign table_hit[b] = table_valid && table_bank == 2'(b);

@@ -64,6 +64,9 @@ module mtp_lane_queue #(
     logic [1:0]         skip;
     logic [1:0]         removed;
     logic [1:0]         drained;
+    logic               from_storage;
+    logic [ENTRY_W-1:0] candidate;
+    logic               head_load;
     logic               refill;
     logic               bypass;
     logic               full;
@@ -84,9 +87,7 @@ module mtp_lane_queue #(
     // expires at the edge after this cycle's.
     function automatic logic past_last_grant(input logic [4:0] now,
                                              input logic [4:0] last_grant);
-        logic [4:0] margin;
-        margin = now - last_grant;
-        return !margin[4];
+        return 5'(now - last_grant) < 5'd16;
     endfunction
 
     // Pointers are one-hot and advance towards higher slots.
@@ -178,10 +179,17 @@ module mtp_lane_queue #(
     // Pop, refill and arrival
     // ------------------------------------------------------------------------
 
+    // The candidate for the head is chosen without the pop: the first live
+    // entry behind the head, or the arrival when the storage holds none. The
+    // late pop then only decides whether the head loads.
+    assign from_storage = count >= COUNT_W'((skip > 2'd1) ? skip : 2'd1);
+    assign candidate    = from_storage ? refill_entry : arrival;
+    assign head_load    = !head_valid || skip != 2'd0 || pop;
+    assign refill       = head_load && from_storage;
+    assign bypass       = head_load && !from_storage;
+
     assign removed = (skip != 2'd0) ? skip : {1'b0, pop};
     assign drained = (COUNT_W'(removed) < count) ? removed : 2'(count);
-    assign refill  = removed != 2'd0 && COUNT_W'(removed) <= count;
-    assign bypass  = !head_valid || COUNT_W'(removed) > count;
 
     // Entries that expire at the next edge still count here, since they
     // leave the queue only at that edge.
@@ -216,12 +224,16 @@ module mtp_lane_queue #(
     end
 
     always_ff @(posedge clk) begin
-        if (bypass) begin
-            head      <= arrival;
-            head_past <= past_last_grant(stamp_next, in_last_grant);
-        end else if (refill) begin
-            head      <= refill_entry;
+        if (head_load) begin
+            head <= candidate;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (head_load && from_storage) begin
             head_past <= |(refill_select & slot_expiring_next);
+        end else if (head_load) begin
+            head_past <= past_last_grant(stamp_next, in_last_grant);
         end else begin
             head_past <= past_last_grant(stamp_next, head_last_grant);
         end
