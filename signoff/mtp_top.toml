@@ -101,3 +101,54 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Asynchronous inputs and clock domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "reg_rst_n", "trst_n"]
+reason = "test_mode takes each reset straight from its pin to its whole domain, and the resets stay released while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage1", "u_bridge.u_core_reset_sync.stage1"]
+reason = "core reset pin, synchronized in core_clk on assertion and release, and in reg_clk for the bridge's clear"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["reg_rst_n"]
+to     = ["u_reg_reset_sync.stage1", "u_reg_reset_sync.stage2", "u_bridge.u_reg_reset_sync.stage1"]
+reason = "register reset pin, asserted at once and released through its reg_clk synchronizer, and synchronized in core_clk for the bridge's clear"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["trst_n"]
+to     = ["u_tap_reset_sync.stage1", "u_tap_reset_sync.stage2"]
+reason = "TAP reset pin, asserted at once and released through its tck synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.reg_request", "u_bridge.core_ack"]
+reason = "four-phase request and acknowledge levels of the register bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.mbist_request", "u_mbist.running", "u_mbist.done", "u_mbist.fail_flags"]
+reason = "BIST request level into core_clk, and BIST status bits into tck, which change only at the start and the end of a run"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.access_we", "u_bridge.access_addr", "u_bridge.access_wdata"]
+reason = "request fields held from before the request rises until its acknowledge falls, taken by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_file.access_rdata"]
+reason = "read data held while the core's acknowledge is high, loaded as the synchronized acknowledge is first seen"
