@@ -3,3 +3,6 @@ r01,3df2a67^,mtp_sector,development RTL,power grid (failed),,,,,,846490,14661,PD
 r02,3df2a67,mtp_sector,development RTL,placement,-0.667,-1.926,-0.743,0.099,,299539,16829,Metal5 straps in the bank grid only
 r03,3df2a67,mtp_sector,development RTL,placement (failed),,,,0.099,,,,check_setup: scan_in and scan_out ends unconstrained under the func constraints
 r04,aaf59ec,mtp_sector,development RTL,placement,-0.715,-2.497,-0.841,0.099,,301655,17091,func constraints with scan port delays added in a local copy
+r05,cd4a3eb,mtp_sector,RTL fcd4665,synthesis,,,,,,866708,16310,2714 registers; area with the four banks
+r05,cd4a3eb,mtp_sector,RTL fcd4665,placement,0.466,0.000,-0.435,0.0995,,320788,18907,ideal clocks; 55.3 % utilization; floorplan check and equivalence pass
+r05,cd4a3eb,mtp_top,RTL f6f78ad,floorplan,,,,,,389246,4580,1171 registers; area with the two readout buffers; sector as a black box
