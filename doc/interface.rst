@@ -262,7 +262,11 @@ start of the last BIST run, reads as four empty slots, with ``ro_valid`` high.
 A ``ttc_accept`` that arrives while a request is already pending, and that
 pending request is not being served at the same edge, is lost and counted in
 ACCEPT_OVERRUN. Accepts one crossing apart are never lost, so back-to-back
-accepts read one entry every crossing.
+accepts read one entry every crossing. The one exception is a crossing
+that ``ttc_bc0`` shortened to one cycle: its write follows the previous write
+at the next edge, which takes away that edge's read slot, so two read slots
+fall four edges apart and an accept three edges after the previous one is
+lost and counted.
 
 ``ro_bcid`` is computed from the crossing counter. Across a ``ttc_bc0`` that
 arrives when the counter does not wrap by itself, entries written before it

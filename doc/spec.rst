@@ -272,9 +272,12 @@ the registers.
    * - ``bx_first``, ``ctl_*`` in, ``bist_*`` in, ``core_rst_n``
      - 2.5 ns
      - driven by top registers in the east column, up to 0.4 mm from the sector's east edge
-   * - ``res_*``, ``ctl_ack``, ``ctl_rdata``, ``bist_fail``, ``stat_*``
+   * - ``res_*``
+     - 6.0 ns
+     - the first merge stage's comparison at the top takes about 4.4 ns after the sector's edge and the column's wire; the sector's output registers sit at its east edge and need about 1.5 ns
+   * - ``ctl_ack``, ``ctl_rdata``, ``bist_fail``, ``stat_*``
      - 4.0 ns
-     - captured by top registers in the east column after the wire and, for results, the first merge stage's comparison
+     - captured by top registers in the east column after the wire
    * - ``scan_in``, ``scan_out`` (shift)
      - 10 ns
      - the top's scan budget at 50 ns
