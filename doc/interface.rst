@@ -265,7 +265,7 @@ ACCEPT_OVERRUN. Accepts one crossing apart are never lost, so back-to-back
 accepts read one entry every crossing. The one exception is a crossing
 that ``ttc_bc0`` shortened to one cycle: its write follows the previous write
 at the next edge, which takes away that edge's read slot, so two read slots
-fall four edges apart and an accept three edges after the previous one is
+fall four edges apart and an accept three edges after the previous one can be
 lost and counted.
 
 ``ro_bcid`` is computed from the crossing counter. Across a ``ttc_bc0`` that
