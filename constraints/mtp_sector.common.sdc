@@ -49,10 +49,13 @@ set_timing_derate -late  1.05 -net_delay
 #   ctl_*,                  to 0.4 mm from the sector's east edge: about
 #   bist_*,                 0.6 ns clock to output, 1.2 ns of buffered wire
 #   core_rst_n              and 0.7 ns for skew between the two levels
-#   res_*,      4.0 ns out  captured by top registers in the east column
-#   ctl_ack,                after the same wire and, for results, the first
-#   ctl_rdata,              merge stage's rank comparison; 4.07 ns remain
-#   bist_fail,              inside the sector for the output registers
+#   res_*       6.0 ns out  the top's first merge stage compares ranks for
+#                           about 4.4 ns after the wire to the east column;
+#                           2.07 ns remain for the output registers at the
+#                           sector's east edge, which need about 1.5 ns
+#   ctl_ack,    4.0 ns out  captured by top registers in the east column
+#   ctl_rdata,              after the same wire
+#   bist_fail,
 #   stat_*
 #
 #   scan_in,    4.5 ns      outside shift mode, from the top's 2.5 ns at its
@@ -73,7 +76,12 @@ set east_inputs [get_ports {bx_first ctl_req ctl_we ctl_addr* ctl_wdata* bist_en
 set_input_delay {*}$core_edge -max 2.5 $east_inputs
 set_input_delay {*}$core_edge -min 0.0 $east_inputs
 
-# East edge: results, control, BIST and discard events
-set east_outputs [get_ports {res_valid res_word0* res_word1* ctl_ack ctl_rdata* bist_fail* stat_stale* stat_full*}]
+# East edge: results
+set result_outputs [get_ports {res_valid res_word0* res_word1*}]
+set_output_delay {*}$core_edge -max 6.0 $result_outputs
+set_output_delay {*}$core_edge -min 0.0 $result_outputs
+
+# East edge: control, BIST and discard events
+set east_outputs [get_ports {ctl_ack ctl_rdata* bist_fail* stat_stale* stat_full*}]
 set_output_delay {*}$core_edge -max 4.0 $east_outputs
 set_output_delay {*}$core_edge -min 0.0 $east_outputs

@@ -40,7 +40,11 @@ name     = ["bx_first", "ctl_req", "ctl_we", "ctl_addr", "ctl_wdata",
 input_ns = [0.0, 2.5]
 
 [[timing.port]]
-name      = ["res_*", "ctl_ack", "ctl_rdata", "bist_fail", "stat_*"]
+name      = ["res_*"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = ["ctl_ack", "ctl_rdata", "bist_fail", "stat_*"]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
