@@ -37,29 +37,13 @@ foreach bpin [[$block findBTerm {cand0_data[0]}] getBPins] {
     odb::dbBox_create $bpin $layer [expr {[$die xMax] - $width}] [$die yMin] [$die xMax] [expr {[$die yMin] + 400}]
 }
 
-# Chain 2 ending on a synchronizer's first stage: the first stage leaves
-# its own chain, which closes behind it, and is hung after chain 2's last
-# flop.
-foreach inst [$block getInsts] {
-    foreach pattern $sync_first_stage {
-        if {[string match $pattern [$inst getName]]} {
-            set stage1 $inst
-        }
+# Chain 2 ending on a synchronizer's first stage: its last flop is given
+# the name of one, as the sector itself holds no synchronizer.
+set last_net [[$block findBTerm [lindex $scan_out_ports 2]] getNet]
+foreach iterm [$last_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "Q"} {
+        [$iterm getInst] rename u_core_sync.stage1
     }
 }
-set before [[$stage1 findITerm SCD] getNet]
-set after  [[$stage1 findITerm Q] getNet]
-foreach iterm [$after getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-        $iterm disconnect
-        $iterm connect $before
-    }
-}
-set port [$block findBTerm [lindex $scan_out_ports 2]]
-set last_net [$port getNet]
-$port disconnect
-[$stage1 findITerm SCD] disconnect
-[$stage1 findITerm SCD] connect $last_net
-$port connect $after
 
 write_def $::env(BAD_DEF)
