@@ -246,15 +246,15 @@ module mtp_lane_queue #(
     // A granted head is at or before its last grant edge. The stamp of the
     // cycle that ends at the grant edge is one past the last grant stamp
     // when the entry has expired.
-    granted_entry_live : assert property (@(posedge clk) disable iff (!rst_n)
+    granted_entry_live : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         pop |-> head_valid && !past_last_grant(stamp - 5'd1, head_last_grant));
 
     // The registered expiry of the head must match its stamps.
-    head_past_exact : assert property (@(posedge clk) disable iff (!rst_n)
+    head_past_exact : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         head_valid |-> head_past == past_last_grant(stamp, head_last_grant));
 
     // A refilled head must itself be live at the next edge.
-    refill_live : assert property (@(posedge clk) disable iff (!rst_n)
+    refill_live : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         refill |-> !past_last_grant(stamp, refill_entry[GRANT_LSB +: 5]));
 
 endmodule

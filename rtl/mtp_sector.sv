@@ -461,12 +461,12 @@ module mtp_sector #(
                         grant[1] && head_bank[1] == 2'(b),
                         grant[0] && head_bank[0] == 2'(b)};
 
-        one_grant_per_bank : assert property (@(posedge core_clk) disable iff (!rst_n)
+        one_grant_per_bank : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
             $onehot0(users));
     end
 
     for (genvar l = 0; l < 2; l++) begin : g_close_check
-        no_insert_at_close : assert property (@(posedge core_clk) disable iff (!rst_n)
+        no_insert_at_close : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
             !(close && result_valid[l] && result_tag[l] == close_tag));
     end
 
