@@ -275,12 +275,19 @@ module mtp_top
     logic [11:0]  merge_bcid;
     logic         trig_clk;
 
+    logic [255:0] merge_in_words;
+
+    // Lookups already queued when a BIST run starts read the memories
+    // through their idle functional port, so every result that closes
+    // during the run is emptied here.
+    assign merge_in_words = bist_en ? '0 : result_words;
+
     // The sectors add no sector number; the merge fills it in.
     mtp_merge u_merge (
         .clk       (core_clk),
         .rst_n     (core_reset_n),
         .in_valid  (close_valid),
-        .in_words  (result_words),
+        .in_words  (merge_in_words),
         .in_bcid   (close_crossing),
         .out_valid (merge_valid),
         .out_words (merge_words),
