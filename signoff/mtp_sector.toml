@@ -65,6 +65,21 @@ driver  = "sg13g2_buf_4"
 load_ff = 10
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["res_word0[29]", "res_word0[30]", "res_word1[29]", "res_word1[30]"]
+reason = "the result's sector field is 0 in every instance, and the top fills in the sector number"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cand0_data[36]", "cand0_data[37]", "cand0_data[38]", "cand0_data[39]", "cand0_data[40]", "cand0_data[41]", "cand0_data[42]", "cand0_data[43]",
+          "cand1_data[36]", "cand1_data[37]", "cand1_data[38]", "cand1_data[39]", "cand1_data[40]", "cand1_data[41]", "cand1_data[42]", "cand1_data[43]"]
+reason = "the middle segment's bending angle takes no part in the address, which uses the outer less the inner angle"
+
+# ----------------------------------------------------------------------------
 # Macros and inserted logic
 # ----------------------------------------------------------------------------
 
