@@ -6,6 +6,6 @@ r04,aaf59ec,mtp_sector,development RTL,placement,-0.715,-2.497,-0.841,0.099,,301
 r05,cd4a3eb,mtp_sector,RTL fcd4665,synthesis,,,,,,866708,16310,2714 registers; area with the four banks
 r05,cd4a3eb,mtp_sector,RTL fcd4665,placement,0.466,0.000,-0.435,0.0995,,320788,18907,ideal clocks; 55.3 % utilization; floorplan check and equivalence pass
 r05,cd4a3eb,mtp_top,RTL f6f78ad,floorplan,,,,,,389246,4580,1171 registers; area with the two readout buffers; sector as a black box
-r06,60409a6,mtp_sector,RTL fcd4665,synthesis,,,,,,865255,16304,2714 registers; constraints of 7c5bf38 (result outputs 6.0 ns)
-r06,60409a6,mtp_sector,RTL fcd4665,placement,0.442,0.000,-0.443,0.0984,,321795,18975,ideal clocks; 55.3 % utilization; bank read +0.61 ns; grant +4.90 ns
-r06,60409a6,mtp_top,RTL f6f78ad,floorplan,,,,,,391491,4858,1171 registers; 3067.20 x 2918.16 um
+r06,f98d46c,mtp_sector,RTL of f98d46c,synthesis,,,,,,865255,16304,2714 registers; constraints of 7c5bf38 (result outputs 6.0 ns)
+r06,f98d46c,mtp_sector,RTL of f98d46c,placement,0.442,0.000,-0.443,0.0984,,321795,18975,ideal clocks; 55.3 % utilization; bank read +0.61 ns; grant +4.90 ns
+r06,f98d46c,mtp_top,RTL of f98d46c,floorplan,,,,,,391491,4858,1171 registers; 3067.20 x 2918.16 um
