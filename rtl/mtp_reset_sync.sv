@@ -35,7 +35,14 @@ module mtp_reset_sync #(
         end
     endgenerate
 
-    // Scan test drives the reset straight from its port.
-    assign rst_out_n = test_mode ? rst_in_n : stage2;
+    // Scan test drives the reset straight from its port. The select is a
+    // kit multiplexer, because synthesis built it of gates with a
+    // redundant term that left the raw reset on the functional path.
+    sg13g2_mux2_1 u_test_select (
+        .A0 (stage2),
+        .A1 (rst_in_n),
+        .S  (test_mode),
+        .X  (rst_out_n)
+    );
 
 endmodule
