@@ -281,6 +281,32 @@ the registers.
    * - ``scan_in``, ``scan_out`` (shift)
      - 10 ns
      - the top's scan budget at 50 ns
+   * - ``scan_in``, ``scan_out`` (func, bist)
+     - 4.5 ns
+     - the top's 2.5 ns at its pins plus up to 2 ns of wire to the sector; scan flops check their scan inputs in every mode
+
+The top's own budgets for the ports that the limits leave to the design
+are listed below, all counted from the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - ports
+     - budget
+     - derivation
+   * - ``ttc_bc0``, ``ttc_accept``
+     - 3.3 ns
+     - the same receivers as the candidate links
+   * - ``tms``, ``tdi``, ``tdo``
+     - 10 ns
+     - a fifth of the 50 ns test clock for the board; ``tdo`` leaves on the falling edge
+   * - ``scan_in``, ``scan_out``
+     - 10 ns in shift, 2.5 ns otherwise
+     - the tester's margin at 20 MHz; outside shift only so that no endpoint is left unconstrained
+   * - ``core_rst_n``, ``reg_rst_n``, ``trst_n``
+     - one core period
+     - asynchronous; bounded to their synchronizers by a maximum delay, hold not checked
 
 4 Top level
 ===========
