@@ -40,6 +40,8 @@ TOP_FILES     := $(SECTOR_FILES) $(TOP_RTL)
 
 SECTOR_SDC    ?= constraints/mtp_sector.func.sdc
 TOP_SDC       ?= constraints/mtp_top.func.sdc
+SECTOR_SDCS   := $(SECTOR_SDC) $(wildcard constraints/mtp_sector.common.sdc)
+TOP_SDCS      := $(TOP_SDC) $(wildcard constraints/mtp_top.common.sdc)
 
 # ------------------------------------------------------------ stage settings
 SECTOR_ENV = DESIGN=mtp_sector OUT_DIR=$(SECTOR) THREADS=$(THREADS) \
@@ -71,8 +73,8 @@ sector-check:     $(SECTOR)/floorplan_check.pass
 
 # ---------------------------------------------------------------- synthesis
 $(SECTOR)/synth.md5: STAMP_WORDS = $(SECTOR_FILES) $(THREADS)
-$(SECTOR)/synth.md5: $(SECTOR_FILES) $(SECTOR_SDC) tools/synth.tcl FORCE
-	$(call stamp,$(SECTOR_FILES) $(SECTOR_SDC) tools/synth.tcl)
+$(SECTOR)/synth.md5: $(SECTOR_FILES) $(SECTOR_SDCS) tools/synth.tcl FORCE
+	$(call stamp,$(SECTOR_FILES) $(SECTOR_SDCS) tools/synth.tcl)
 
 $(SECTOR)/synth.v: $(SECTOR)/synth.md5
 	@mkdir -p $(SECTOR)/logs
@@ -83,7 +85,7 @@ $(SECTOR)/synth.v: $(SECTOR)/synth.md5
 
 # ---------------------------------------------------------------- floorplan
 $(SECTOR)/1_floorplan.md5: $(SECTOR)/synth.v FORCE
-	$(call stamp,$^ flow/views.tcl flow/settings/mtp_sector.floorplan.tcl flow/sector_floorplan.tcl $(SECTOR_SDC))
+	$(call stamp,$^ flow/views.tcl flow/settings/mtp_sector.floorplan.tcl flow/sector_floorplan.tcl $(SECTOR_SDCS))
 
 $(SECTOR)/1_floorplan.odb: $(SECTOR)/1_floorplan.md5
 	$(SECTOR_ENV) NETLIST=$(SECTOR)/synth.v \
@@ -107,13 +109,14 @@ $(SECTOR)/3_pdn.odb: $(SECTOR)/3_pdn.md5
 
 # ---------------------------------------------------------------- placement
 $(SECTOR)/4_place.md5: $(SECTOR)/3_pdn.odb FORCE
-	$(call stamp,$^ flow/views.tcl flow/settings/mtp_sector.place.tcl flow/settings/mtp_sector.timing.tcl flow/place.tcl $(SECTOR_SDC))
+	$(call stamp,$^ flow/views.tcl flow/settings/mtp_sector.place.tcl flow/settings/mtp_sector.timing.tcl flow/place.tcl $(SECTOR_SDCS))
 
 $(SECTOR)/4_place.odb: $(SECTOR)/4_place.md5
 	$(SECTOR_ENV) INPUT_DB=$(SECTOR)/3_pdn.odb \
 	$(call pnr,flow/place.tcl,$(SECTOR)/logs/4_place.log)
 
-$(SECTOR)/4_place_timing.rpt: $(SECTOR)/4_place.odb flow/timing.tcl flow/settings/mtp_sector.timing.tcl
+$(SECTOR)/4_place_timing.rpt: $(SECTOR)/4_place.odb flow/timing.tcl flow/settings/mtp_sector.timing.tcl \
+                              $(SECTOR_SDCS)
 	$(SECTOR_ENV) INPUT_DB=$(SECTOR)/4_place.odb STAGE=4_place \
 	$(call pnr,flow/timing.tcl,$(SECTOR)/logs/4_place_timing.log)
 
@@ -184,8 +187,8 @@ top-floorplan: $(TOP)/1_floorplan.odb
 
 # The top is synthesized with the sector as a black box of its RTL ports.
 $(TOP)/synth.md5: STAMP_WORDS = $(TOP_FILES) $(THREADS)
-$(TOP)/synth.md5: $(TOP_FILES) $(TOP_SDC) tools/synth.tcl FORCE
-	$(call stamp,$(TOP_FILES) $(TOP_SDC) tools/synth.tcl)
+$(TOP)/synth.md5: $(TOP_FILES) $(TOP_SDCS) tools/synth.tcl FORCE
+	$(call stamp,$(TOP_FILES) $(TOP_SDCS) tools/synth.tcl)
 
 $(TOP)/synth.v: $(TOP)/synth.md5
 	@mkdir -p $(TOP)/logs
@@ -195,7 +198,7 @@ $(TOP)/synth.v: $(TOP)/synth.md5
 	$(call synthesize,$(TOP)/logs/synth.log)
 
 $(TOP)/1_floorplan.md5: $(TOP)/synth.v $(SECTOR)/mtp_sector.lef FORCE
-	$(call stamp,$^ flow/views.tcl flow/settings/mtp_top.floorplan.tcl flow/top_floorplan.tcl $(TOP_SDC))
+	$(call stamp,$^ flow/views.tcl flow/settings/mtp_top.floorplan.tcl flow/top_floorplan.tcl $(TOP_SDCS))
 
 $(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.md5
 	$(TOP_ENV) NETLIST=$(TOP)/synth.v \
