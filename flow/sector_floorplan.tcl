@@ -56,10 +56,9 @@ dict for {index inst} $banks {
 }
 
 # ---------------------------------------------------------------- keep-outs
-proc um_box {block dbu x0 y0 x1 y1} {
-    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] \
-        [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-    return $blockage
+proc placement_blockage {block dbu x0 y0 x1 y1} {
+    return [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
 }
 
 # A thin strip along each pin edge leaves the Metal2 pins their access. The
@@ -72,10 +71,10 @@ dict for {index inst} $banks {
     set x1 [expr {[$box xMax] / double($dbu)}]
     set y1 [expr {[$box yMax] / double($dbu)}]
     if {$index < 2} {
-        um_box $block $dbu [expr {$x0 - $halo_side}] [expr {$y0 - $halo_pin_edge}] \
+        placement_blockage $block $dbu [expr {$x0 - $halo_side}] [expr {$y0 - $halo_pin_edge}] \
             [expr {$x1 + $halo_side}] $y1
     } else {
-        um_box $block $dbu [expr {$x0 - $halo_side}] $y0 \
+        placement_blockage $block $dbu [expr {$x0 - $halo_side}] $y0 \
             [expr {$x1 + $halo_side}] [expr {$y1 + $halo_pin_edge}]
     }
 }
@@ -85,7 +84,7 @@ dict for {index inst} $banks {
 foreach {west east} {0 1 2 3} {
     set west_box [[dict get $banks $west] getBBox]
     set east_box [[dict get $banks $east] getBBox]
-    um_box $block $dbu [expr {[$west_box xMax] / double($dbu)}] [expr {[$west_box yMin] / double($dbu)}] \
+    placement_blockage $block $dbu [expr {[$west_box xMax] / double($dbu)}] [expr {[$west_box yMin] / double($dbu)}] \
         [expr {[$east_box xMin] / double($dbu)}] [expr {[$east_box yMax] / double($dbu)}]
 }
 

@@ -33,7 +33,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 lassign $core_area core_x0 core_y0 core_x1 core_y1
 
-proc um_box {block dbu x0 y0 x1 y1} {
+proc placement_blockage {block dbu x0 y0 x1 y1} {
     return [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
 }
@@ -71,7 +71,7 @@ dict for {index inst} $sectors {
 # the east column and the port strip.
 foreach index {1 2 3} {
     set box [[dict get $sectors $index] getBBox]
-    um_box $block $dbu $core_x0 [expr {[$box yMax] / double($dbu)}] \
+    placement_blockage $block $dbu $core_x0 [expr {[$box yMax] / double($dbu)}] \
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu) + $channel_height}]
 }
 
@@ -89,7 +89,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation R90 -exact
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
-    um_box $block $dbu [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - $halo_side}] \
+    placement_blockage $block $dbu [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - $halo_side}] \
         [expr {[$box xMax] / double($dbu) + $halo_pin_edge}] [expr {[$box yMax] / double($dbu) + $halo_side}]
 }
 
