@@ -6,11 +6,12 @@
 # a rail. The TopMetal1 straps are the block's supply pins, so the drop is
 # what lies below them.
 #
-#   Logic: 16 mA over 1.2 mm2, twice that in the channel, 2.7e-8 A/um2.
-#   A Metal1 rail feeds 3.78 um of row, 1.0e-7 A/um, on 0.307 ohm/um
-#   (0.135 ohm/sq at 0.44 um). Between TopMetal1 straps of one net,
-#   150.48 um apart, it drops i r L^2 / 8 = 0.09 mV. Each stack from the
-#   rail to TopMetal1 (about 8 ohm) carries 15 uA, 0.12 mV.
+#   Logic: 16 mA over the 1.07 mm2 of core outside the banks, twice that
+#   in the channel, 3.0e-8 A/um2. A Metal1 rail feeds 3.78 um of row,
+#   1.1e-7 A/um, on 0.307 ohm/um (0.135 ohm/sq at 0.44 um). Between
+#   TopMetal1 straps of one net, 150.48 um apart, it drops i r L^2 / 8 =
+#   0.10 mV. Each stack from the rail to TopMetal1 (about 8 ohm) carries
+#   17 uA, 0.14 mV.
 #
 #   Banks: a read at every cycle takes 6.9 mA (69 pJ at 120.24 MHz). The
 #   periphery pins (VDD!) lie within 38.8 um of the pin edge, so a Metal5
