@@ -783,15 +783,17 @@ module mtp_tb;
         endcase
     endfunction
 
-    // State tracker, and tdo at 0 outside the shift states
+    // State tracker, and tdo at 0 outside the shift states. The TAP stays
+    // in Test-Logic-Reset for the two edges of its reset synchronizer.
     always @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             tap_state      <= TAP_RESET;
             tck_since_trst <= 0;
         end else begin
-            if (tck_since_trst > 1 && tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && tdo !== 1'b0)
+            if (tck_since_trst > 2 && tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && tdo !== 1'b0)
                 fail($sformatf("tdo %b outside Shift-DR and Shift-IR", tdo));
-            tap_state      <= tap_next(tap_state, tms);
+            if (tck_since_trst >= 2)
+                tap_state <= tap_next(tap_state, tms);
             tck_since_trst <= tck_since_trst + 1;
         end
     end
@@ -810,11 +812,17 @@ module mtp_tb;
         data_out = tdo;
     endtask
 
-    task automatic tap_idle_clock();
+    // Run-Test/Idle from the first cycle after trst_n, held through the
+    // TAP's reset synchronizer
+    task automatic tap_idle_after_reset();
         logic ignored;
 
         scan_mark = trst_count;
-        tap_clock(1'b0, 1'b0, ignored);
+        repeat (3)
+            tap_clock(1'b0, 1'b0, ignored);
+        #1;
+        if (tap_state != TAP_IDLE)
+            fail("TAP not in Run-Test/Idle three clocks after trst_n");
     endtask
 
     task automatic tap_reset_by_tms();
@@ -1495,7 +1503,7 @@ module mtp_tb;
                 trst_n = 1'b1;
             end
         join
-        tap_idle_clock();
+        tap_idle_after_reset();
         tap_check_idcode();
         cycles(30);
     endtask
@@ -1788,7 +1796,7 @@ module mtp_tb;
         trst_n = 1'b0;
         #100.0;
         trst_n = 1'b1;
-        tap_idle_clock();
+        tap_idle_after_reset();
         tap_check_idcode();
         cycles(300);
         reg_expect(ADDR_MBIST_STATUS, 0);
