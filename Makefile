@@ -14,6 +14,7 @@ SECTOR        := build/mtp_sector
 TOP           := build/mtp_top
 
 include tools/tools.mk
+include checks/checks.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE
@@ -203,6 +204,8 @@ $(TOP)/1_floorplan.md5: $(TOP)/synth.v $(SECTOR)/mtp_sector.lef FORCE
 $(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.md5
 	$(TOP_ENV) NETLIST=$(TOP)/synth.v \
 	$(call pnr,flow/top_floorplan.tcl,$(TOP)/logs/1_floorplan.log)
+
+include flow/top.mk
 
 # ============================================================================
 # CI
