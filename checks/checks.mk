@@ -51,3 +51,27 @@ current-density-bad:
 	@echo "current density fails on the overloaded strap as it should"
 
 .PHONY: current-density current-density-bad
+
+# ============================================================================
+# TopMetal2 spacing
+# ============================================================================
+
+topmetal2-spacing:
+	@mkdir -p $(CHECKS)/topmetal2
+	@python3 checks/topmetal2_spacing.py $(call final_gds,mtp_top) > $(CHECKS)/topmetal2/mtp_top.log 2>&1; \
+	status=$$?; cat $(CHECKS)/topmetal2/mtp_top.log; exit $$status
+
+# One 3 um line 4 um beside a 10 um strap over 100 um, and two pairs that
+# keep the rule: a shorter run and two narrow lines
+topmetal2-spacing-bad:
+	@mkdir -p $(CHECKS)/topmetal2
+	@python3 tests/cases/topmetal2_bad.py $(CHECKS)/topmetal2/bad.gds
+	@if python3 checks/topmetal2_spacing.py $(CHECKS)/topmetal2/bad.gds > $(CHECKS)/topmetal2/bad.log 2>&1; then \
+	    cat $(CHECKS)/topmetal2/bad.log; echo "topmetal2 spacing passed the broken lines"; exit 1; \
+	fi
+	@grep -q 'FAIL (1 places' $(CHECKS)/topmetal2/bad.log || \
+	    { cat $(CHECKS)/topmetal2/bad.log; echo "topmetal2 spacing did not find exactly the one broken pair"; exit 1; }
+	@grep '^  space' $(CHECKS)/topmetal2/bad.log
+	@echo "topmetal2 spacing fails on the broken lines as it should"
+
+.PHONY: topmetal2-spacing topmetal2-spacing-bad
