@@ -8,10 +8,16 @@ SIGNOFF_OUT   := build/signoff
 LEF_DIR       := $(PLATFORM)/lef
 CHECK_LEFS    := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 
-# Final views of each level
-final_def      = build/$(1)/final.def
-final_gds      = build/$(1)/final.gds
-final_netlist  = build/$(1)/final.v
+# Final views of each level. Each can be pointed at an earlier stage's
+# view on make's command line, such as FINAL_DEF_mtp_sector=build/mtp_sector/4_place.def.
+FINAL_DEF_mtp_sector     ?= $(SECTOR)/final.def
+FINAL_DEF_mtp_top        ?= $(TOP)/final.def
+FINAL_GDS_mtp_top        ?= $(TOP)/final.gds
+FINAL_NETLIST_mtp_sector ?= $(SECTOR)/final.v
+FINAL_NETLIST_mtp_top    ?= $(TOP)/final.v
+final_def      = $(FINAL_DEF_$(1))
+final_gds      = $(FINAL_GDS_$(1))
+final_netlist  = $(FINAL_NETLIST_$(1))
 level_lefs     = $(CHECK_LEFS) $(if $(filter mtp_top,$(1)),$(SECTOR)/mtp_sector.lef)
 
 # ============================================================================
@@ -34,7 +40,7 @@ current-density:
 	        lefs="$$lefs --lef $$lef"; \
 	    done; \
 	    python3 checks/current_density.py --tech-lef $(TECH_LEF) $$lefs \
-	        --def build/$$level/final.def $$currents > $$log 2>&1 || failed=1; \
+	        --def $$([ $$level = mtp_top ] && echo $(call final_def,mtp_top) || echo $(call final_def,mtp_sector)) $$currents > $$log 2>&1 || failed=1; \
 	    grep -v '^Warning' $$log; \
 	done; \
 	exit $$failed
@@ -75,3 +81,37 @@ topmetal2-spacing-bad:
 	@echo "topmetal2 spacing fails on the broken lines as it should"
 
 .PHONY: topmetal2-spacing topmetal2-spacing-bad
+
+# ============================================================================
+# Outline: the sector's utilization and shape, the top's channels
+# ============================================================================
+
+# $(call outline,LEVEL,DEF,LEFS,LOG)
+outline = LEVEL=$(1) DEF_FILE=$(2) LEF_FILES="$(3)" \
+          openroad -no_init -no_splash -exit checks/outline.tcl > $(4) 2>&1; \
+          status=$$?; grep -v '^\[INFO' $(4); \
+          [ $$status -eq 0 ] && [ "$$(tail -1 $(4))" = "outline: PASS" ]
+
+outline:
+	@mkdir -p $(CHECKS)/outline
+	@failed=0; \
+	$(call outline,mtp_sector,$(call final_def,mtp_sector),$(call level_lefs,mtp_sector),$(CHECKS)/outline/mtp_sector.log) || failed=1; \
+	$(call outline,mtp_top,$(call final_def,mtp_top),$(call level_lefs,mtp_top),$(CHECKS)/outline/mtp_top.log) || failed=1; \
+	exit $$failed
+
+# A square sector at 15 % and a top with a 40 um channel
+outline-bad:
+	@mkdir -p $(CHECKS)/outline
+	@if $(call outline,mtp_sector,tests/cases/outline_bad/sector.def,$(CHECK_LEFS),$(CHECKS)/outline/bad_sector.log); then \
+	    echo "outline passed the square sector"; exit 1; \
+	fi
+	@if $(call outline,mtp_top,tests/cases/outline_bad/top.def,$(TECH_LEF) tests/cases/outline_bad/sector.lef,$(CHECKS)/outline/bad_top.log); then \
+	    echo "outline passed the wide channel"; exit 1; \
+	fi
+	@grep -q '^FAIL utilization' $(CHECKS)/outline/bad_sector.log && \
+	 grep -q '^FAIL aspect' $(CHECKS)/outline/bad_sector.log && \
+	 grep -q '^FAIL channel: u_sector1 to u_sector2 40.00' $(CHECKS)/outline/bad_top.log || \
+	    { echo "outline missed a broken rule"; exit 1; }
+	@echo "outline fails on the square sector and the wide channel as it should"
+
+.PHONY: outline outline-bad
