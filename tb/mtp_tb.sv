@@ -43,9 +43,9 @@ module mtp_tb;
     // Design under test
     // ========================================================================
 
-    logic         core_rst_n = 1'b0;
-    logic         reg_rst_n  = 1'b0;
-    logic         trst_n     = 1'b0;
+    logic         core_rst_n = 1'b1;
+    logic         reg_rst_n  = 1'b1;
+    logic         trst_n     = 1'b1;
 
     logic [71:0]  cand_data [8];
     logic         cand_valid [8];
@@ -920,7 +920,9 @@ module mtp_tb;
             @(cycle_done);
     endtask
 
+    // The resets fall after time 0, so that asynchronous clears see an edge
     task automatic start_up();
+        #1;
         core_rst_n = 1'b0;
         reg_rst_n  = 1'b0;
         trst_n     = 1'b0;
