@@ -1,0 +1,34 @@
+# ============================================================================
+# poppy.mk   top-level testbench in the four-state simulator
+# ============================================================================
+
+# Needs BENCH_SOURCES, BENCH_RUNS, SRAM_MODELS and CORE_PERIOD from tb/bench.mk.
+POPPY         ?= poppy
+POPPY_THREADS ?= 3
+POPPY_DIR     := build/bench/poppy
+
+$(POPPY_DIR)/files.f: $(BENCH_SOURCES)
+	@mkdir -p $(POPPY_DIR)
+	@{ echo "+define+FUNCTIONAL"; echo "-I$(SRAM_MODELS)"; \
+	   for file in $(BENCH_SOURCES); do echo "$$file"; done; } > $@
+
+# Same pass rule as the Verilator runs, and poppy's own exit status
+bench-poppy: $(POPPY_DIR)/files.f
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    name=$${run%%.*}; args="+test=$$name"; seed=1; \
+	    case $$run in *.*) seed=$${run#*.}; args="$$args +seed=$$seed";; esac; \
+	    log=$(POPPY_DIR)/$$run.log; \
+	    $(POPPY) sim -f $(POPPY_DIR)/files.f --top mtp_tb --seed $$seed --threads $(POPPY_THREADS) \
+	        --cache $(POPPY_DIR)/cache $$args +period_ns=$(CORE_PERIOD) > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	        passed=$$((passed + 1)); echo "pass  $$args  ($$log)"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL  $$args  ($$log)"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: bench-poppy
