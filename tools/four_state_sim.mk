@@ -1,5 +1,5 @@
 # ============================================================================
-# poppy.mk   top-level testbench in the four-state simulator
+# four_state_sim.mk   top-level testbench in the four-state simulator
 # ============================================================================
 
 # Needs BENCH_SOURCES, BENCH_RUNS, SRAM_MODELS and CORE_PERIOD from tb/bench.mk.
