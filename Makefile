@@ -14,6 +14,8 @@ SECTOR        := build/mtp_sector
 TOP           := build/mtp_top
 
 include tools/tools.mk
+include tb/bench.mk
+include tools/four_state_sim.mk
 include checks/checks.mk
 
 .DELETE_ON_ERROR:
