@@ -34,7 +34,7 @@ Figure                 Value          Path
 =====================  =============  ==================================
 Setup WNS              +0.442 ns      address generation B, fy fraction
 Setup TNS              0.000 ns
-Hold WNS               -0.443 ns      BIST collar to bank 3 A_BM
+Hold WNS               -0.443 ns      BIST collar to bank 3 A_BIST_DIN
 Bank read (worst)      +0.61 ns       bank 0 A_DOUT[3] to bank_data[3]
 Bank read (others)     +0.69 to 0.83  banks 2, 1 and 3
 Grant (worst)          +4.90 ns       control request to bank 1 A_MEN
