@@ -1065,6 +1065,7 @@ module mtp_tb;
         $display("workload: %0d candidates over %0d crossings, %0d discarded", sent_count, crossing_count, discards);
         print_figure("candidates_per_crossing", per_crossing);
         $display("FIGURE latency_cycles %0d", max_latency);
+        $display("FIGURE max_latency_cycles %0d", max_latency);
         if (sent_count != 24 * crossing_count)
             fail($sformatf("workload sent %0d candidates, expected %0d", sent_count, 24 * crossing_count));
         if (discards != 0)
