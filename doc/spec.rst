@@ -457,3 +457,11 @@ the north and south margins join them to six taps per rail at 1/6, 1/2 and
 
 The plan estimates 17,000 cells a sector and 11,000 for the top's own
 logic, 79,000 in all. Measured counts are recorded in the runs table.
+
+The first synthesis gave 16,304 cells a sector with QUEUE_DEPTH at 8, and
+4,858 cells for the top's own logic (run r06), 70,074 in all. The sector is
+4% under its estimate. The top's own logic is 56% under it, mainly because
+the merge, readout and register file map to fewer cells than planned and
+the BIST comparison sits in each sector's collar. Nothing is padded to
+reach the estimate, so the planned size of the top's own logic is
+corrected to the measured count.
