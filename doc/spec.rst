@@ -460,8 +460,6 @@ logic, 79,000 in all. Measured counts are recorded in the runs table.
 
 The first synthesis gave 16,304 cells a sector with QUEUE_DEPTH at 8, and
 4,858 cells for the top's own logic (run r06), 70,074 in all. The sector is
-4% under its estimate. The top's own logic is 56% under it, mainly because
-the merge, readout and register file map to fewer cells than planned and
-the BIST comparison sits in each sector's collar. Nothing is padded to
-reach the estimate, so the planned size of the top's own logic is
-corrected to the measured count.
+4% under its estimate and the top's own logic 56% under it, with every
+unit of the plan built. Nothing is padded to reach the estimate, so the
+planned size of the top's own logic is corrected to the measured count.
