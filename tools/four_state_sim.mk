@@ -32,3 +32,10 @@ bench-poppy: $(POPPY_DIR)/files.f
 	[ $$failed -eq 0 ]
 
 .PHONY: bench-poppy
+
+# ------------------------------------------------------------ gate netlists
+# $(call gate_simulate,FILELIST,TOP,LOG,ARGUMENTS) runs a gate netlist with
+# the kit's cell models. Their specify blocks are left out, so the run is
+# zero-delay and the timing checks are sign-off's.
+gate_simulate = $(POPPY) sim -nospecify -f $(1) --top $(2) --threads $(POPPY_THREADS) \
+                --cache $(dir $(1))cache $(4) > $(3) 2>&1
