@@ -115,3 +115,230 @@ outline-bad:
 	@echo "outline fails on the square sector and the wide channel as it should"
 
 .PHONY: outline outline-bad
+
+# ============================================================================
+# Flat timing and clock arrival across both levels
+# ============================================================================
+
+CHECK_THREADS    := 3
+FLAT_MODES       := func shift bist
+FLAT_CORNERS     := slow fast
+FLAT_LIBS_slow   := $(LIB_SLOW) $(SRAM_LIB_SLOW)
+FLAT_LIBS_fast   := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+SECTOR_INSTANCES := u_sector0 u_sector1 u_sector2 u_sector3
+
+# Parasitics of each level as sign-off extracts them from its final layout,
+# one file a corner
+PARASITICS_mtp_sector ?= $(SIGNOFF_OUT)/mtp_sector/parasitics
+PARASITICS_mtp_top    ?= $(SIGNOFF_OUT)/mtp_top/parasitics
+
+# $(call flat_session,MODE,CORNER,LOG) times one mode at one corner
+flat_session = CORNER=$(2) MODE=$(1) THREADS=$(CHECK_THREADS) LIB_FILES="$(FLAT_LIBS_$(2))" \
+    NETLISTS="$(call final_netlist,mtp_sector) $(call final_netlist,mtp_top)" TOP_MODULE=mtp_top \
+    SDC_FILE=constraints/mtp_top.$(1).sdc REPORT=$(CHECKS)/flat/$(1).$(2).rpt \
+    SPEF_FILES="top=$(PARASITICS_mtp_top)/$(2).spef $(foreach instance,$(SECTOR_INSTANCES),$(instance)=$(PARASITICS_mtp_sector)/$(2).spef)" \
+    sta -no_init -no_splash -exit checks/flat_timing.tcl > $(3) 2>&1
+
+# $(call verdicts,CHECK,LOGS) prints each log's verdict and fails unless all pass
+verdicts = failed=0; \
+    for log in $(2); do \
+        line=$$(grep -h -E '^$(1): (PASS|FAIL)|: cannot run:' $$log 2> /dev/null | head -1); \
+        [ -n "$$line" ] || line="$(1): FAIL (no verdict in $$log)"; \
+        echo "$$line"; \
+        case "$$line" in "$(1): PASS"*) ;; *) failed=1 ;; esac; \
+    done; \
+    [ $$failed -eq 0 ]
+
+FLAT_LOGS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat/$(mode).$(corner).log))
+
+# Every mode at both corners, one session each
+flat-sessions:
+	@mkdir -p $(CHECKS)/flat
+	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	    $(call flat_session,$(mode),$(corner),$(CHECKS)/flat/$(mode).$(corner).log); ))true
+
+flat-timing: flat-sessions
+	@grep -h '^slack' $(FLAT_LOGS) 2> /dev/null; \
+	$(call verdicts,flat timing,$(FLAT_LOGS))
+
+clock-skew: flat-sessions
+	@for log in $(FLAT_LOGS); do \
+	    grep -h -E '^(FAIL|clock slew:)|  registers  ' $$log 2> /dev/null | sed "s|^|$$(basename $$log .log)  |"; \
+	done; \
+	$(call verdicts,clock skew,$(FLAT_LOGS))
+
+# Two copies of a small partition between top registers, each with its own
+# parasitics: lightly loaded, with a 3 pF output, with a 2 ns clock wire,
+# and one whose file is missing
+FLAT_CASE := tests/cases/flat_timing_bad
+
+# $(call flat_case,SECOND_SPEF,SDC,LOG)
+flat_case = CORNER=slow MODE=case THREADS=1 LIB_FILES="$(LIB_SLOW)" \
+    NETLISTS="$(FLAT_CASE)/block.v $(FLAT_CASE)/top.v" TOP_MODULE=flat_top SDC_FILE=$(2) \
+    REPORT=$(basename $(3)).rpt \
+    SPEF_FILES="top=$(FLAT_CASE)/top.spef u_block0=$(FLAT_CASE)/block.spef u_block1=$(1)" \
+    sta -no_init -no_splash -exit checks/flat_timing.tcl > $(3) 2>&1
+
+flat-timing-bad:
+	@mkdir -p $(CHECKS)/flat_bad
+	@$(call flat_case,$(FLAT_CASE)/block.spef,$(FLAT_CASE)/constraints.sdc,$(CHECKS)/flat_bad/light.log); \
+	grep -q '^flat timing: PASS' $(CHECKS)/flat_bad/light.log || \
+	    { cat $(CHECKS)/flat_bad/light.log; echo "flat timing failed the lightly loaded case"; exit 1; }
+	@$(call flat_case,$(FLAT_CASE)/block_loaded.spef,$(FLAT_CASE)/constraints.sdc,$(CHECKS)/flat_bad/loaded.log); \
+	grep -q '^flat timing: FAIL' $(CHECKS)/flat_bad/loaded.log || \
+	    { cat $(CHECKS)/flat_bad/loaded.log; echo "flat timing passed the loaded output"; exit 1; }
+	@grep -h '^slack' $(CHECKS)/flat_bad/loaded.log
+	@if $(call flat_case,$(FLAT_CASE)/absent.spef,$(FLAT_CASE)/constraints.sdc,$(CHECKS)/flat_bad/absent.log); then \
+	    cat $(CHECKS)/flat_bad/absent.log; echo "flat timing ran without the second partition's parasitics"; exit 1; \
+	fi
+	@grep -h 'cannot run' $(CHECKS)/flat_bad/absent.log
+	@echo "flat timing fails on the loaded output and the missing parasitics as it should"
+
+clock-skew-bad:
+	@mkdir -p $(CHECKS)/flat_bad
+	@$(call flat_case,$(FLAT_CASE)/block_late_clock.spef,$(FLAT_CASE)/constraints.sdc,$(CHECKS)/flat_bad/late_clock.log); \
+	grep -q '^clock skew: FAIL' $(CHECKS)/flat_bad/late_clock.log && \
+	grep -q '^FAIL skew clock u_block1/capture/CLK' $(CHECKS)/flat_bad/late_clock.log || \
+	    { cat $(CHECKS)/flat_bad/late_clock.log; echo "clock skew passed the late clock"; exit 1; }
+	@grep -h '^FAIL skew' $(CHECKS)/flat_bad/late_clock.log
+	@$(call flat_case,$(FLAT_CASE)/block_late_clock.spef,$(FLAT_CASE)/clock_slew.sdc,$(CHECKS)/flat_bad/clock_slew.log); \
+	grep -q '^FAIL clock slew u_block1/capture/CLK' $(CHECKS)/flat_bad/clock_slew.log && \
+	grep -q '^clock skew: FAIL' $(CHECKS)/flat_bad/clock_slew.log || \
+	    { cat $(CHECKS)/flat_bad/clock_slew.log; echo "clock slew passed the slow clock edge"; exit 1; }
+	@grep -h '^FAIL clock slew' $(CHECKS)/flat_bad/clock_slew.log
+	@echo "clock skew fails on the late clock and the slow clock edge as it should"
+
+.PHONY: flat-sessions flat-timing clock-skew flat-timing-bad clock-skew-bad
+
+# ============================================================================
+# Gate-level simulation of the final netlists
+# ============================================================================
+
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+GATE_MODELS := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+               $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+level_netlists = $(call final_netlist,mtp_sector) $(if $(filter mtp_top,$(1)),$(call final_netlist,mtp_top))
+
+# $(call gate_files,FILELIST,FILES,DEFINES)
+gate_files = mkdir -p $(dir $(1)); \
+    { echo "+define+FUNCTIONAL"; $(foreach define,$(3),echo "+define+$(define)";) \
+      echo "-I$(SRAM_MODELS)"; echo "-I$(dir $(1))"; \
+      for file in $(GATE_MODELS) $(2); do echo "$$file"; done; } > $(1)
+
+# $(call require_files,CHECK,FILES) names every missing file and fails
+require_files = missing=""; \
+    for file in $(2); do [ -f "$$file" ] || missing="$$missing $$file"; done; \
+    [ -z "$$missing" ] || { echo "$(1): cannot run: missing$$missing"; false; }
+
+# $(call gate_run,CHECK,FILELIST,TOP,LOG,ARGUMENTS) passes on the
+# simulator's exit status and the bench's last verdict line
+gate_run = $(call gate_simulate,$(2),$(3),$(4),$(5)); status=$$?; \
+    grep -E '^(FAIL|chain |control |MBIST_STATUS)' $(4); \
+    verdict=$$(grep -E '^[a-z ]+: (PASS|FAIL)' $(4) | tail -1); \
+    [ -n "$$verdict" ] || verdict="$(1): FAIL (no verdict in $(4))"; \
+    echo "$$verdict"; \
+    [ $$status -eq 0 ] && case "$$verdict" in *": PASS"*) true ;; *) false ;; esac
+
+# ============================================================================
+# Scan shift through every chain
+# ============================================================================
+
+SCAN_CHAINS_mtp_sector := 4
+SCAN_CHAINS_mtp_top    := 20
+
+# $(call scan_shift,LEVEL,NETLISTS,DIR,DEFINES): chain lengths traced in
+# the netlist, then a shift of that many cycles through each chain
+scan_shift = mkdir -p $(3); \
+    { $(call require_files,scan shift $(1),$(2)); } && \
+    { yosys -q -l $(3)/netlist.log -p "read_liberty -lib $(LIB_SLOW); read_liberty -lib $(SRAM_LIB_SLOW); \
+          read_verilog $(2); hierarchy -top $(1); opt_clean; write_json $(3)/netlist.json" > /dev/null 2>&1 || \
+      { echo "scan shift $(1): cannot run: the netlist does not read ($(3)/netlist.log)"; false; }; } && \
+    { python3 checks/scan_chains.py --json $(3)/netlist.json --top $(1) --chains $(SCAN_CHAINS_$(1)) \
+          --include $(3)/chains.svh > $(3)/chains.log 2>&1; status=$$?; cat $(3)/chains.log; [ $$status -eq 0 ]; } && \
+    { $(call gate_files,$(3)/files.f,$(2) checks/sim/scan_shift_tb.sv,$(4)); \
+      $(call gate_run,scan shift,$(3)/files.f,scan_shift_tb,$(3)/shift.log); }
+
+scan-shift:
+	@failed=0; \
+	$(call scan_shift,mtp_sector,$(call level_netlists,mtp_sector),$(CHECKS)/scan/mtp_sector,) || failed=1; \
+	$(call scan_shift,mtp_top,$(call level_netlists,mtp_top),$(CHECKS)/scan/mtp_top,TOP_LEVEL) || failed=1; \
+	[ $$failed -eq 0 ] && echo "scan shift: PASS (both levels)" || { echo "scan shift: FAIL"; false; }
+
+# The sector netlist with chain 1's first flop held out of shift, and with
+# chain 3 cut at its first flop
+scan-shift-bad:
+	@mkdir -p $(CHECKS)/scan_bad
+	@python3 tests/cases/scan_chain_bad.py $(call final_netlist,mtp_sector) \
+	    $(CHECKS)/scan_bad/enable.v $(CHECKS)/scan_bad/cut.v
+	@if $(call scan_shift,mtp_sector,$(CHECKS)/scan_bad/enable.v,$(CHECKS)/scan_bad/enable,); then \
+	    echo "scan shift passed the flop held out of shift"; exit 1; \
+	fi; \
+	grep -q '^FAIL chain 1:' $(CHECKS)/scan_bad/enable/shift.log && \
+	[ $$(grep -c '^FAIL chain' $(CHECKS)/scan_bad/enable/shift.log) -eq 1 ] || \
+	    { echo "scan shift did not find chain 1 alone"; exit 1; }
+	@if $(call scan_shift,mtp_sector,$(CHECKS)/scan_bad/cut.v,$(CHECKS)/scan_bad/cut,); then \
+	    echo "scan shift passed the cut chain"; exit 1; \
+	fi; \
+	grep -q '^FAIL mtp_sector: the chain from scan_in\[3\] ends after 0 flops' $(CHECKS)/scan_bad/cut/chains.log || \
+	    { echo "scan shift did not find the cut in chain 3"; exit 1; }
+	@echo "scan shift fails on the held flop and the cut chain as it should"
+
+.PHONY: scan-shift scan-shift-bad
+
+# ============================================================================
+# Control outputs known after reset
+# ============================================================================
+
+RESET_DIR := $(CHECKS)/reset_outputs
+
+# $(call reset_outputs,NETLISTS,DIR)
+reset_outputs = mkdir -p $(2); \
+    { $(call require_files,reset outputs,$(1)); } && \
+    { $(call gate_files,$(2)/files.f,$(1) checks/sim/top_gate_tb.sv,); \
+      $(call gate_run,reset outputs,$(2)/files.f,top_gate_tb,$(2)/reset.log,+check=reset); }
+
+reset-outputs:
+	@$(call reset_outputs,$(call level_netlists,mtp_top),$(RESET_DIR))
+
+# The top netlist with trig_valid cut from its driver
+reset-outputs-bad:
+	@mkdir -p $(RESET_DIR)/bad
+	@$(call require_files,reset outputs,$(call final_netlist,mtp_top))
+	@python3 tests/cases/reset_outputs_bad.py $(call final_netlist,mtp_top) $(RESET_DIR)/bad/mtp_top.v
+	@if $(call reset_outputs,$(call final_netlist,mtp_sector) $(RESET_DIR)/bad/mtp_top.v,$(RESET_DIR)/bad); then \
+	    echo "reset outputs passed the undriven trig_valid"; exit 1; \
+	fi; \
+	grep -q '^FAIL cycle 300 after reset: trig_valid z' $(RESET_DIR)/bad/reset.log || \
+	    { echo "reset outputs did not name trig_valid"; exit 1; }
+	@echo "reset outputs fails on the undriven trig_valid as it should"
+
+.PHONY: reset-outputs reset-outputs-bad
+
+# ============================================================================
+# Memory BIST of all 18 macros
+# ============================================================================
+
+MBIST_DIR := $(CHECKS)/mbist
+
+# $(call mbist,DIR,DEFINES)
+mbist = mkdir -p $(1); \
+    { $(call require_files,mbist,$(call level_netlists,mtp_top)); } && \
+    { $(call gate_files,$(1)/files.f,$(call level_netlists,mtp_top) checks/sim/top_gate_tb.sv,$(2)); \
+      $(call gate_run,mbist,$(1)/files.f,top_gate_tb,$(1)/bist.log,+check=bist); }
+
+mbist:
+	@$(call mbist,$(MBIST_DIR),)
+
+# One read data bit of sector 2's bank 1 stuck at 1
+mbist-bad:
+	@if $(call mbist,$(MBIST_DIR)/bad,INJECT_FAULT); then \
+	    echo "mbist passed the stuck read data bit"; exit 1; \
+	fi; \
+	grep -q '^FAIL macro sector 2 bank 1 (bit 9)' $(MBIST_DIR)/bad/bist.log && \
+	[ $$(grep -c '^FAIL macro' $(MBIST_DIR)/bad/bist.log) -eq 1 ] || \
+	    { echo "mbist did not report sector 2 bank 1 alone"; exit 1; }
+	@echo "mbist fails on the stuck bit in sector 2 bank 1 as it should"
+
+.PHONY: mbist mbist-bad

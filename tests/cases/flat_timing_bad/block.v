@@ -1,0 +1,14 @@
+// ============================================================================
+// block.v   small partition: a register between two ports
+// ============================================================================
+
+module flat_block (clock, data_in, data_out);
+    input  clock;
+    input  data_in;
+    output data_out;
+
+    wire   stored;
+
+    sg13g2_dfrbpq_1 capture (.CLK(clock), .D(data_in), .RESET_B(1'b1), .Q(stored));
+    sg13g2_buf_1    driver  (.A(stored), .X(data_out));
+endmodule
