@@ -342,3 +342,53 @@ mbist-bad:
 	@echo "mbist fails on the stuck bit in sector 2 bank 1 as it should"
 
 .PHONY: mbist mbist-bad
+
+# ============================================================================
+# Whole sign-off
+# ============================================================================
+
+SIGNOFF_BUILD  := sector-gds sector-views top-gds
+SIGNOFF_RUNS   := mtp_sector mtp_top
+PROJECT_CHECKS := flat-timing clock-skew scan-shift reset-outputs mbist \
+                  current-density topmetal2-spacing outline
+
+# Both levels to GDS, sign-off's whole run of each, then every project
+# check. Each step runs even when one before it failed, and the summary
+# gives one line a step.
+signoff:
+	@mkdir -p $(CHECKS)/summary
+	@$(MAKE) --no-print-directory $(SIGNOFF_BUILD) > $(CHECKS)/summary/build.log 2>&1 || \
+	    { tail -20 $(CHECKS)/summary/build.log; echo "signoff: FAIL (the build stopped, $(CHECKS)/summary/build.log)"; exit 1; }
+	@for level in $(SIGNOFF_RUNS); do \
+	    log=$(CHECKS)/summary/signoff_$$level.log; \
+	    signoff run signoff/$$level.toml > $$log 2>&1; \
+	    echo "$$? $$(tail -1 $$log)" > $(CHECKS)/summary/signoff_$$level.status; \
+	done
+	@for check in $(PROJECT_CHECKS); do \
+	    log=$(CHECKS)/summary/$$check.log; \
+	    $(MAKE) --no-print-directory $$check > $$log 2>&1; \
+	    echo "$$?" > $(CHECKS)/summary/$$check.status; \
+	done
+	@passed=0; failed=0; \
+	for level in $(SIGNOFF_RUNS); do \
+	    read status verdict < $(CHECKS)/summary/signoff_$$level.status; \
+	    if [ "$$status" -eq 0 ]; then result=pass; passed=$$((passed + 1)); \
+	    else result=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-5s %-20s %s\n' $$result "signoff $$level" "$$verdict"; \
+	done; \
+	for check in $(PROJECT_CHECKS); do \
+	    log=$(CHECKS)/summary/$$check.log; \
+	    if [ "$$(cat $(CHECKS)/summary/$$check.status)" -eq 0 ]; then result=pass; passed=$$((passed + 1)); \
+	    else result=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-5s %-20s %s\n' $$result $$check "$$log"; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Every project check's bad case
+CHECKS_BAD := $(addsuffix -bad,$(PROJECT_CHECKS))
+
+checks-bad: $(CHECKS_BAD)
+	@echo "every project check fails on its bad case"
+
+.PHONY: signoff checks-bad
