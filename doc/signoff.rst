@@ -1,0 +1,217 @@
+==========================================
+Lenana-MTP Sign-off
+==========================================
+
+1 Sign-off
+==========
+
+Both levels of Lenana-MTP are signed off by the installed ``signoff``
+command, one whole run for the sector partition and one for the top level,
+each with its own configuration and the specification's locked limits. The
+project adds eight checks of its own for what that command does not judge:
+timing and clock arrival across the hierarchy, the scan chains, the state of
+the control outputs after reset, the memory BIST, supply current density,
+TopMetal2 spacing beside wide lines and the floorplan's outline.
+
+``make signoff`` runs every step from a clean checkout, in this order:
+
+1. both levels are built to GDS, with the sector's timing views
+   (``sector-gds``, ``sector-views`` and ``top-gds``);
+2. the sign-off command runs whole on the sector, then on the top, each into
+   its default folder under ``build/signoff``;
+3. each project check of section 2 runs.
+
+A step runs even when one before it failed, except that a build that stops
+ends the target at once. One summary line is printed for each sign-off run
+and each check, and the target fails if any of them failed. A sign-off run
+passes with the verdict PASS or OPEN, since OPEN means that every failure
+stands on the pending list. A failure of a project check is listed in the
+pending list under a key without a colon, with its figure.
+
+Every project check fails where it cannot run: a missing netlist, layout or
+parasitics file, a netlist that does not read, a simulation without a
+verdict line or a timing session that timed no path ends the check with a
+failure that names the cause. Each check has a bad case in ``tests/cases``
+and a make target named after the check with ``-bad`` appended, which passes
+only if the check fails on that case in the expected way. ``make
+checks-bad`` runs all eight.
+
+2 Project checks
+================
+
+2.1 Summary
+-----------
+
+The checks, their limits and the source of each limit are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - target
+     - limit
+     - source
+   * - ``flat-timing``
+     - setup and hold slack at least 0 ns
+     - Lenana-MTP Specification, section 2: three modes at the slow and the
+       fast corner, with the uncertainty and variation given there
+   * - ``clock-skew``
+     - every register's clock within 3 % of the period or 0.5 ns of its
+       clock's mean arrival, whichever is larger
+     - the sign-off command's window for registers on port paths in a
+       design with macros, applied to every register of both levels
+   * - ``scan-shift``
+     - every chain shifts in exactly its traced length, 4 chains in the
+       sector and 20 at the top
+     - Lenana-MTP Interface Specification, section 9
+   * - ``reset-outputs``
+     - control outputs at 0 or 1 from cycle 300 to 500 after reset
+     - Lenana-MTP Interface Specification, section 8
+   * - ``mbist``
+     - a run completes and reports no failing macro of the 18
+     - Lenana-MTP Interface Specification, sections 6.2 and 11
+   * - ``current-density``
+     - 70 % of the technology LEF's DC limit in every supply wire and via
+     - Lenana-MTP Specification, section 9
+   * - ``topmetal2-spacing``
+     - 5 um beside a TopMetal2 line wider than 5 um over a run of more
+       than 50 um
+     - Lenana-MTP Specification, section 9 (the kit's rule TM2.bR)
+   * - ``outline``
+     - sector utilization 45 to 60 %, sector aspect 3.5 to 4.5, channels
+       between sectors 0 to 30 um
+     - Lenana-MTP Specification, section 7
+
+2.2 Flat timing
+---------------
+
+The top's final netlist is linked with the sector's final netlist, so that
+each of the four instances holds the sector's own gates. The top's
+parasitics are read for the top, and the sector's for each instance by its
+path (``u_sector0`` to ``u_sector3``). Both come from the sign-off command's
+extraction of each level's final layout, one file per corner, so the check
+needs a whole sign-off run of both levels before it. Each of the modes
+``func``, ``shift`` and ``bist`` is timed with the top's constraints of that
+mode at the slow corner (1.08 V, 125 C) and at the fast corner (1.32 V,
+-40 C; the memory's fast view is characterized at -55 C), in a session of
+its own with one corner loaded. The check fails on a negative setup or hold
+slack in any of the six sessions, and on any driver without parasitics.
+Worst and total slack are printed for each session, and the worst paths are
+written beside the log.
+
+Pulse width and the electrical limits are not judged here, since the
+sign-off command judges them on each level. Crosstalk is not analysed.
+
+The bad case is a top with two copies of a small partition between two
+registers. With light parasitics on both copies the check must pass. With
+3 pF on the second copy's output it must fail on setup, and with the second
+copy's parasitics file missing it must fail as one that cannot run.
+
+2.3 Clock arrival and clock slew
+--------------------------------
+
+The same sessions give the late arrival of each clock at every register
+that its rising edge triggers, in the four sectors and at the top. For each
+clock, the mean, least and greatest arrival are printed for each level and
+for all registers together, and the check fails if any register lies
+further from the mean than the window. The window is the larger of 3 % of
+the clock's period in that mode and 0.5 ns, which is the sign-off command's
+window for registers on port paths in a design with macros. In the flat
+view every register of a sector can meet a top register through the
+sector's ports, so the window is applied to all of them. With a core clock
+of 8.3167 ns the window is 0.5 ns on each side of the mean. Memories are
+listed apart and left out of the mean, because the Lenana-MTP Specification,
+section 8, clocks them about 0.8 ns ahead of the registers. Registers on a
+falling clock edge (the TAP's ``tdo`` register) are not included.
+
+The constraints of every mode set no clock-path transition limit (no
+``set_max_transition -clock_path``), so there is no limit to hold the clock
+slew to. The check reports that finding and the worst slew at a register
+clock pin, and passes on the slew only for that reason. Should the
+constraints set such a limit, every register clock pin is held to it. The
+general transition limit of 1.0 ns and the clock-pin slew at the typical
+corner are judged by the sign-off command on each level.
+
+The bad cases are the same small top with a 2 ns wire on the second copy's
+clock, which must fail the window, and the same with a clock-path transition
+limit of 0.5 ns, which must fail on the slow clock edge.
+
+2.4 Scan shift
+--------------
+
+Each level's final netlist is read and every chain is traced from its
+``scan_in`` bit through buffers, inverters, scan flops and, at the top, the
+sector instances, to its ``scan_out`` bit. The trace fails on a chain that
+ends short of a scan output, forks, loops, ends at another chain's output or
+holds no flop. Its lengths are then used in a zero-delay four-state
+simulation with the kit's cell models, ``test_mode`` = 1, ``scan_en`` = 1,
+the resets released and the core and register clocks at 20 MHz. A random pattern is shifted
+into all chains at once for the longest chain's length plus 128 cycles, and
+each ``scan_out`` must show, at every cycle, the bit shifted in exactly the
+chain's length earlier. An inverting chain is expected inverted.
+
+The shift is not timed here (flat timing does that in ``shift`` mode), and
+capture is not tested. The TAP's registers are not on a chain.
+
+The bad cases are two copies of the sector's final netlist. In the first,
+chain 1's first flop has its scan enable tied low, which the trace cannot
+see and the simulation must report on chain 1 alone. In the second, chain
+3's first flop has its scan input tied low, which the trace must report as
+a chain that ends after no flop.
+
+2.5 Control outputs after reset
+-------------------------------
+
+The top's and the sector's final netlists are simulated in four states from
+an unknown start, with the kit's cell models and the memories' models. The
+three resets are applied for 400 ns, with all other inputs idle, the clocks
+at their functional periods and ``tms`` high. From cycle 300 to cycle 500 of
+the core clock after the core reset is released, ``trig_valid``,
+``ro_valid``, ``reg_ack``, ``tdo`` and ``scan_out[19:0]`` must be 0 or 1 at
+every falling core clock edge.
+
+Data outputs (``trig_data``, ``ro_data``, ``reg_rdata``) and the bus
+numbers are not checked, and only idle inputs are applied.
+
+The bad case is the top's final netlist with ``trig_valid`` cut from its
+driver, which must fail at cycle 300 with ``trig_valid`` at Z.
+
+2.6 Memory BIST
+---------------
+
+The same simulation starts a BIST run by writing 1 to MBIST_CTRL through
+the register port's four-phase handshake, and reads MBIST_STATUS, which
+must show a run in progress. After 10,240 core cycles and a margin of 1,024
+it reads MBIST_STATUS until the run is no longer in progress. The run must
+have completed (bit 30 set, bit 31 clear) and bits 17 to 0 must all be 0.
+Each failing macro is named by its sector and bank or its readout buffer.
+
+The fault model of the bad case is one read data bit stuck at 1 on sector
+2's bank 1 (``A_DOUT[5]``), which must be reported as bit 9 alone. Other
+faults, the TAP's start of a run and the memories' timing are not tested.
+
+2.7 Current density
+-------------------
+
+The current of every supply segment and via that the sign-off command's
+drop analysis wrote for each level is divided by the segment's width, or by
+the number of cuts, and compared with 70 % of the technology LEF's
+``DCCURRENTDENSITY`` for that layer. The bad case is a 2 um Metal5 strap
+that carries 3.2 mA, 80 % of its limit.
+
+2.8 TopMetal2 spacing
+---------------------
+
+On the top's final GDS, every TopMetal2 line wider than 5 um must keep 5 um
+from any other TopMetal2 line that runs beside it for more than 50 um. The
+bad case holds three pairs of lines of which only one breaks the rule: a
+3 um line 4 um beside a 10 um strap over 100 um.
+
+2.9 Outline
+-----------
+
+On each level's final layout the sector's utilization, counted as standard
+cells and macros over the core area, must lie within 45 to 60 %, and its
+die's aspect within 3.5 to 4.5. At the top, the channels between
+consecutive sectors must be 0 to 30 um. The bad cases are a square sector
+at 15 % and a top with a 40 um channel.
