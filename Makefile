@@ -124,8 +124,8 @@ $(SECTOR)/4_place_timing.rpt: $(SECTOR)/4_place.odb flow/timing.tcl flow/setting
 	$(call pnr,flow/timing.tcl,$(SECTOR)/logs/4_place_timing.log)
 
 # ----------------------------------------------------------------- abstract
-$(SECTOR)/mtp_sector.lef: $(SECTOR)/3_pdn.odb flow/abstract.tcl
-	$(SECTOR_ENV) INPUT_DB=$(SECTOR)/3_pdn.odb \
+$(SECTOR)/mtp_sector.lef: $(SECTOR)/final.def flow/abstract.tcl
+	$(SECTOR_ENV) INPUT_DB=$(SECTOR)/final.odb \
 	$(call pnr,flow/abstract.tcl,$(SECTOR)/logs/abstract.log)
 
 # -------------------------------------------------------------- equivalence
@@ -200,13 +200,19 @@ $(TOP)/synth.v: $(TOP)/synth.md5
 	RTL_FILES="$(TOP_FILES)" SDC_FILE=$(TOP_SDC) \
 	$(call synthesize,$(TOP)/logs/synth.log)
 
-$(TOP)/1_floorplan.md5: $(TOP)/synth.v $(SECTOR)/mtp_sector.lef FORCE
+# The top reads the routed sector's abstract, or with SECTOR_VIEWS=estimate
+# the placed sector's abstract and an estimated timing model (flow/top.mk).
+SECTOR_VIEWS ?= final
+SECTOR_LEF   := $(if $(filter estimate,$(SECTOR_VIEWS)),$(TOP)/estimate/mtp_sector.lef,$(SECTOR)/mtp_sector.lef)
+
+$(TOP)/1_floorplan.md5: $(TOP)/synth.v $(SECTOR_LEF) FORCE
 	$(call stamp,$^ flow/views.tcl flow/settings/mtp_top.floorplan.tcl flow/top_floorplan.tcl $(TOP_SDCS))
 
 $(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.md5
-	$(TOP_ENV) NETLIST=$(TOP)/synth.v \
+	$(TOP_LAYOUT_ENV) NETLIST=$(TOP)/synth.v \
 	$(call pnr,flow/top_floorplan.tcl,$(TOP)/logs/1_floorplan.log)
 
+include flow/sector.mk
 include flow/top.mk
 
 # ============================================================================

@@ -1,0 +1,23 @@
+# ============================================================================
+# corner_views.tcl   kit views at the slow and fast corners
+# ============================================================================
+
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+
+define_corners slow fast
+foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+set_thread_count $::env(THREADS)
+
+foreach stage {floorplan scan pdn place timing cts route} {
+    set settings flow/settings/$::env(DESIGN).$stage.tcl
+    if {[file exists $settings]} {
+        source $settings
+    }
+}
