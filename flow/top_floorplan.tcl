@@ -16,7 +16,7 @@ set sector_width  [expr {[$sector_lef getWidth] / double($dbu)}]
 set sector_height [expr {[$sector_lef getHeight] / double($dbu)}]
 
 set core_width  [expr {$port_strip_width + $sector_width + $column_gap + $column_width}]
-set core_height [expr {4 * $sector_height + 3 * $channel_height + 2 * $stack_margin}]
+set core_height [expr {4 * $sector_height + 3 * $channel_height}]
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 set die_area    [list 0 0 $die_width $die_height]
@@ -62,9 +62,21 @@ if {[llength $buffers] != 2} {
 set sector_x [expr {$core_x0 + $port_strip_width}]
 
 dict for {index inst} $sectors {
-    set y [expr {$core_y0 + $stack_margin + (3 - $index) * ($sector_height + $channel_height)}]
+    set y [expr {$core_y0 + (3 - $index) * ($sector_height + $channel_height)}]
     place_macro -macro_name [$inst getName] -location [list $sector_x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
+}
+
+# Channels, measured between the placed sectors
+foreach upper {0 1 2} {
+    set lower [expr {$upper + 1}]
+    set gap [expr {([[[dict get $sectors $upper] getBBox] yMin] -
+                    [[[dict get $sectors $lower] getBBox] yMax]) / double($dbu)}]
+    puts [format "channel between u_sector%d and u_sector%d: %.2f um" $upper $lower $gap]
+    if {$gap < 0 || $gap > $channel_limit} {
+        error [format "channel between u_sector%d and u_sector%d is %.2f um, outside 0 to %.2f um" \
+            $upper $lower $gap $channel_limit]
+    }
 }
 
 # The channels carry routes and the grid only, and the top's logic stays in
@@ -94,6 +106,17 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 
 cut_rows -halo_width_x $halo_pin_edge -halo_width_y $halo_side
+
+# The short rows left between the sectors and the readout buffers would
+# hold Metal1 rails that no strap reaches, so they are removed.
+set gap_x0 [expr {round(($sector_x + $sector_width) * $dbu)}]
+set gap_x1 [expr {round($column_x * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $gap_x0 && [$box xMax] <= $gap_x1} {
+        odb::dbRow_destroy $row
+    }
+}
 
 # --------------------------------------------------------------------- pins
 # Candidate links 2s and 2s+1 enter on the west edge beside sector s. All

@@ -3,15 +3,16 @@
 # ============================================================================
 
 # Outline. The die follows the sector's own size, read from its abstract.
-# Four sectors are stacked north to south with plain channels of 8 rows
-# and 10 rows of margin above and below the stack. Across, a 20.16 um
-# strip for the candidate port buffers stands west of the sectors and the
-# east column east of them. For the sector of 2,597.28 x 680.40 um:
-#   4 x 680.40 + 3 x 30.24 + 2 x 37.80           = 2,887.92 um core height
-#   2,887.92 + 2 x 15.12                         = 2,918.16 um die height
+# Four sectors are stacked north to south with plain channels of 7 rows.
+# The north and south margins outside the core hold the TopMetal1 supply
+# buses, so no row lies under them. Across, a 20.16 um strip for the
+# candidate port buffers stands west of the sectors and the east column
+# east of them. For the sector of 2,597.28 x 680.40 um:
+#   4 x 680.40 + 3 x 26.46                       = 2,800.98 um core height
+#   2,800.98 + 2 x 52.92                         = 2,906.82 um die height
 #   15.36 + 20.16 + 2,597.28 + 19.20 + 399.84 + 15.36 = 3,067.20 um die width
 set core_margin_x         15.36
-set core_margin_y         15.12
+set core_margin_y         52.92
 set site                  CoreSite
 
 set track_pitch           {Metal1 {0.48 0.42} Metal2 {0.48 0.42} Metal3 {0.48 0.42}
@@ -23,8 +24,8 @@ set max_routing_layer     TopMetal1
 set sector_master         mtp_sector
 set sector_index_pattern  {sector\D{0,3}(\d)}
 set port_strip_width      20.16
-set stack_margin          37.80
-set channel_height        30.24
+set channel_height        26.46
+set channel_limit         30.00
 
 # East column and readout buffers, turned R90 so that their pins face east
 # into the column's logic, one on each side of the core's middle.

@@ -1,0 +1,266 @@
+# ============================================================================
+# top_pdn.tcl   top power grid
+# ============================================================================
+#
+# The top may spend 1.0 % of 1.2 V (12 mV) of static drop at the
+# workload's power. The sum below takes 30 mA a rail for each sector and
+# 25 mA for the east column, 145 mA in all against the 125 mA of the
+# specification. Each rail enters at three taps a side, so a tap carries
+# up to 24 mA.
+#
+#   TopMetal2 over the sectors: 17 straps of a net, each carrying
+#   30 / 17 = 1.76 mA a sector, fed from both buses. To the middle of the
+#   stack the strap carries 3.53 mA over the 353 um to the outer sector's
+#   middle and 1.76 mA over the 707 um sector pitch:
+#     0.0145 / 20 ohm/um x (3.53 x 353 + 1.76 x 707) mA um      = 1.81 mV
+#   TopMetal2 over the column: 25 mA on three straps, 8.3 mA each, spread
+#   along the 2,801 um core height and fed from both ends:
+#     7.25e-4 ohm/um x 4.17 mA x 1,400 um / 2                    = 2.12 mV
+#   TopMetal1 bus: the tap at 5/6 of the edge feeds the column's three
+#   straps, 4.2 mA each at 174, 324 and 475 um from the tap:
+#     0.021 / 22 ohm/um x 4.2 mA x (174 + 324 + 475) um          = 3.90 mV
+#   Elsewhere a tap feeds at most 12 mA along 506 um of bus:
+#     9.55e-4 ohm/um x 12 mA x 506 um / 2                        = 2.90 mV
+#   TopVia2 arrays hold 30 cuts or more at 2.2 ohm a cut, under 0.2 mV.
+#
+# The worst sum, bus and column strap, is about 6.2 mV, half the share.
+# Current density stays far below 70 % of the technology LEF's limits:
+# 0.55 mA/um on the bus against 10.5 mA/um (TopMetal1), 1.2 mA/um at a tap
+# strap against 11.2 mA/um (TopMetal2), and 24 mA through a tap's arrays
+# of 60 cuts or more against 7 mA a cut (TopVia2). TopMetal2 is 20 um wide
+# so that its straps also cover a quarter of the sector area, the layer's
+# minimum density.
+#
+# pdngen draws stripes only in a layer's preferred direction, and
+# TopMetal2 is horizontal, so the TopMetal2 straps and the TopMetal1 buses
+# are drawn here as special wires first. pdngen then takes them in as an
+# existing grid and places every TopVia2 array.
+
+source flow/views.tcl
+read_db $::env(INPUT_DB)
+
+set db    [ord::get_db]
+set tech  [$db getTech]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc dbu {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc um {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# ------------------------------------------------------------ connections
+dict for {net patterns} $supply_pins {
+    foreach pattern $patterns {
+        if {$net eq "VDD"} {
+            add_global_connection -net $net -pin_pattern $pattern -power
+        } else {
+            add_global_connection -net $net -pin_pattern $pattern -ground
+        }
+    }
+}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+foreach net {VDD VSS} {
+    set supply($net) [$block findNet $net]
+    $supply($net) setSpecial
+}
+
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+
+# --------------------------------------------------------- sector straps
+# The TopMetal1 supply pins of the sectors, as x spans in the top. All four
+# sectors share one x, so each span runs the height of the stack.
+set spans {}
+set sectors {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mtp_sector"} {
+        continue
+    }
+    lappend sectors $inst
+    set transform [$inst getTransform]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        set net [$mterm getName]
+        if {$net ni {VDD VSS}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+                    continue
+                }
+                set rect [$box getBox]
+                $transform apply $rect
+                dict set spans [list [um [$rect xMin]] [um [$rect xMax]]] $net
+            }
+        }
+    }
+}
+if {[llength $sectors] != 4} {
+    error "expected four sectors, found [llength $sectors]"
+}
+
+# ------------------------------------------------------ TopMetal1 pattern
+# The column continues the sectors' pitch, and pdngen trims the pattern
+# over the sectors, whose abstract blocks TopMetal1.
+set vdd_centres {}
+dict for {span net} $spans {
+    if {$net eq "VDD"} {
+        lappend vdd_centres [expr {([lindex $span 0] + [lindex $span 1]) / 2.0}]
+    }
+}
+set anchor [tcl::mathfunc::max {*}$vdd_centres]
+set half   [expr {$topmetal1_pitch / 2.0}]
+set first  [expr {$anchor - floor(($anchor - $core_x0 - $topmetal1_width) / $half) * $half}]
+set first_net [expr {int(round(($anchor - $first) / $half)) % 2 ? "VSS" : "VDD"}]
+set pattern_offset [expr {$first - $core_x0}]
+
+set column_x0 [expr {[tcl::mathfunc::max {*}[lmap inst $sectors {um [[$inst getBBox] xMax]}]]}]
+set net $first_net
+for {set x $first} {$x + $topmetal1_width / 2.0 <= $core_x1} {set x [expr {$x + $half}]} {
+    if {$x > $column_x0} {
+        dict set spans [list [expr {$x - $topmetal1_width / 2.0}] [expr {$x + $topmetal1_width / 2.0}]] $net
+    }
+    set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+}
+
+# Port strip pair
+set strip_spans {}
+dict for {net offset} $strip_strap_offsets {
+    set x [expr {$core_x0 + $offset}]
+    set span [list [expr {$x - $strip_strap_width / 2.0}] [expr {$x + $strip_strap_width / 2.0}]]
+    dict set spans $span $net
+    lappend strip_spans $span
+}
+
+# ------------------------------------------------------- TopMetal2 straps
+# Each strap is centred on its TopMetal1 strap. Where two nets' straps lie
+# close, both are narrowed to keep the wide-line spacing between them,
+# and each must still cover its own TopMetal1 strap by a margin.
+set straps {}
+foreach span [lsort -real -index 0 [dict keys $spans]] {
+    lassign $span x0 x1
+    set width [expr {$span in $strip_spans ? $strip_topmetal2_width : $topmetal2_width}]
+    set centre [expr {($x0 + $x1) / 2.0}]
+    lappend straps [list [expr {$centre - $width / 2.0}] [expr {$centre + $width / 2.0}] [dict get $spans $span] $x0 $x1]
+}
+for {set index 1} {$index < [llength $straps]} {incr index} {
+    lassign [lindex $straps [expr {$index - 1}]] left_x0 left_x1 left_net left_pin0 left_pin1
+    lassign [lindex $straps $index] right_x0 right_x1 right_net right_pin0 right_pin1
+    set wide [expr {$left_x1 - $left_x0 > $wide_width || $right_x1 - $right_x0 > $wide_width}]
+    set needed [expr {$wide ? $wide_spacing : 2.0}]
+    if {$right_x0 - $left_x1 >= $needed} {
+        continue
+    }
+    set middle [expr {($left_pin1 + $right_pin0) / 2.0}]
+    set left_x1  [expr {$middle - $needed / 2.0}]
+    set right_x0 [expr {$middle + $needed / 2.0}]
+    if {$left_x1 - $left_pin0 < $topmetal2_min_overlap || $right_pin1 - $right_x0 < $topmetal2_min_overlap} {
+        error [format "TopMetal2 straps at %.2f and %.2f um cannot keep %.2f um apart" $left_pin0 $right_pin0 $needed]
+    }
+    lset straps [expr {$index - 1}] [list $left_x0 $left_x1 $left_net $left_pin0 $left_pin1]
+    lset straps $index [list $right_x0 $right_x1 $right_net $right_pin0 $right_pin1]
+    puts [format "TopMetal2 straps over %.2f (%s) and %.2f um (%s) narrowed to keep %.2f um apart" \
+        $left_pin0 $left_net $right_pin0 $right_net $needed]
+}
+
+# ------------------------------------------------------- TopMetal1 buses
+set die [$block getDieArea]
+set buses {}
+foreach side {north south} {
+    set y [expr {$side eq "north" ? $core_y1 + $bus_core_gap : $core_y0 - $bus_core_gap}]
+    foreach net [lreverse $bus_nets] {
+        if {$side eq "north"} {
+            dict set buses $side $net [list $y [expr {$y + $bus_width}]]
+            set y [expr {$y + $bus_width + $bus_spacing}]
+        } else {
+            dict set buses $side $net [list [expr {$y - $bus_width}] $y]
+            set y [expr {$y - $bus_width - $bus_spacing}]
+        }
+    }
+}
+lassign [dict get $buses south [lindex $bus_nets 0]] strap_y0
+lassign [dict get $buses north [lindex $bus_nets 0]] -> strap_y1
+if {$strap_y0 < [um [$die yMin]] || $strap_y1 > [um [$die yMax]]} {
+    error "the supply buses do not fit in the margins"
+}
+
+# ------------------------------------------------------------------ draw
+set topmetal1 [$tech findLayer TopMetal1]
+set topmetal2 [$tech findLayer TopMetal2]
+foreach net {VDD VSS} {
+    set wire($net) [odb::dbSWire_create $supply($net) ROUTED]
+}
+
+foreach strap $straps {
+    lassign $strap x0 x1 net
+    odb::dbSBox_create $wire($net) $topmetal2 [dbu $x0] [dbu $strap_y0] [dbu $x1] [dbu $strap_y1] STRIPE
+}
+dict for {side nets} $buses {
+    dict for {net span} $nets {
+        lassign $span y0 y1
+        odb::dbSBox_create $wire($net) $topmetal1 [dbu $core_x0] [dbu $y0] [dbu $core_x1] [dbu $y1] STRIPE
+    }
+}
+foreach net {VDD VSS} {
+    set count 0
+    foreach strap $straps {
+        if {[lindex $strap 2] eq $net} {
+            incr count
+        }
+    }
+    puts "$net: $count TopMetal2 straps, TopMetal1 buses north and south"
+}
+
+# ----------------------------------------------------------------- pdngen
+define_pdn_grid -name core -voltage_domains CORE -starts_with [expr {$first_net eq "VDD" ? "POWER" : "GROUND"}]
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
+    -offset $pattern_offset
+set strip_pitch [expr {$core_x1 - $core_x0}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $strip_strap_width -pitch $strip_pitch \
+    -spacing [expr {[dict get $strip_strap_offsets VSS] - [dict get $strip_strap_offsets VDD] - $strip_strap_width}] \
+    -offset [dict get $strip_strap_offsets VDD] -number_of_straps 1 -starts_with POWER
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+define_pdn_grid -name drawn -existing
+add_pdn_connect -grid drawn -layers {TopMetal1 TopMetal2}
+
+# The sectors' supply pins are their TopMetal1 straps, joined from above.
+define_pdn_grid -name sectors -macro -cells mtp_sector -voltage_domains CORE
+add_pdn_connect -grid sectors -layers {TopMetal1 TopMetal2}
+
+# The readout buffers' Metal4 pins run east to west once turned, under the
+# column's TopMetal1 straps, which reach them through via stacks.
+define_pdn_grid -name buffers -macro -cells $sram_master -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid buffers -layers {Metal4 TopMetal1}
+
+pdngen
+
+# ------------------------------------------------------------------ check
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning -dont_require_terminals
+}
+
+# Taps for the drop analysis, on the centre line of each net's buses
+set taps [open $::env(OUT_DIR)/3_pdn_taps.txt w]
+dict for {side nets} $buses {
+    dict for {net span} $nets {
+        foreach fraction $tap_fractions {
+            set x [expr {$core_x0 + $fraction * ($core_x1 - $core_x0)}]
+            puts $taps [format "%s %s TopMetal1 %.2f %.2f" $net $side $x [expr {([lindex $span 0] + [lindex $span 1]) / 2.0}]]
+        }
+    }
+}
+close $taps
+
+write_db  $::env(OUT_DIR)/3_pdn.odb
+write_def $::env(OUT_DIR)/3_pdn.def
