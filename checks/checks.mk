@@ -150,13 +150,22 @@ verdicts = failed=0; \
     done; \
     [ $$failed -eq 0 ]
 
-FLAT_LOGS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat/$(mode).$(corner).log))
+FLAT_LOGS   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat/$(mode).$(corner).log))
+FLAT_INPUTS  = $(call final_netlist,mtp_sector) $(call final_netlist,mtp_top) \
+               $(foreach corner,$(FLAT_CORNERS),$(PARASITICS_mtp_sector)/$(corner).spef $(PARASITICS_mtp_top)/$(corner).spef) \
+               $(wildcard constraints/mtp_top.*.sdc) checks/flat_load.tcl checks/flat_timing.tcl
 
-# Every mode at both corners, one session each
-flat-sessions:
-	@mkdir -p $(CHECKS)/flat
-	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-	    $(call flat_session,$(mode),$(corner),$(CHECKS)/flat/$(mode).$(corner).log); ))true
+# The sessions rerun when an input's content or path changes, or one that
+# was missing appears.
+$(CHECKS)/flat/inputs.md5: STAMP_WORDS = $(FLAT_INPUTS)
+$(CHECKS)/flat/inputs.md5: FORCE
+	$(call stamp,$(wildcard $(FLAT_INPUTS)))
+
+# One session a mode and corner, named MODE.CORNER.log
+$(CHECKS)/flat/%.log: $(CHECKS)/flat/inputs.md5
+	@$(call flat_session,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$@) || true
+
+flat-sessions: $(FLAT_LOGS)
 
 flat-timing: flat-sessions
 	@grep -h '^slack' $(FLAT_LOGS) 2> /dev/null; \
