@@ -246,7 +246,7 @@ require_files = missing=""; \
 gate_run = $(call gate_simulate,$(2),$(3),$(4),$(5)); status=$$?; \
     grep -E '^(FAIL|chain |control |MBIST_STATUS)' $(4); \
     verdict=$$(grep -E '^[a-z ]+: (PASS|FAIL)' $(4) | tail -1); \
-    [ -n "$$verdict" ] || verdict="$(1): FAIL (no verdict in $(4))"; \
+    [ -n "$$verdict" ] || { grep -i -m 5 error $(4); verdict="$(1): FAIL (no verdict in $(4))"; }; \
     echo "$$verdict"; \
     [ $$status -eq 0 ] && case "$$verdict" in *": PASS"*) true ;; *) false ;; esac
 
