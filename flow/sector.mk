@@ -48,7 +48,7 @@ $(SECTOR)/7_route.md5: $(SECTOR)/6_groute.odb FORCE
 	$(call stamp,$^ flow/detail_route.tcl $(SECTOR_BACK_INPUTS))
 
 $(SECTOR)/7_route.odb: $(SECTOR)/7_route.md5
-	$(SECTOR_BACK_ENV) INPUT_DB=$(SECTOR)/6_groute.odb \
+	$(SECTOR_BACK_ENV) INPUT_DB=$(SECTOR)/6_groute.odb GUIDE_FILE=$(SECTOR)/6_groute.guide \
 	$(call pnr,flow/detail_route.tcl,$(SECTOR)/logs/7_route.log)
 
 # ---------------------------------------------------------------------- ECO

@@ -1,0 +1,23 @@
+# ============================================================================
+# mtp_sector.route.tcl   sector routing, antennas, fill and ECO
+# ============================================================================
+
+# Global route. Metal2 is kept sparse because crowding it slows the
+# detailed router most; TopMetal1 shares its tracks with the supply straps.
+set route_adjustment      {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set congestion_iterations 100
+
+# Antennas
+set antenna_diode         sg13g2_antennanp
+set antenna_margin        30
+
+# Detailed route. A run that still has this many violations after its time
+# limit is stopped and judged a failure.
+set route_time_limit      3600
+set route_end_iteration   64
+
+# Fill. Decap cells break Metal1 spacing (M1.b) next to some cells.
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extraction
+set extraction_rules      $::env(PLATFORM_DIR)/rcx_patterns.rules
