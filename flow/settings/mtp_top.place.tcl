@@ -1,0 +1,16 @@
+# ============================================================================
+# mtp_top.place.tcl   top placement, port buffers and repair
+# ============================================================================
+
+# The column holds the logic at about a fifth of its rows, so the density
+# only keeps each group of cells near its sector pins and ports.
+set place_density         0.55
+set layer_adjustment      {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set max_fanout            8
+set dont_use              {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set signal_wire_layer     Metal3
+set clock_wire_layer      Metal4
+
+# Ports under case analysis, buffered by hand
+set port_buffer           sg13g2_buf_4
+set held_ports            {scan_en test_mode}

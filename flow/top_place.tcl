@@ -1,0 +1,228 @@
+# ============================================================================
+# top_place.tcl   port buffers, placement, scan chains and repair
+# ============================================================================
+
+source flow/top_views.tcl
+source flow/top_clock_root.tcl
+read_db $::env(INPUT_DB)
+read_sdc $::env(SDC_FILE)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+set_wire_rc -signal -layer $signal_wire_layer
+set_wire_rc -clock  -layer $clock_wire_layer
+set_dont_use $dont_use
+dict for {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ------------------------------------------------------------- port buffers
+# Every port that switches gets its own buffer. The scan ports of the top's
+# chains are buffered once the chains are stitched.
+buffer_ports -inputs -outputs
+foreach port $held_ports {
+    insert_buffer -buffer_cell $port_buffer -net $port -buffer_name ${port}_port_buffer \
+        -net_name ${port}_buffered
+}
+
+# ----------------------------------------------------- first global placement
+global_placement -timing_driven -density $place_density
+
+# ----------------------------------------------------------------- scan chains
+# The top's own flops are stitched by location, each chain within one
+# clock. The core_clk flops are cut into bands by height, and each chain
+# runs west along the upper half of its band and back east along the lower
+# half, so both of its ends lie near the scan ports on the east edge.
+
+# Removes a net that drives nothing, with its driver, and so on back
+# through the driver's inputs (the tie cell behind a scan_out buffer).
+proc remove_unloaded {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+            return
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+            set driver [$iterm getInst]
+        }
+        odb::dbNet_destroy $net
+        if {$driver eq "NULL"} {
+            return
+        }
+        set net "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+    }
+}
+
+# A buffer from the given net to a new one, which it returns
+proc port_buffer {block input name master} {
+    set tag [string map {[ _ ] {}} $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${tag}_port]
+    set output [odb::dbNet_create $block $tag]
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    return $output
+}
+
+proc first_stage {inst patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set scan_masters [dict values $scan_map]
+set flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters} {
+        continue
+    }
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    lassign [$inst getLocation] x y
+    dict lappend flops $root [list $inst $x $y]
+}
+
+set chains {}
+foreach clock $scan_clocks {
+    set ports {}
+    foreach chain $scan_chains {
+        if {[lindex $chain 2] eq $clock} {
+            lappend ports [lrange $chain 0 1]
+        }
+    }
+    set members [lsort -integer -index 2 [dict get $flops $clock]]
+    set band_size [expr {int(ceil([llength $members] / double([llength $ports])))}]
+    foreach pair $ports {
+        set band [lrange $members 0 [expr {$band_size - 1}]]
+        set members [lrange $members $band_size end]
+        set half [expr {[llength $band] / 2}]
+        set lower [lsort -integer -index 1 -increasing [lrange $band 0 [expr {$half - 1}]]]
+        set upper [lsort -integer -index 1 -decreasing [lrange $band $half end]]
+        set order {}
+        foreach entry [concat $upper $lower] {
+            lappend order [lindex $entry 0]
+        }
+        lappend chains [concat $pair [list $clock $order]]
+    }
+}
+dict for {root members} $flops {
+    if {$root ni $scan_clocks} {
+        error "[llength $members] scan flops are clocked from '$root', which has no chain"
+    }
+}
+
+foreach chain $chains {
+    lassign $chain in_name out_name clock order
+
+    # A chain must not end on a synchronizer's first stage, so the last
+    # flop that is none goes to the end.
+    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+        if {![first_stage [lindex $order $last] $sync_first_stage]} {
+            break
+        }
+    }
+    if {$last < 0} {
+        error "scan chain $in_name holds only synchronizer first stages"
+    }
+    set moved [lindex $order $last]
+    set order [concat [lreplace $order $last $last] [list $moved]]
+
+    # Each chain end gets its own port buffer, placed with the flops.
+    set in_port [$block findBTerm $in_name]
+    set port_net [$in_port getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block $in_name]
+        $in_port connect $port_net
+    }
+    set previous [port_buffer $block $port_net ${in_name}_buffered $port_buffer]
+    foreach inst $order {
+        [$inst findITerm SCD] connect $previous
+        set q [$inst findITerm Q]
+        set previous [$q getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+            $q connect $previous
+        }
+    }
+
+    set out_port [$block findBTerm $out_name]
+    set old [$out_port getNet]
+    $out_port disconnect
+    remove_unloaded $old
+    set out_net [port_buffer $block $previous ${out_name}_buffered $port_buffer]
+    $out_port connect $out_net
+    puts "scan chain $in_name to $out_name ($clock): [llength $order] flops, last [[lindex $order end] getName]"
+}
+
+# ------------------------------------------------ second global placement
+global_placement -incremental -density $place_density
+
+# ---------------------------------------------------------------- repair
+# scan_en and test_mode are held by case analysis in the functional
+# constraints, and their trees are built here all the same.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# -------------------------------------------------------- legal placement
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------- supply checks
+global_connect
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies > 0} {
+    error "$open_supplies supply pins are unconnected"
+}
+foreach net {VDD VSS} {
+    check_power_grid -net $net -dont_require_terminals
+}
+
+# -------------------------------------------------------- constraint checks
+# The first stages of the three reset synchronizers read as unconstrained
+# here, though a set_max_delay bounds each; their bound is judged at
+# sign-off, so they are listed and not counted.
+set unclocked $::env(OUT_DIR)/4_place_unclocked.rpt
+check_setup -verbose -no_clock -generated_clocks -loops > $unclocked
+if {[file size $unclocked] > 0} {
+    error "check_setup reports unclocked registers, generated clocks or loops, see $unclocked"
+}
+set unconstrained $::env(OUT_DIR)/4_place_unconstrained.rpt
+check_setup -verbose -unconstrained_endpoints > $unconstrained
+set file [open $unconstrained]
+set ends [regexp -all -line {^\s+\S+/\S+$} [read $file]]
+close $file
+set bounded [llength [get_pins {*_reset_sync.stage1*/D}]]
+if {$ends > $bounded} {
+    error "check_setup reports $ends unconstrained ends, more than the $bounded reset synchronizer inputs, see $unconstrained"
+}
+
+estimate_parasitics -placement
+foreach scene {slow fast} {
+    puts [format "placed %s: setup %.3f ns, hold %.3f ns" $scene \
+        [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+}
+report_checks -path_delay max -scene slow -fields {slew cap fanout} > $::env(OUT_DIR)/4_place_timing.rpt
+report_checks -path_delay min -scene fast >> $::env(OUT_DIR)/4_place_timing.rpt
+
+# ------------------------------------------------------------------ write
+write_db  $::env(OUT_DIR)/4_place.odb
+write_def $::env(OUT_DIR)/4_place.def
