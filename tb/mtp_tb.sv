@@ -411,7 +411,8 @@ module mtp_tb;
         TRAFFIC_RANDOM,
         TRAFFIC_PEAK,
         TRAFFIC_SAME_BANK,
-        TRAFFIC_ONE_BANK
+        TRAFFIC_ONE_BANK,
+        TRAFFIC_GAPPED
     } traffic_t;
 
     traffic_t     traffic_mode    = TRAFFIC_OFF;
@@ -512,7 +513,7 @@ module mtp_tb;
 
                 if (traffic_mode == TRAFFIC_OFF)
                     continue;
-                if (traffic_mode == TRAFFIC_RANDOM && !chance(traffic_percent))
+                if ((traffic_mode == TRAFFIC_RANDOM || traffic_mode == TRAFFIC_GAPPED) && !chance(traffic_percent))
                     continue;
                 if (traffic_mode == TRAFFIC_ONE_BANK && l != int'(model.phase))
                     continue;
@@ -1170,6 +1171,7 @@ module mtp_tb;
         int     crossing_index;
         int     burst_bcid;
         int     last_grant_free;
+        real    delivered;
 
         prepare(6);
         reg_write(ADDR_ACCEPT_LATENCY, 32'd3);
@@ -1204,7 +1206,22 @@ module mtp_tb;
                            last_grant_free));
         read_discards(discards);
         check_counters();
-        print_figure("collision_candidates_per_cycle", 2.0 * real'(sent_count - discards) / real'(sent_count));
+        delivered = 2.0 * real'(sent_count - discards) / real'(sent_count);
+        print_figure("collision_candidates_per_cycle", delivered);
+        if (delivered < 0.97)
+            fail($sformatf("%0.2f candidates a cycle delivered in a sustained collision, expected one",
+                           delivered));
+        clear_counters();
+
+        // Both lanes on one bank with gaps, so that heads wait one or more cycles
+        sent_count = 0;
+        measuring  = 1'b1;
+        traffic(TRAFFIC_GAPPED, 85);
+        cycles(900);
+        traffic(TRAFFIC_OFF);
+        cycles(30);
+        measuring = 1'b0;
+        check_counters();
         clear_counters();
 
         // Collision burst of four crossings, then the peak workload
@@ -1495,6 +1512,32 @@ module mtp_tb;
         cycles(30);
     endtask
 
+    // Scan test mode takes the register reset straight from its pin, so
+    // reg_ack must fall at once; traffic stays off while the memories are
+    // held disabled.
+    task automatic reg_reset_in_test_mode();
+        logic [31:0] data;
+        bit          done;
+
+        drain();
+        test_mode = 1'b1;
+        fork
+            reg_transfer(1'b0, ADDR_ID, '0, data, done);
+            begin
+                wait (reg_ack === 1'b1);
+                #(reg_period / 5.0);
+                reg_rst_n = 1'b0;
+                #100.0;
+                reg_rst_n = 1'b1;
+            end
+        join
+        if (done && data !== DESIGN_ID)
+            fail($sformatf("ID read %h in scan test mode", data));
+        reg_expect(ADDR_ID, DESIGN_ID);
+        test_mode = 1'b0;
+        cycles(10);
+    endtask
+
     task automatic tap_reset_in_traffic(real length);
         traffic(TRAFFIC_RANDOM, 100);
         fork
@@ -1580,6 +1623,7 @@ module mtp_tb;
         core_reset_in_traffic(100.0);
         reg_reset_in_traffic(100.0);
         tap_reset_in_traffic(100.0);
+        reg_reset_in_test_mode();
 
         // From random start states, alone and together
         note("resets from random start states");
@@ -1655,15 +1699,18 @@ module mtp_tb;
             reg_write(table_address(sector, bank, word, 0), new_value[31:0]);
         end
 
-        // Every word of the bank read back
-        note("whole bank read back");
-        for (int word = 0; word < 512; word++) begin
-            reg_expect_model(table_address(sector, bank, word, 0));
-            reg_expect_model(table_address(sector, bank, word, 1));
-        end
+        // Every word of the sector's table read back, other sectors sampled
+        note("whole table read back");
+        for (int b = 0; b < 4; b++)
+            for (int word = 0; word < 512; word++) begin
+                reg_expect_model(table_address(sector, b, word, 0));
+                reg_expect_model(table_address(sector, b, word, 1));
+            end
         for (int b = 0; b < 4; b++)
             for (int s = 0; s < 4; s++)
-                reg_expect_model(table_address(s, b, rand_range(0, 511), rand_range(0, 1)));
+                if (s != sector)
+                    for (int i = 0; i < 4; i++)
+                        reg_expect_model(table_address(s, b, rand_range(0, 511), rand_range(0, 1)));
     endtask
 
     // ========================================================================
@@ -1761,6 +1808,31 @@ module mtp_tb;
             fail("TAP-started run not seen running");
         set_bist_tables();
 
+        // Scan test mode holds every memory's enables low, so each read of a
+        // run returns a stale word and every macro must report a fail
+        drain();
+        test_mode = 1'b1;
+        model.bist_start();
+        reg_write(ADDR_MBIST_CTRL, 32'h1);
+        wait_bist_by_register(run_cycles);
+        test_mode = 1'b0;
+        set_bist_tables();
+        reg_expect(ADDR_MBIST_STATUS, 32'h4003_FFFF);
+        tap_status(status);
+        if (status !== 20'h7FFFF)
+            fail($sformatf("TAP MBIST_STATUS %h after a run that failed every macro", status));
+
+        // The next run clears every fail flag
+        model.bist_start();
+        reg_write(ADDR_MBIST_CTRL, 32'h1);
+        reg_expect(ADDR_MBIST_STATUS, 32'hC000_0000);
+        wait_bist_by_register(run_cycles);
+        set_bist_tables();
+        reg_expect(ADDR_MBIST_STATUS, 32'h4000_0000);
+        tap_status(status);
+        if (status !== 20'h40000)
+            fail($sformatf("TAP MBIST_STATUS %h after a clean run", status));
+
         // Tables loaded again, then core resets with the request held
         build_pools(2);
         load_pool_tables();
@@ -1833,6 +1905,8 @@ module mtp_tb;
     endtask
 
     task automatic run_bc0();
+        int empty_crossings;
+
         prepare(4);
         reg_write(ADDR_ACCEPT_LATENCY, 32'd4);
 
@@ -1848,12 +1922,20 @@ module mtp_tb;
 
         // Each phase, with candidates in every surrounding crossing
         accept_every = 3;
+        empty_crossings = 0;
         for (int round = 0; round < 4; round++)
             for (int phase = 0; phase < 3; phase++) begin
                 traffic(round % 2 ? TRAFFIC_PEAK : TRAFFIC_RANDOM, 100);
                 bc0_in_phase(phase, 3);
-                cycles(rand_range(9, 40));
+                for (int c = 0; c < 30; c++) begin
+                    @(cycle_done);
+                    if (model.trig_valid && model.emitted_captured == 0)
+                        empty_crossings++;
+                end
+                cycles(rand_range(0, 10));
             end
+        if (empty_crossings != 0)
+            fail($sformatf("%0d crossings without candidates around a ttc_bc0", empty_crossings));
         // Back to back, the second within three crossings and ignored
         bc0_in_phase(1, 3);
         bc0_ignored(1, 1);
