@@ -868,6 +868,47 @@ module mtp_tb;
         tap_clock(1'b0, 1'b0, bit_out);
     endtask
 
+    // Shift with a stay in Pause after bit split - 1, from Run-Test/Idle to
+    // Run-Test/Idle; ir selects the instruction register
+    task automatic tap_scan_paused(input bit ir, input int length, input int split,
+                                   input logic [31:0] data_in, output logic [31:0] data_out);
+        logic bit_out;
+
+        scan_mark = trst_count;
+        data_out  = '0;
+        tap_clock(1'b1, 1'b0, bit_out);
+        if (ir)
+            tap_clock(1'b1, 1'b0, bit_out);
+        tap_clock(1'b0, 1'b0, bit_out);
+        tap_clock(1'b0, 1'b0, bit_out);
+        for (int i = 0; i < length; i++) begin
+            tap_clock(i == split - 1 || i == length - 1, data_in[i], bit_out);
+            data_out[i] = bit_out;
+            if (i == split - 1) begin
+                tap_clock(1'b0, 1'b0, bit_out);
+                tap_clock(1'b0, 1'b0, bit_out);
+                tap_clock(1'b1, 1'b0, bit_out);
+                tap_clock(1'b0, 1'b0, bit_out);
+            end
+        end
+        tap_clock(1'b1, 1'b0, bit_out);
+        tap_clock(1'b0, 1'b0, bit_out);
+    endtask
+
+    // Capture straight to Exit1 and Update, with no shift
+    task automatic tap_capture_only(bit ir);
+        logic bit_out;
+
+        scan_mark = trst_count;
+        tap_clock(1'b1, 1'b0, bit_out);
+        if (ir)
+            tap_clock(1'b1, 1'b0, bit_out);
+        tap_clock(1'b0, 1'b0, bit_out);
+        tap_clock(1'b1, 1'b0, bit_out);
+        tap_clock(1'b1, 1'b0, bit_out);
+        tap_clock(1'b0, 1'b0, bit_out);
+    endtask
+
     task automatic tap_instruction(logic [3:0] code);
         logic [3:0] captured;
 
@@ -1739,6 +1780,22 @@ module mtp_tb;
             tap_scan_dr(9, 32'h0CA, shifted);
             if (shifted[8:0] !== {8'hCA, 1'b0})
                 fail($sformatf("EXTEST, decoded as BYPASS, shifted %h", shifted[8:0]));
+
+            // Pause-IR and Pause-DR in the middle of a shift
+            tap_scan_paused(1'b1, 4, 2, {28'b0, IR_IDCODE}, shifted);
+            if (shifted[3:0] !== 4'b0101)
+                fail($sformatf("instruction register captured %b across Pause-IR", shifted[3:0]));
+            tap_scan_paused(1'b0, 32, 13, 32'h0, shifted);
+            if (shifted !== TAP_IDCODE)
+                fail($sformatf("IDCODE %h across Pause-DR, expected %h", shifted, TAP_IDCODE));
+            tap_capture_only(1'b0);
+            tap_check_idcode();
+
+            // The captured 0101 updated alone decodes as BYPASS
+            tap_capture_only(1'b1);
+            tap_scan_dr(9, 32'h1B5, shifted);
+            if (shifted[8:0] !== {8'hB5, 1'b0})
+                fail($sformatf("instruction 0101 shifted %h, expected BYPASS", shifted[8:0]));
         end
         tap_status(status);
         if (status !== 20'h0)
