@@ -11,17 +11,21 @@ with open(source) as handle:
     netlist = handle.read()
 
 # The first flop of a chain takes the port bit on its scan input, directly
-# or through one port buffer.
+# or through port buffers and hold delay cells.
 def first_flop(chain):
-    net = re.escape(f"scan_in[{chain}]")
-    buffer = re.search(r"sg13g2_buf_\w+\s+\S+\s*\(\s*\.A\(%s\),\s*\.X\(([^)]*)\)" % net, netlist)
-    if buffer:
-        net = re.escape(buffer.group(1))
-    pattern = re.compile(r"(\n\s*sg13g2_sdf\w+\s+(\\\S+ |\w+)\s*\((?:[^;]*?))\.SCD\(%s\)([^;]*;)" % net)
-    match = pattern.search(netlist)
-    if not match:
-        sys.exit(f"no flop takes scan_in[{chain}] on its scan input")
-    return match
+    net = f"scan_in[{chain}]"
+    for _ in range(8):
+        pattern = re.compile(r"(\n\s*sg13g2_sdf\w+\s+(\\\S+ |\w+)\s*\((?:[^;]*?))\.SCD\(%s\)([^;]*;)"
+                             % re.escape(net))
+        match = pattern.search(netlist)
+        if match:
+            return match
+        buffer = re.search(r"sg13g2_(?:buf|dlygate|dlyb)\w*\s+\S+\s*\(\s*\.A\(%s\),\s*\.X\(([^)]*)\)"
+                           % re.escape(net), netlist)
+        if not buffer:
+            break
+        net = buffer.group(1)
+    sys.exit(f"no flop takes scan_in[{chain}] on its scan input")
 
 
 # Chain 1: the first flop's scan enable is tied low, so it never shifts.
