@@ -41,7 +41,7 @@
     "inc": [],
     "data": [],
     "seconds": 30,
-    "plusargs": ["+test=workload", "+test=collisions", "+test=tables", "+test=resets", "+test=bist", "+test=bc0", "+test=readout", "+test=random +seed=1", "+test=random +seed=2"]
+    "plusargs": ["+test=workload", "+test=collisions", "+test=tables", "+test=resets", "+test=bist", "+test=bc0", "+test=readout", "+test=saturation", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/mtp_model_pkg.sv",

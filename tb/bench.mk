@@ -18,7 +18,7 @@ BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 
 # ---------------------------------------------------------------------- runs
 # NAME or NAME.SEED, run as +test=NAME +seed=SEED
-BENCH_RUNS    := workload collisions tables resets bist bc0 readout random.1 random.2
+BENCH_RUNS    := workload collisions tables resets bist bc0 readout saturation random.1 random.2
 
 bench_args     = +test=$(word 1,$(subst ., ,$(1))) $(if $(word 2,$(subst ., ,$(1))),+seed=$(word 2,$(subst ., ,$(1))))
 

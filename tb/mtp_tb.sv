@@ -2095,6 +2095,51 @@ module mtp_tb;
     endtask
 
     // ========================================================================
+    // Run: saturation
+    // ========================================================================
+
+    // Sustained collisions and an accept every cycle until the lane-1 stale
+    // counters and ACCEPT_OVERRUN reach 0xFFFF and stay there
+    task automatic run_saturation();
+        int cycle_count;
+
+        prepare(2);
+        reg_write(ADDR_ACCEPT_LATENCY, 32'd1);
+        for (int s = 0; s < 4; s++)
+            collision_bank[s] = 3 - s;
+        traffic(TRAFFIC_SAME_BANK);
+        accept_every = 1;
+        cycle_count  = 0;
+        while (cycle_count < 140000 && !saturated()) begin
+            cycles(1000);
+            cycle_count += 1000;
+        end
+        cycles(500);
+        drain();
+        $display("saturation: %0d cycles of collisions and accepts", cycle_count + 500);
+        if (!saturated())
+            fail("counters not saturated after 140,000 cycles");
+        check_counters();
+        reg_expect_model(ADDR_ACCEPT_OVERRUN);
+        for (int s = 0; s < 4; s++)
+            reg_expect(sector_address(s, REG_STALE + 1), 32'hFFFF);
+        reg_expect(ADDR_ACCEPT_OVERRUN, 32'hFFFF);
+
+        // Any write clears a saturated count
+        clear_counters();
+        reg_write(ADDR_ACCEPT_OVERRUN, 32'h0);
+        check_counters();
+        reg_expect(ADDR_ACCEPT_OVERRUN, 32'h0);
+    endtask
+
+    function automatic bit saturated();
+        for (int s = 0; s < 4; s++)
+            if (model.stale_count[s][1] < 'hFFFF)
+                return 1'b0;
+        return model.accept_overrun >= 'hFFFF;
+    endfunction
+
+    // ========================================================================
     // Run: random
     // ========================================================================
 
@@ -2152,6 +2197,7 @@ module mtp_tb;
             "bc0":        run_bc0();
             "readout":    run_readout();
             "random":     run_random();
+            "saturation": run_saturation();
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
         cycles(40);
