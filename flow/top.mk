@@ -8,13 +8,16 @@ top-place:   $(TOP)/4_place.odb
 top-cts:     $(TOP)/5_cts.odb
 top-groute:  $(TOP)/6_groute.odb
 top-route:   $(TOP)/7_route.odb
+top-eco:     $(TOP)/8_eco.odb
 top-final:   $(TOP)/final.def
 top-gds:     $(TOP)/final.gds
 top-picture: doc/mtp_top_layout.png
-.PHONY: top-scan top-pdn top-place top-cts top-groute top-route top-final top-gds top-picture
+.PHONY: top-scan top-pdn top-place top-cts top-groute top-route top-eco top-final top-gds top-picture
 
 LIB_FAST      := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_LIB_FAST := $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+LIB_TYP       := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_LIB_TYP  := $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 CELL_GDS      := $(PLATFORM)/gds/sg13g2_stdcell.gds
 SRAM_GDS      := $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
@@ -50,6 +53,12 @@ $(SECTOR_ESTIMATE)/mtp_sector_slow.lib: flow/top_sector_model.tcl
 	@mkdir -p $(SECTOR_ESTIMATE)/logs
 	$(SECTOR_ENV) OUT_DIR=$(SECTOR_ESTIMATE) INPUT_DB=$(SECTOR)/4_place.odb MODEL=$@ \
 	$(call pnr,flow/top_sector_model.tcl,$(SECTOR_ESTIMATE)/logs/model_slow.log)
+
+$(SECTOR_ESTIMATE)/mtp_sector_typ.lib: flow/top_sector_model.tcl
+	@mkdir -p $(SECTOR_ESTIMATE)/logs
+	$(SECTOR_ENV) OUT_DIR=$(SECTOR_ESTIMATE) INPUT_DB=$(SECTOR)/4_place.odb MODEL=$@ \
+	LIB_FILES="$(LIB_TYP) $(SRAM_LIB_TYP)" \
+	$(call pnr,flow/top_sector_model.tcl,$(SECTOR_ESTIMATE)/logs/model_typ.log)
 
 $(SECTOR_ESTIMATE)/mtp_sector_fast.lib: flow/top_sector_model.tcl
 	@mkdir -p $(SECTOR_ESTIMATE)/logs
@@ -106,12 +115,20 @@ $(TOP)/7_route.odb: $(TOP)/7_route.md5
 	$(TOP_PNR_ENV) INPUT_DB=$(TOP)/6_groute.odb GUIDE_FILE=$(TOP)/6_groute.guide \
 	$(call pnr,flow/top_detail_route.tcl,$(TOP)/logs/7_route.log)
 
+# ---------------------------------------------------- repair after routing
+$(TOP)/8_eco.md5: $(TOP)/7_route.odb FORCE
+	$(call stamp,$^ flow/top_views.tcl $(wildcard flow/settings/mtp_top.*.tcl) flow/top_eco.tcl $(TOP_SDCS))
+
+$(TOP)/8_eco.odb: $(TOP)/8_eco.md5
+	$(TOP_PNR_ENV) INPUT_DB=$(TOP)/7_route.odb \
+	$(call pnr,flow/top_eco.tcl,$(TOP)/logs/8_eco.log)
+
 # ------------------------------------------------------------ final views
-$(TOP)/final.md5: $(TOP)/7_route.odb FORCE
+$(TOP)/final.md5: $(TOP)/8_eco.odb FORCE
 	$(call stamp,$^ flow/top_views.tcl $(wildcard flow/settings/mtp_top.*.tcl) flow/top_final.tcl $(TOP_SDCS))
 
 $(TOP)/final.def: $(TOP)/final.md5
-	$(TOP_PNR_ENV) INPUT_DB=$(TOP)/7_route.odb \
+	$(TOP_PNR_ENV) INPUT_DB=$(TOP)/8_eco.odb \
 	$(call pnr,flow/top_final.tcl,$(TOP)/logs/final.log)
 
 # The sector's cell in the top's stream is replaced by the sector's own

@@ -51,7 +51,8 @@ foreach inst [$block getInsts] {
         }
         lassign [$iterm getAvgXY] found x y
         if {[$iterm isInputSignal]} {
-            set x [expr {$x <= [$box xMin] ? [$box xMin] - $offset - $width : [$box xMax] + $offset}]
+            set west [expr {$x < ([$box xMin] + [$box xMax]) / 2}]
+            set x [expr {$west ? [$box xMin] - $offset - $width : [$box xMax] + $offset}]
             add_diode $net $x $y
         } elseif {[$iterm isOutputSignal]} {
             foreach load [$net getITerms] {
@@ -93,7 +94,7 @@ foreach scene {slow fast} {
 
 # ------------------------------------------------------------------ repair
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

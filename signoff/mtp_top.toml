@@ -5,10 +5,38 @@
 include = "signoff/mtp_top.limits.toml"
 design  = "design.json"
 
+# The sector's views. -D sector=build/mtp_top/estimate points the layout
+# and timing groups at the placed sector's estimate while it is routed.
+[vars]
+sector = "build/mtp_sector"
+
 [files]
 synth = "build/mtp_top/synth.v"
 def   = "build/mtp_top/final.def"
 gds   = "build/mtp_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Supply taps
+# ----------------------------------------------------------------------------
+
+# Three taps a rail at 1/6, 1/2 and 5/6 of the core's width on each of the
+# north and south TopMetal1 buses, at the buses' centre lines (the power
+# grid's 3_pdn_taps.txt).
+[power]
+sources.VDD = [["TopMetal1",  521.44, 2893.90], ["TopMetal1", 1533.60, 2893.90], ["TopMetal1", 2545.76, 2893.90],
+               ["TopMetal1",  521.44,   12.92], ["TopMetal1", 1533.60,   12.92], ["TopMetal1", 2545.76,   12.92]]
+sources.VSS = [["TopMetal1",  521.44, 2867.90], ["TopMetal1", 1533.60, 2867.90], ["TopMetal1", 2545.76, 2867.90],
+               ["TopMetal1",  521.44,   38.92], ["TopMetal1", 1533.60,   38.92], ["TopMetal1", 2545.76,   38.92]]
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The flat top holds about 90,000 cells, so the kit's extra rules are left
+# out as at a release, which keeps the DRC of the 3 x 3 mm die near 20
+# minutes.
+[decks]
+extra_rules = false
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -90,11 +118,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name        = "mtp_sector"
-lef         = "build/mtp_sector/mtp_sector.lef"
-gds         = "build/mtp_sector/final.gds"
-lib.slow    = "build/mtp_sector/mtp_sector_slow.lib"
-lib.typical = "build/mtp_sector/mtp_sector_typ.lib"
-lib.fast    = "build/mtp_sector/mtp_sector_fast.lib"
+lef         = "$sector/mtp_sector.lef"
+gds         = "$sector/final.gds"
+lib.slow    = "$sector/mtp_sector_slow.lib"
+lib.typical = "$sector/mtp_sector_typ.lib"
+lib.fast    = "$sector/mtp_sector_fast.lib"
 
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -22,6 +22,13 @@ set antenna_margin        30
 set route_time_limit      3600
 set route_end_iteration   64
 
+# Repair on extracted wires. Sign-off's slow corner carries 12 % more
+# capacitance than the extraction rules, which these margins cover.
+set eco_rounds            4
+set eco_setup_margin      0.40
+set eco_slew_margin       25
+set eco_cap_margin        20
+
 # Fill. Decap cells break Metal1 spacing (M1.b) next to some cells.
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
