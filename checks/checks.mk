@@ -128,16 +128,20 @@ FLAT_LIBS_fast   := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                     $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 SECTOR_INSTANCES := u_sector0 u_sector1 u_sector2 u_sector3
 
-# Parasitics of each level as sign-off extracts them from its final layout,
-# one file a corner
-PARASITICS_mtp_sector ?= $(SIGNOFF_OUT)/mtp_sector/parasitics
-PARASITICS_mtp_top    ?= $(SIGNOFF_OUT)/mtp_top/parasitics
+# Netlist and parasitics of each level as sign-off writes them from its
+# final layout, so that their names agree, with one parasitics file a corner
+FLAT_NETLIST_mtp_sector ?= $(SIGNOFF_OUT)/mtp_sector/layout/final.v
+FLAT_NETLIST_mtp_top    ?= $(SIGNOFF_OUT)/mtp_top/layout/final.v
+PARASITICS_mtp_sector   ?= $(SIGNOFF_OUT)/mtp_sector/parasitics
+PARASITICS_mtp_top      ?= $(SIGNOFF_OUT)/mtp_top/parasitics
+FLAT_SPEF_slow          := slow_1p08V_125C.spef
+FLAT_SPEF_fast          := fast_1p32V_m40C.spef
 
 # $(call flat_session,MODE,CORNER,LOG) times one mode at one corner
 flat_session = CORNER=$(2) MODE=$(1) THREADS=$(CHECK_THREADS) LIB_FILES="$(FLAT_LIBS_$(2))" \
-    NETLISTS="$(call final_netlist,mtp_sector) $(call final_netlist,mtp_top)" TOP_MODULE=mtp_top \
+    NETLISTS="$(FLAT_NETLIST_mtp_sector) $(FLAT_NETLIST_mtp_top)" TOP_MODULE=mtp_top \
     SDC_FILE=constraints/mtp_top.$(1).sdc REPORT=$(CHECKS)/flat/$(1).$(2).rpt \
-    SPEF_FILES="top=$(PARASITICS_mtp_top)/$(2).spef $(foreach instance,$(SECTOR_INSTANCES),$(instance)=$(PARASITICS_mtp_sector)/$(2).spef)" \
+    SPEF_FILES="top=$(PARASITICS_mtp_top)/$(FLAT_SPEF_$(2)) $(foreach instance,$(SECTOR_INSTANCES),$(instance)=$(PARASITICS_mtp_sector)/$(FLAT_SPEF_$(2)))" \
     sta -no_init -no_splash -exit checks/flat_timing.tcl > $(3) 2>&1
 
 # $(call verdicts,CHECK,LOGS) prints each log's verdict and fails unless all pass
@@ -151,8 +155,8 @@ verdicts = failed=0; \
     [ $$failed -eq 0 ]
 
 FLAT_LOGS   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat/$(mode).$(corner).log))
-FLAT_INPUTS  = $(call final_netlist,mtp_sector) $(call final_netlist,mtp_top) \
-               $(foreach corner,$(FLAT_CORNERS),$(PARASITICS_mtp_sector)/$(corner).spef $(PARASITICS_mtp_top)/$(corner).spef) \
+FLAT_INPUTS  = $(FLAT_NETLIST_mtp_sector) $(FLAT_NETLIST_mtp_top) \
+               $(foreach corner,$(FLAT_CORNERS),$(PARASITICS_mtp_sector)/$(FLAT_SPEF_$(corner)) $(PARASITICS_mtp_top)/$(FLAT_SPEF_$(corner))) \
                $(wildcard constraints/mtp_top.*.sdc) checks/flat_load.tcl checks/flat_timing.tcl
 
 # The sessions rerun when an input's content or path changes, or one that

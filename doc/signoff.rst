@@ -88,9 +88,10 @@ The checks, their limits and the source of each limit are listed below.
 The top's final netlist is linked with the sector's final netlist, so that
 each of the four instances holds the sector's own gates. The top's
 parasitics are read for the top, and the sector's for each instance by its
-path (``u_sector0`` to ``u_sector3``). Both come from the sign-off command's
-extraction of each level's final layout, one file per corner, so the check
-needs a whole sign-off run of both levels before it. Each of the modes
+path (``u_sector0`` to ``u_sector3``). Netlists and parasitics are those that
+the sign-off command writes from each level's final layout, one parasitics
+file per corner, so that their names agree, and the check needs a whole
+sign-off run of both levels before it. Each of the modes
 ``func``, ``shift`` and ``bist`` is timed with the top's constraints of that
 mode at the slow corner (1.08 V, 125 C) and at the fast corner (1.32 V,
 -40 C; the memory's fast view is characterized at -55 C), in a session of
