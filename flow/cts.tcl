@@ -14,6 +14,112 @@ set_wire_rc -signal -layer $signal_wire_layer
 set_wire_rc -clock  -layer $clock_wire_layer
 set_dont_use $dont_use
 
+# -------------------------------------------------------------------- ties
+# Placement buffered the tie-high nets of the flops' reset pins into trees
+# of single-size buffers and inverters. The timer here takes those nets as
+# constant and sees no slew on them, while sign-off times them through the
+# trees and finds edges over the limit. Each tree is replaced by tie cells
+# of up to max_fanout nearby loads each.
+proc tie_tree {net inverted} {
+    set leaves {}
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+            lappend cells $inst
+            set output [lindex [lmap candidate [$inst getITerms] {
+                expr {[$candidate isOutputSignal] ? $candidate : [continue]}
+            }] 0]
+            lassign [tie_tree [$output getNet] [expr {$inverted ^ ($kind eq "inv")}]] below_leaves below_cells
+            lappend leaves {*}$below_leaves
+            lappend cells {*}$below_cells
+        } else {
+            lappend leaves [list $iterm $inverted]
+        }
+    }
+    return [list $leaves $cells]
+}
+
+set tie_masters {sg13g2_tiehi {L_HI 1} sg13g2_tielo {L_LO 0}}
+set tie_loads {0 {} 1 {}}
+set removed_ties {}
+set removed_cells {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $tie_masters $master]} {
+        continue
+    }
+    set net [[$inst findITerm [lindex [dict get $tie_masters $master] 0]] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set value [lindex [dict get $tie_masters $master] 1]
+    lassign [tie_tree $net 0] leaves cells
+    if {[llength $cells] == 0 && [llength $leaves] <= $max_fanout} {
+        continue
+    }
+    foreach leaf $leaves {
+        lassign $leaf iterm inverted
+        dict lappend tie_loads [expr {$value ^ $inverted}] $iterm
+    }
+    lappend removed_ties $inst
+    lappend removed_cells {*}$cells
+}
+
+foreach inst [concat $removed_cells $removed_ties] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                $load disconnect
+            }
+            odb::dbNet_destroy $net
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+
+set index 0
+dict for {value iterms} $tie_loads {
+    set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+    set output [expr {$value ? "L_HI" : "L_LO"}]
+    set located [lmap iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        list $iterm $x $y
+    }]
+    set located [lsort -integer -index 2 [lsort -integer -index 1 $located]]
+    for {set first 0} {$first < [llength $located]} {incr first $max_fanout} {
+        set group [lrange $located $first [expr {$first + $max_fanout - 1}]]
+        set tie [odb::dbInst_create $block [$db findMaster $master] tie_cell$index]
+        set net [odb::dbNet_create $block tie_cell${index}_net]
+        [$tie findITerm $output] connect $net
+        set x 0
+        set y 0
+        foreach entry $group {
+            lassign $entry iterm load_x load_y
+            $iterm connect $net
+            incr x $load_x
+            incr y $load_y
+        }
+        $tie setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $tie setPlacementStatus PLACED
+        incr index
+    }
+}
+global_connect
+detailed_placement
+puts "ties: [llength $removed_ties] tie cells and [llength $removed_cells] tree cells replaced by $index tie cells"
+
+# ------------------------------------------------------------- port buffers
+# Every switching port meets one buffer, which faces the top's wire, and
+# no logic. Clock and case-analysis ports are left to their own trees.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
+
 # ------------------------------------------------------------ bank clock pins
 # The banks' clock pins come off the clock net before the tree is built, so
 # that the tree balances the registers alone.

@@ -54,8 +54,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ------------------------------------------------------------------ repair
+# The mode ports are held by case analysis, under which the timer sees no
+# edge on their buffer trees, while sign-off holds those trees to the slew
+# limit all the same. They are freed for the design repair and held again
+# for the timing repair.
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports $case_ports]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+read_sdc $::env(SDC_FILE)
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -2,6 +2,9 @@
 # mtp_sector.cts.tcl   sector clock tree and its repair
 # ============================================================================
 
+# Port buffers, which drive the top's wires out of the sector
+set port_buffer           sg13g2_buf_4
+
 # Register tree. Liberty's fanout limit of 8 holds on clock nets too.
 set cts_cluster_size      8
 set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -7,6 +7,13 @@
 set route_adjustment      {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set congestion_iterations 100
 
+# Repair on global routes. Sign-off times the slow corner with 1.12 times
+# the extracted capacitance and with coupling, which the estimates leave
+# out, so slew and load keep this much of their limits in hand.
+set slew_margin           20
+set cap_margin            20
+set case_ports            {scan_en test_mode}
+
 # Antennas
 set antenna_diode         sg13g2_antennanp
 set antenna_margin        30
