@@ -20,6 +20,11 @@ final_gds      = $(FINAL_GDS_$(1))
 final_netlist  = $(FINAL_NETLIST_$(1))
 level_lefs     = $(CHECK_LEFS) $(if $(filter mtp_top,$(1)),$(SECTOR)/mtp_sector.lef)
 
+# Each level's whole sign-off run, whose layout, drop analysis and
+# parasitics some checks read
+SIGNOFF_DIR_mtp_sector   ?= $(SIGNOFF_OUT)/mtp_sector
+SIGNOFF_DIR_mtp_top      ?= $(SIGNOFF_OUT)/mtp_top
+
 # ============================================================================
 # Current density
 # ============================================================================
@@ -29,10 +34,14 @@ current-density:
 	@mkdir -p $(CHECKS)/current_density
 	@failed=0; \
 	for level in $(CHECK_LEVELS); do \
-	    currents=$$(ls $(SIGNOFF_OUT)/$$level/ir/*.current.csv 2> /dev/null); \
+	    case $$level in \
+	        mtp_sector) run=$(SIGNOFF_DIR_mtp_sector) ;; \
+	        mtp_top)    run=$(SIGNOFF_DIR_mtp_top) ;; \
+	    esac; \
+	    currents=$$(ls $$run/ir/*.current.csv 2> /dev/null); \
 	    log=$(CHECKS)/current_density/$$level.log; \
 	    if [ -z "$$currents" ]; then \
-	        echo "current density: $$level has no $(SIGNOFF_OUT)/$$level/ir/*.current.csv" | tee $$log; \
+	        echo "current density: cannot run: $$level has no $$run/ir/*.current.csv" | tee $$log; \
 	        failed=1; continue; \
 	    fi; \
 	    lefs=""; \
@@ -40,7 +49,7 @@ current-density:
 	        lefs="$$lefs --lef $$lef"; \
 	    done; \
 	    python3 checks/current_density.py --tech-lef $(TECH_LEF) $$lefs \
-	        --def $$([ $$level = mtp_top ] && echo $(call final_def,mtp_top) || echo $(call final_def,mtp_sector)) $$currents > $$log 2>&1 || failed=1; \
+	        --def $$run/layout/final.def $$currents > $$log 2>&1 || failed=1; \
 	    grep -v '^Warning' $$log; \
 	done; \
 	exit $$failed
@@ -130,10 +139,10 @@ SECTOR_INSTANCES := u_sector0 u_sector1 u_sector2 u_sector3
 
 # Netlist and parasitics of each level as sign-off writes them from its
 # final layout, so that their names agree, with one parasitics file a corner
-FLAT_NETLIST_mtp_sector ?= $(SIGNOFF_OUT)/mtp_sector/layout/final.v
-FLAT_NETLIST_mtp_top    ?= $(SIGNOFF_OUT)/mtp_top/layout/final.v
-PARASITICS_mtp_sector   ?= $(SIGNOFF_OUT)/mtp_sector/parasitics
-PARASITICS_mtp_top      ?= $(SIGNOFF_OUT)/mtp_top/parasitics
+FLAT_NETLIST_mtp_sector ?= $(SIGNOFF_DIR_mtp_sector)/layout/final.v
+FLAT_NETLIST_mtp_top    ?= $(SIGNOFF_DIR_mtp_top)/layout/final.v
+PARASITICS_mtp_sector   ?= $(SIGNOFF_DIR_mtp_sector)/parasitics
+PARASITICS_mtp_top      ?= $(SIGNOFF_DIR_mtp_top)/parasitics
 FLAT_SPEF_slow          := slow_1p08V_125C.spef
 FLAT_SPEF_fast          := fast_1p32V_m40C.spef
 
