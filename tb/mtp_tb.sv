@@ -1409,21 +1409,24 @@ module mtp_tb;
                                offset, data, count_before, count_after));
         end
 
-        // A clear while the counter counts leaves the events after it
-        count_before = model.full_count[0][1];
+        // A clear while the counter counts leaves the events after it. A
+        // full queue never arises, so the lane-1 stale counter is used.
+        count_before = model.stale_count[0][1];
         begin
             logic [31:0] ignored;
             bit          done;
 
-            reg_transfer(1'b1, sector_address(0, REG_FULL + 1), '0, ignored, done);
+            reg_transfer(1'b1, sector_address(0, REG_STALE + 1), '0, ignored, done);
         end
-        count_after = model.full_count[0][1];
+        count_after = model.stale_count[0][1];
+        if (count_after == count_before)
+            fail("no stale discards in lane 1 while STALE1 was cleared");
         traffic(TRAFFIC_OFF);
         cycles(30);
-        reg_read(sector_address(0, REG_FULL + 1), data);
-        if (data < model.full_count[0][1] - count_after || data > model.full_count[0][1] - count_before)
-            fail($sformatf("FULL1 after a clear while counting read %0d, expected %0d to %0d",
-                           data, model.full_count[0][1] - count_after, model.full_count[0][1] - count_before));
+        reg_read(sector_address(0, REG_STALE + 1), data);
+        if (data < model.stale_count[0][1] - count_after || data > model.stale_count[0][1] - count_before)
+            fail($sformatf("STALE1 after a clear while counting read %0d, expected %0d to %0d",
+                           data, model.stale_count[0][1] - count_after, model.stale_count[0][1] - count_before));
         traffic_sectors = 4'b1111;
         drain();
         clear_counters();
@@ -2067,6 +2070,30 @@ module mtp_tb;
         accept_percent = 0;
         cycles(10);
         reg_expect_model(ADDR_ACCEPT_OVERRUN);
+
+        // A clear while accepts are lost keeps the losses from its own edge on
+        accept_every = 1;
+        cycles(20);
+        begin
+            logic [31:0] data;
+            logic [31:0] ignored;
+            bit          done;
+            int unsigned lost_before;
+            int unsigned lost_after;
+
+            lost_before = model.accept_overrun;
+            reg_transfer(1'b1, ADDR_ACCEPT_OVERRUN, '0, ignored, done);
+            lost_after = model.accept_overrun;
+            cycles(20);
+            accept_every = 0;
+            cycles(10);
+            reg_read(ADDR_ACCEPT_OVERRUN, data);
+            if (data < model.accept_overrun - lost_after || data > model.accept_overrun - lost_before)
+                fail($sformatf("ACCEPT_OVERRUN after a clear while accepts were lost read %0d, expected %0d to %0d",
+                               data, model.accept_overrun - lost_after, model.accept_overrun - lost_before));
+        end
+        reg_write(ADDR_ACCEPT_OVERRUN, 32'h0);
+        reg_expect(ADDR_ACCEPT_OVERRUN, 0);
 
         // ro_bcid across ttc_bc0 in each phase, pending reads included
         cycles(10);
