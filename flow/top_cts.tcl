@@ -5,6 +5,8 @@
 source flow/top_views.tcl
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
+set_max_transition $flow_max_transition [current_design]
+unset_case_analysis [get_ports $held_ports]
 
 set block [ord::get_db_block]
 
@@ -22,6 +24,8 @@ detailed_placement
 # are read again once the tree stands.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+set_max_transition $flow_max_transition [current_design]
+unset_case_analysis [get_ports $held_ports]
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin

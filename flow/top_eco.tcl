@@ -6,6 +6,8 @@ source flow/top_views.tcl
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+set_max_transition $flow_max_transition [current_design]
+unset_case_analysis [get_ports $held_ports]
 
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -27,7 +29,7 @@ proc slack_summary {label} {
 # rules give, so slew, load and setup keep margins for it.
 slack_summary "eco: before"
 repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $hold_margin \
-    -design_args [list -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin] \
+    -design_args [list -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin] \
     -route_args [list -droute_time_limit $route_time_limit]
 slack_summary "eco: after"
 

@@ -6,6 +6,8 @@ source flow/top_views.tcl
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+set_max_transition $flow_max_transition [current_design]
+unset_case_analysis [get_ports $held_ports]
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -94,7 +96,7 @@ foreach scene {slow fast} {
 
 # ------------------------------------------------------------------ repair
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_design -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -6,6 +6,8 @@ source flow/top_views.tcl
 source flow/top_clock_root.tcl
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
+set_max_transition $flow_max_transition [current_design]
+unset_case_analysis [get_ports $held_ports]
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -197,6 +199,9 @@ foreach net {VDD VSS} {
 }
 
 # -------------------------------------------------------- constraint checks
+# The checks read the constraints as written, with the held ports held.
+set_case_analysis 0 [get_ports $held_ports]
+
 # The first stages of the three reset synchronizers read as unconstrained
 # here, though a set_max_delay bounds each; their bound is judged at
 # sign-off, so they are listed and not counted.

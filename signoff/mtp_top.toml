@@ -5,15 +5,17 @@
 include = "signoff/mtp_top.limits.toml"
 design  = "design.json"
 
-# The sector's views. -D sector=build/mtp_top/estimate points the layout
-# and timing groups at the placed sector's estimate while it is routed.
+# The sector's views and the top's layout. -D sector=build/mtp_top/estimate
+# points the layout and timing groups at the placed sector's estimate while
+# it is routed, and -D top=FOLDER at a trial layout of the top.
 [vars]
 sector = "build/mtp_sector"
+top    = "build/mtp_top"
 
 [files]
 synth = "build/mtp_top/synth.v"
-def   = "build/mtp_top/final.def"
-gds   = "build/mtp_top/final.gds"
+def   = "$top/final.def"
+gds   = "$top/final.gds"
 
 # ----------------------------------------------------------------------------
 # Supply taps

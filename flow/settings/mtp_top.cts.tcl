@@ -10,5 +10,5 @@ set cts_root_buffer       sg13g2_buf_16
 set cts_max_skew          0.15
 
 # Repair after the tree, at both corners
-set setup_margin          0.30
+set setup_margin          0.50
 set hold_margin           0.10

@@ -25,7 +25,7 @@ set route_end_iteration   64
 # Repair on extracted wires. Sign-off's slow corner carries 12 % more
 # capacitance than the extraction rules, which these margins cover.
 set eco_rounds            4
-set eco_setup_margin      0.40
+set eco_setup_margin      0.80
 set eco_slew_margin       25
 set eco_cap_margin        20
 
