@@ -41,6 +41,9 @@ proc tie_tree {net inverted} {
             lappend leaves [list $iterm $inverted]
         }
     }
+    foreach bterm [$net getBTerms] {
+        lappend leaves [list $bterm $inverted]
+    }
     return [list $leaves $cells]
 }
 
@@ -63,8 +66,8 @@ foreach inst [$block getInsts] {
         continue
     }
     foreach leaf $leaves {
-        lassign $leaf iterm inverted
-        dict lappend tie_loads [expr {$value ^ $inverted}] $iterm
+        lassign $leaf load inverted
+        dict lappend tie_loads [expr {$value ^ $inverted}] $load
     }
     lappend removed_ties $inst
     lappend removed_cells {*}$cells
@@ -74,7 +77,7 @@ foreach inst [concat $removed_cells $removed_ties] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
+            foreach load [concat [$net getITerms] [$net getBTerms]] {
                 $load disconnect
             }
             odb::dbNet_destroy $net
@@ -84,24 +87,48 @@ foreach inst [concat $removed_cells $removed_ties] {
 }
 
 set index 0
-dict for {value iterms} $tie_loads {
+dict for {value loads} $tie_loads {
     set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
     set output [expr {$value ? "L_HI" : "L_LO"}]
-    set located [lmap iterm $iterms {
-        lassign [[$iterm getInst] getLocation] x y
-        list $iterm $x $y
+    set located [lmap load $loads {
+        if {[string match *dbBTerm* $load]} {
+            set box [[lindex [$load getBPins] 0] getBBox]
+            set x [$box xMin]
+            set y [$box yMin]
+        } else {
+            lassign [[$load getInst] getLocation] x y
+        }
+        list $load $x $y
     }]
     set located [lsort -integer -index 2 [lsort -integer -index 1 $located]]
-    for {set first 0} {$first < [llength $located]} {incr first $max_fanout} {
-        set group [lrange $located $first [expr {$first + $max_fanout - 1}]]
+
+    # A port gets a tie cell of its own, so that no two ports share a net.
+    set groups {}
+    set group {}
+    foreach entry $located {
+        if {[string match *dbBTerm* [lindex $entry 0]]} {
+            lappend groups [list $entry]
+            continue
+        }
+        lappend group $entry
+        if {[llength $group] == $max_fanout} {
+            lappend groups $group
+            set group {}
+        }
+    }
+    if {[llength $group] > 0} {
+        lappend groups $group
+    }
+
+    foreach group $groups {
         set tie [odb::dbInst_create $block [$db findMaster $master] tie_cell$index]
         set net [odb::dbNet_create $block tie_cell${index}_net]
         [$tie findITerm $output] connect $net
         set x 0
         set y 0
         foreach entry $group {
-            lassign $entry iterm load_x load_y
-            $iterm connect $net
+            lassign $entry load load_x load_y
+            $load connect $net
             incr x $load_x
             incr y $load_y
         }
