@@ -83,9 +83,15 @@ VIEW_LIBS_slow := $(LIB_SLOW) $(SRAM_LIB_SLOW)
 VIEW_LIBS_typ  := $(LIB_TYP) $(SRAM_LIB_TYP)
 VIEW_LIBS_fast := $(LIB_FAST) $(SRAM_LIB_FAST)
 
-$(SECTOR)/mtp_sector_%.lib: $(SECTOR)/final.def flow/timing_view.tcl $(SECTOR_SDCS)
+# Capacitance of each corner against the nominal extraction, as sign-off
+# takes it from the kit's rules
+VIEW_CAP_SCALE_slow := 1.12
+VIEW_CAP_SCALE_typ  := 1.00
+VIEW_CAP_SCALE_fast := 0.88
+
+$(SECTOR)/mtp_sector_%.lib: $(SECTOR)/final.def flow/timing_view.tcl flow/sector.mk $(SECTOR_SDCS)
 	$(SECTOR_BACK_ENV) INPUT_DB=$(SECTOR)/final.odb VIEW_CORNER=$* \
-	VIEW_LIB_FILES="$(VIEW_LIBS_$*)" SPEF_FILE=$(SECTOR)/final.spef \
+	VIEW_LIB_FILES="$(VIEW_LIBS_$*)" SPEF_FILE=$(SECTOR)/final.spef VIEW_CAP_SCALE=$(VIEW_CAP_SCALE_$*) \
 	$(call pnr,flow/timing_view.tcl,$(SECTOR)/logs/view_$*.log)
 
 # ----------------------------------------------------------------- picture

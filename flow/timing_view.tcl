@@ -41,7 +41,33 @@ proc strip_driving_cells {path view_dir} {
 
 set ::clock_tree_built 1
 read_sdc [strip_driving_cells $::env(SDC_FILE) $view_dir]
-read_spef $::env(SPEF_FILE)
+
+# ------------------------------------------------------------- parasitics
+# The extraction rules are nominal. Sign-off times the slow corner with
+# their capacitance times 1.12 and the fast one times 0.88, so each view
+# reads a copy of the SPEF with its capacitances scaled alike.
+proc scaled_spef {path scale copy} {
+    set input [open $path]
+    set output [open $copy w]
+    set in_cap 0
+    while {[gets $input line] >= 0} {
+        if {[string match {\*D_NET *} $line] || ($in_cap && [string index $line 0] ne "*")} {
+            if {[regexp {^(.*\s)(\S+)$} $line -> head value]} {
+                set line $head[expr {$value * $scale}]
+            }
+        } elseif {$line eq "*CAP"} {
+            set in_cap 1
+        } elseif {[string index $line 0] eq "*"} {
+            set in_cap 0
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    return $copy
+}
+
+read_spef [scaled_spef $::env(SPEF_FILE) $::env(VIEW_CAP_SCALE) $view_dir/final.spef]
 
 # ------------------------------------------------------------------- write
 set corner $::env(VIEW_CORNER)
