@@ -962,14 +962,18 @@ module mtp_tb;
             @(cycle_done);
     endtask
 
-    // The resets fall after time 0, so that asynchronous clears see an edge
+    // The resets fall after time 0, so that asynchronous clears see an edge.
+    // The design's assertions stay off until the first resets have cleared
+    // its registers, since a run may start from random register values.
     task automatic start_up();
+        $assertoff;
         #1;
         core_rst_n = 1'b0;
         reg_rst_n  = 1'b0;
         trst_n     = 1'b0;
         #(200.0 + core_period / 4.0);
         core_rst_n = 1'b1;
+        $asserton;
         #3.7;
         reg_rst_n  = 1'b1;
         #5.1;
