@@ -226,11 +226,12 @@ SIGNOFF_LEVELS := mtp_top mtp_sector
 ci: ci-signoff ci-flow ci-early
 	@echo "ci: every step passed"
 
-# Sign-off's lock, design and bench checks on every level
+# Sign-off's lock, design, bench, coverage and mutant checks on every level
 ci-signoff:
 	@for level in $(SIGNOFF_LEVELS); do \
-	    echo "== signoff $$level: lock, design, bench"; \
-	    signoff run signoff/$$level.toml --only lock,design,bench || exit 1; \
+	    echo "== signoff $$level: lock, design, bench, coverage, mutants"; \
+	    signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
+	        --out build/signoff/ci_$$level || exit 1; \
 	done
 
 # The sector through global placement, proved equal to its RTL and held to
