@@ -158,17 +158,32 @@ module top_gate_tb;
 
     task automatic check_outputs(int settle, int cycles);
         int unknown = 0;
+        int unknown_cycles [string];
+        logic value;
         core_cycles(settle);
         for (int cycle = 0; cycle < cycles; cycle++) begin
+            bit any = 0;
             @(negedge core_clk);
-            if (!known(trig_valid, 1) || !known(ro_valid, 1) || !known(reg_ack, 1) ||
-                !known(tdo, 1) || !known(scan_out, 20)) begin
+            foreach (scan_out[index]) begin
+                value = scan_out[index];
+                if (value !== 1'b0 && value !== 1'b1) begin
+                    unknown_cycles[$sformatf("scan_out[%0d]", index)]++;
+                    any = 1;
+                end
+            end
+            if (!known(trig_valid, 1)) begin unknown_cycles["trig_valid"]++; any = 1; end
+            if (!known(ro_valid, 1))   begin unknown_cycles["ro_valid"]++;   any = 1; end
+            if (!known(reg_ack, 1))    begin unknown_cycles["reg_ack"]++;    any = 1; end
+            if (!known(tdo, 1))        begin unknown_cycles["tdo"]++;        any = 1; end
+            if (any) begin
                 if (unknown < 5)
                     fail($sformatf("cycle %0d after reset: trig_valid %b ro_valid %b reg_ack %b tdo %b scan_out %b",
                                    settle + cycle, trig_valid, ro_valid, reg_ack, tdo, scan_out));
                 unknown++;
             end
         end
+        foreach (unknown_cycles[name])
+            $display("control output %s unknown in %0d of %0d cycles", name, unknown_cycles[name], cycles);
         $display("control outputs unknown in %0d of %0d cycles, from cycle %0d after reset",
                  unknown, cycles, settle);
     endtask
