@@ -1,0 +1,21 @@
+name,figure,value
+mtp_sector,bench_candidates_per_crossing,24
+mtp_sector,bench_collision_candidates_per_cycle,1.01
+mtp_sector,bench_collision_recovery_crossings,0
+mtp_sector,bench_cycles,23301
+mtp_sector,bench_latency_cycles,22
+mtp_sector,bench_max_latency_cycles,22
+mtp_sector,bench_workload_end_ns,183484
+mtp_sector,bench_workload_start_ns,58495
+mtp_sector,cell_area_um2,339024
+mtp_sector,core_area_um2,1.6668e+06
+mtp_sector,die_area_um2,1.76719e+06
+mtp_sector,excepted_endpoints,0
+mtp_sector,exceptions,6
+mtp_sector,hold_slack_ns,0.093901
+mtp_sector,period_ns,8.3167
+mtp_sector,power_mw,30.9145
+mtp_sector,setup_slack_ns,1.05628
+mtp_sector,synth_cells,16300
+mtp_sector,timed_endpoints,18423
+mtp_sector,wire_length_um,1.36408e+06
