@@ -47,8 +47,21 @@ while {($setup < $setup_margin / 2 || $hold < 0.0) && $round < 3} {
 puts "eco: $round rounds"
 
 set antennas [check_antennas -report_file $::env(OUT_DIR)/8_eco_antenna.rpt]
-puts "eco: $antennas antenna violations"
+set violations $::env(OUT_DIR)/8_eco_drc.rpt
+set markers 0
+if {$round > 0 && [file exists $violations] && [file size $violations] > 0} {
+    set file [open $violations]
+    set markers [regexp -all -line {^violation type} [read $file]]
+    close $file
+    if {$markers == 0} {
+        error "eco: no violation could be read from $violations"
+    }
+}
+puts "eco: $markers router violations, $antennas antenna violations"
 
 # ------------------------------------------------------------------ write
 write_db  $::env(OUT_DIR)/8_eco.odb
 write_def $::env(OUT_DIR)/8_eco.def
+if {$markers > 0 || $antennas > 0} {
+    error "eco: $markers router violations and $antennas antenna violations left"
+}

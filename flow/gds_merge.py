@@ -73,5 +73,8 @@ if pin_shapes == 0 or labels == 0:
 print("gds_merge: top %s, %d child cells, %d via cells, %d pin shapes, %d labels"
       % (top.name, top.child_cells(), len(vias), pin_shapes, labels))
 
-layout.write(args.out)
+# No time stamps, so that the same DEF always gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 print("gds_merge: wrote %s" % args.out)

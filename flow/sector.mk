@@ -99,3 +99,17 @@ doc/mtp_sector_layout.png: $(SECTOR)/final.def flow/picture.tcl
 	LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF_FILE=$(SECTOR)/final.def \
 	IMAGE_FILE=$@ IMAGE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit flow/picture.tcl > $(SECTOR)/logs/picture.log 2>&1
+
+# ------------------------------------------------------------------- tests
+# The detailed route stage must stop on a route that ends with violations.
+sector-route-bad: $(SECTOR)/6_groute.odb
+	@mkdir -p $(SECTOR)/tests/route_bad
+	@if $(SECTOR_BACK_ENV) OUT_DIR=$(SECTOR)/tests/route_bad INPUT_DB=$(SECTOR)/6_groute.odb \
+	    GUIDE_FILE=$(SECTOR)/6_groute.guide \
+	    $(call pnr,tests/cases/sector_route_bad.tcl,$(SECTOR)/tests/route_bad/7_route.log) \
+	    2> $(SECTOR)/tests/route_bad/check.log; then \
+	    echo "detailed route passed the unfinished route"; exit 1; \
+	fi
+	@grep -h "router violations and" $(SECTOR)/tests/route_bad/check.log
+	@echo "detailed route stops on the unfinished route as it should"
+.PHONY: sector-route-bad

@@ -18,8 +18,8 @@ set case_ports            {scan_en test_mode}
 set antenna_diode         sg13g2_antennanp
 set antenna_margin        30
 
-# Detailed route. A run that still has this many violations after its time
-# limit is stopped and judged a failure.
+# Detailed route. The router stops after this many seconds or passes, and
+# a route that ends with any violation stops the flow.
 set route_time_limit      3600
 set route_end_iteration   64
 
