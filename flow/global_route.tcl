@@ -91,6 +91,15 @@ report_checks -path_delay max -fields {slew cap fanout} > $::env(OUT_DIR)/6_grou
 report_checks -path_delay min                          >> $::env(OUT_DIR)/6_groute_timing.rpt
 report_tns
 
+# Global route fails by itself on overflow. Detailed routing starts only
+# from a route that also nearly meets timing at both corners.
+set setup_wns [sta::worst_slack -max]
+set hold_wns  [sta::worst_slack -min]
+if {$setup_wns < $groute_setup_floor || $hold_wns < $groute_hold_floor} {
+    error [format "global route: setup %.3f ns and hold %.3f ns, below %.2f and %.2f ns" \
+        $setup_wns $hold_wns $groute_setup_floor $groute_hold_floor]
+}
+
 # ------------------------------------------------------------------ write
 write_guides $::env(OUT_DIR)/6_groute.guide
 write_db  $::env(OUT_DIR)/6_groute.odb

@@ -101,6 +101,18 @@ doc/mtp_sector_layout.png: $(SECTOR)/final.def flow/picture.tcl
 	openroad -no_init -no_splash -exit flow/picture.tcl > $(SECTOR)/logs/picture.log 2>&1
 
 # ------------------------------------------------------------------- tests
+# The global route stage must stop on a route that misses timing by far.
+sector-groute-bad: $(SECTOR)/5_cts.odb
+	@mkdir -p $(SECTOR)/tests/groute_bad
+	@if $(SECTOR_BACK_ENV) OUT_DIR=$(SECTOR)/tests/groute_bad INPUT_DB=$(SECTOR)/5_cts.odb \
+	    $(call pnr,tests/cases/sector_groute_bad.tcl,$(SECTOR)/tests/groute_bad/6_groute.log) \
+	    2> $(SECTOR)/tests/groute_bad/check.log; then \
+	    echo "global route passed the missed clock"; exit 1; \
+	fi
+	@grep -h "global route: setup" $(SECTOR)/tests/groute_bad/check.log
+	@echo "global route stops on the missed clock as it should"
+.PHONY: sector-groute-bad
+
 # The detailed route stage must stop on a route that ends with violations.
 sector-route-bad: $(SECTOR)/6_groute.odb
 	@mkdir -p $(SECTOR)/tests/route_bad

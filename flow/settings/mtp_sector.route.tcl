@@ -14,6 +14,10 @@ set slew_margin           20
 set cap_margin            20
 set case_ports            {scan_en test_mode}
 
+# Worst slack at which global route hands on to detailed route
+set groute_setup_floor    -0.10
+set groute_hold_floor     0.00
+
 # Antennas
 set antenna_diode         sg13g2_antennanp
 set antenna_margin        30
