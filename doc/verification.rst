@@ -1,0 +1,111 @@
+==================================
+Lenana-MTP Verification Summary
+==================================
+
+1 Testbench
+===========
+
+The self-checking testbench drives ``mtp_top`` at its ports and compares
+every trigger output, readout entry, register read and counter with a
+reference model written from the specification (package
+``mtp_model_pkg``). It never looks inside the design. The sector is judged
+where it stands, as ``u_sector0`` of the top. The same bench runs in
+Verilator, as sign-off runs it, and in the four-state simulator
+(``make bench`` and ``make bench-poppy``). Each run has a watchdog of 3 ms
+of simulated time.
+
+The ten runs are listed below with what each one checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - The peak workload of the specification: every link carries a
+       candidate every cycle on distinct banks, the readout writes every
+       crossing and reads under back-to-back accepts. Prints
+       ``candidates_per_crossing`` (24 expected) and ``latency_cycles``
+       and ``max_latency_cycles`` (22 expected), and gives the activity
+       for power.
+   * - ``collisions``
+     - Random banks at full rate, a sustained same-bank collision on both
+       lanes of every sector, gapped collisions and a collision burst
+       followed by peak traffic: one candidate a cycle delivered under
+       collision, discard counters equal to the model's, recovery within
+       one crossing, a candidate granted at its last cycle kept and one a
+       cycle later discarded.
+   * - ``tables``
+     - Table load and read-back through the register port, thresholds and
+       scales, control-port accesses against lookups on the same bank.
+   * - ``resets``
+     - Each of ``core_rst_n``, ``reg_rst_n`` and ``trst_n`` alone in
+       mid-traffic with an access in the first cycle after it ends; each at
+       its minimum length, alone and together, from a random start state;
+       a core reset in each cycle of a table write and a register reset in
+       each ``reg_clk`` cycle of one, each followed by a read-back of a whole
+       sector table; a falling BIST request after a core reset.
+   * - ``bist``
+     - BIST through the TAP and through the register port on all 18
+       macros, a core reset with the request held (released in each cycle
+       of the synchronizer), a TAP reset with the request held, a run in
+       scan test mode that must fail every macro, and TAP shifts through
+       the pause states.
+   * - ``bc0``
+     - ``ttc_bc0`` in phases 0, 1 and 2 with candidates in every
+       surrounding crossing, crossing numbers across a ``ttc_bc0``.
+   * - ``readout``
+     - Accepts at latency 0 and 511 in the first crossings after reset,
+       empty entries after reset, readout crossing numbers.
+   * - ``saturation``
+     - Stale counters and ``ACCEPT_OVERRUN`` held at 0xFFFF and cleared by
+       a write while they count.
+   * - ``random`` (seeds 1 and 2)
+     - Random traffic, accepts and register accesses against the model.
+
+2 Results
+=========
+
+The figures below were measured by sign-off's design, bench, coverage and
+mutant checks at both levels in the CI run of commit 05bc913.
+
+=================================  ==========  ==========  ==============
+Figure                             mtp_top     mtp_sector  Bar
+=================================  ==========  ==========  ==============
+Bench runs passed                  10 of 10    10 of 10    all
+Candidates per crossing at peak    24.00       24.00       24
+Largest latency (cycles)           22          22          22 at most
+Candidates per cycle, collision    1.01        1.01        1
+Lines covered                      99.5 %      99.5 %      90 %
+Branches covered                   99.5 %      99.2 %      90 %
+Mutants caught, all modules        29 of 30    27 of 30    26 of 30
+Mutants caught, control logic      18 of 20    19 of 20    14 of 20
+=================================  ==========  ==========  ==============
+
+All ten runs also pass in the four-state simulator.
+
+3 Known gaps
+============
+
+The surviving mutants and the uncovered lines are listed below with the
+reason found for each. The reasons are arguments from the specification
+and the design, not proofs, and no test was dropped or changed for them.
+
+* A full lane queue is not reached by any run. An arriving candidate would
+  need eight live entries ahead of it, but an entry with k entries ahead
+  waits at least k cycles and the depth equals the phase-0 slack plus one,
+  so older entries expire and leave first. The full-queue discard and the
+  ``FULL0`` and ``FULL1`` counters are built as specified but never count
+  in any run. The surviving mutants on that path (top 109, sector 13, 16
+  and 107) and the uncovered full-queue branch of the control port stem
+  from it.
+* One threshold register of a sector loading half a cycle early (top 20)
+  is not visible, because the interface specification lets a threshold
+  write take effect at either of two edges.
+* The bridge's flag that the request was seen low, kept after an access
+  starts (top 96), is not visible with resets of at least 100 ns.
+* A lost reset on one BIST collar register (sector 30) is not visible,
+  because the top clears the BIST enable one edge earlier.
+* The register file's fourth state code is never entered, so its
+  ``default`` branch is not covered.
