@@ -31,9 +31,23 @@ source constraints/mtp_top.common.sdc
 # Scan ports
 # ----------------------------------------------------------------------------
 
-set scan_inputs  [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
-set_input_delay  {*}$core_edge -max 10.0 $scan_inputs
-set_input_delay  {*}$core_edge -min  0.0 $scan_inputs
-set_output_delay {*}$core_edge -max 10.0 $scan_outputs
-set_output_delay {*}$core_edge -min  0.0 $scan_outputs
+# Chains 0 to 18 shift core_clk flops and chain 19 the top's reg_clk
+# flops, so each port is timed on the clock of its own chain.
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 19} {incr chain} {
+    lappend core_scan_inputs  "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set core_scan_inputs  [get_ports $core_scan_inputs]
+set core_scan_outputs [get_ports $core_scan_outputs]
+set reg_scan_inputs   [get_ports {scan_in[19]}]
+set reg_scan_outputs  [get_ports {scan_out[19]}]
+set_input_delay  {*}$core_edge -max 10.0 $core_scan_inputs
+set_input_delay  {*}$core_edge -min  0.0 $core_scan_inputs
+set_output_delay {*}$core_edge -max 10.0 $core_scan_outputs
+set_output_delay {*}$core_edge -min  0.0 $core_scan_outputs
+set_input_delay  {*}$reg_edge  -max 10.0 $reg_scan_inputs
+set_input_delay  {*}$reg_edge  -min  0.0 $reg_scan_inputs
+set_output_delay {*}$reg_edge  -max 10.0 $reg_scan_outputs
+set_output_delay {*}$reg_edge  -min  0.0 $reg_scan_outputs

@@ -303,7 +303,7 @@ are listed below, all counted from the mean clock arrival.
      - a fifth of the 50 ns test clock for the board; ``tdo`` leaves on the falling edge
    * - ``scan_in``, ``scan_out``
      - 10 ns in shift, 2.5 ns otherwise
-     - the tester's margin at 20 MHz; outside shift only so that no endpoint is left unconstrained
+     - the tester's margin at 20 MHz; outside shift only so that no endpoint is left unconstrained. Each port is timed on its chain's clock: ``reg_clk`` for chain 19, which holds the top's ``reg_clk`` flops, and ``core_clk`` for the others
    * - ``core_rst_n``, ``reg_rst_n``, ``trst_n``
      - one core period
      - asynchronous; bounded to their synchronizers by a maximum delay, hold not checked
