@@ -9,8 +9,7 @@ The top was taken from synthesis to a merged GDS with the flow of commit
 9e763d6 (``make top-gds THREADS=4``) on the routed sector's abstract and
 timing views of 17:51 UTC, and the sector's GDS of 17:57. Sign-off's
 layout and timing groups were then run (``--only`` placement to size,
-all but drc, lvs, power and ir). This is the layout that
-``doc/mtp_top_layout.png`` shows.
+all but drc, lvs, power and ir).
 
 2. Layout
 =========
