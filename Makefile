@@ -216,6 +216,35 @@ include flow/sector.mk
 include flow/top.mk
 
 # ============================================================================
+# Hand-off
+# ============================================================================
+
+# Views for chip integration. The drop and current reports come from the
+# last whole sign-off run of each level, so make signoff must run first.
+HANDOFF := build/handoff
+
+handoff: sector-gds sector-views top-gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/mtp_sector $(HANDOFF)/mtp_top
+	cp $(SECTOR)/final.gds  $(HANDOFF)/mtp_sector/mtp_sector.gds
+	cp $(SECTOR)/mtp_sector.lef $(SECTOR)/mtp_sector_slow.lib $(SECTOR)/mtp_sector_typ.lib \
+	   $(SECTOR)/mtp_sector_fast.lib $(HANDOFF)/mtp_sector/
+	cp $(SECTOR)/final.v    $(HANDOFF)/mtp_sector/mtp_sector.v
+	cp $(SECTOR)/final.spef $(HANDOFF)/mtp_sector/mtp_sector.spef
+	cp constraints/mtp_sector.*.sdc $(HANDOFF)/mtp_sector/
+	cp $(TOP)/final.gds  $(HANDOFF)/mtp_top/mtp_top.gds
+	cp $(TOP)/final.v    $(HANDOFF)/mtp_top/mtp_top.v
+	cp $(TOP)/final.spef $(HANDOFF)/mtp_top/mtp_top.spef
+	cp constraints/mtp_top.*.sdc $(HANDOFF)/mtp_top/
+	@for level in mtp_sector mtp_top; do \
+	    test -d $(SIGNOFF_OUT)/$$level/ir || \
+	        { echo "handoff: no drop and current reports in $(SIGNOFF_OUT)/$$level/ir; run make signoff"; exit 1; }; \
+	    cp -r $(SIGNOFF_OUT)/$$level/ir $(HANDOFF)/$$level/ir; \
+	done
+	@ls -R $(HANDOFF)
+.PHONY: handoff
+
+# ============================================================================
 # CI
 # ============================================================================
 
