@@ -41,6 +41,10 @@ Power                    30.9 mW
 Drop                     0.108 %
 =======================  =============
 
+Into the banks, the worst hold slack at fast is +0.178 ns (control port to
+bank 1 A_DIN[35]), and the bank read has +1.185 ns of setup slack at slow
+(bank 0 A_DOUT[0] to its read register).
+
 4. Stage checks
 ===============
 
