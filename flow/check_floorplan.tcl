@@ -196,7 +196,8 @@ if {$high_shapes > 0} {
 
 # -------------------------------------------------------------- scan chains
 # A chain is followed from its scan_in port through the SCD pin of each
-# flop and its Q net, through any buffers, to its scan_out port.
+# flop and its Q net, through any buffers and repair's inverter pairs, to
+# its scan_out port.
 set scan_masters [dict values $scan_map]
 
 proc clock_root {net} {
@@ -237,8 +238,9 @@ proc chain_next {net} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SCD" && $master in $scan_masters} {
             lappend found [list flop $inst]
-        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-            set output [$inst findITerm X]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]
+                  || [string match sg13g2_inv_* $master]} {
+            set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
             if {[$output getNet] ne "NULL"} {
                 foreach item [chain_next [$output getNet]] {
                     lappend found $item
