@@ -9,3 +9,7 @@ r05,cd4a3eb,mtp_top,RTL f6f78ad,floorplan,,,,,,389246,4580,1171 registers; area 
 r06,f98d46c,mtp_sector,RTL of f98d46c,synthesis,,,,,,865255,16304,2714 registers; constraints of 7c5bf38 (result outputs 6.0 ns)
 r06,f98d46c,mtp_sector,RTL of f98d46c,placement,0.442,0.000,-0.443,0.0984,,321795,18975,ideal clocks; 55.3 % utilization; bank read +0.61 ns; grant +4.90 ns
 r06,f98d46c,mtp_top,RTL of f98d46c,floorplan,,,,,,391491,4858,1171 registers; 3067.20 x 2918.16 um
+r10,f570eb1,mtp_sector,RTL of f98d46c,clock tree,0.341,0.000,0.101,,,333490,,bank lead 0.675-0.706 ns at slow; placement estimates; 259 hold buffers
+r11,e2b51b5,mtp_sector,RTL of f98d46c,routed (sign-off),0.988,0.000,0.087,0,0,339082,20179,first route; sign-off fails electrical (23 unbuffered ports) and gatesim
+r12,0126bad,mtp_sector,RTL of f98d46c,routed (sign-off),1.056,0.000,0.094,0,0,339024,20062,port buffers; tie cells; mode-tree slew repair; OPEN on gatesim only
+r13,53be84e,mtp_sector,RTL of f98d46c,routed (sign-off),1.056,0.000,0.094,0,0,339024,20062,SIGNOFF PASS with testbench 3cbffa8; recorded
