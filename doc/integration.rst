@@ -1,0 +1,89 @@
+=====================================
+Lenana-MTP Integration Notes
+=====================================
+
+1 Deliverables
+==============
+
+``make handoff`` collects the views below in ``build/handoff/`` once both
+levels are built and signed off with ``make signoff``. Nothing in the list
+is kept in the repository, since every view is rebuilt from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Level
+     - File
+     - Content
+   * - ``mtp_sector``
+     - ``mtp_sector.gds``
+     - routed and filled layout with the four banks
+   * -
+     - ``mtp_sector.lef``
+     - abstract: outline, pins, supply straps and obstructions
+   * -
+     - ``mtp_sector_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each
+       written with only its own corner loaded
+   * -
+     - ``mtp_sector.v``, ``mtp_sector.spef``
+     - routed netlist and its parasitics
+   * -
+     - ``mtp_sector.{func,shift,bist}.sdc``
+     - the sector's constraints by mode, with ``mtp_sector.common.sdc``
+   * - ``mtp_top``
+     - ``mtp_top.gds``
+     - the top with the sector's own layout in each of the four instances
+   * -
+     - ``mtp_top.v``, ``mtp_top.spef``, SDC by mode
+     - routed netlist, parasitics and constraints of the top's own logic
+   * - both
+     - ``ir/``
+     - static drop and supply currents at the peak workload
+
+2 Sector partition
+==================
+
+The sector is 2,597.28 x 680.40 um. Every instance is placed in R0, because
+its candidate pins lie on the west edge and all other pins on the east
+edge. Its routing uses Metal1 to TopMetal1, and nothing of the sector lies
+on TopMetal2. The supply pins are the TopMetal1 straps of ``VDD`` and ``VSS``,
+which run north to south over the whole sector. The top joins them from
+TopMetal2 straps laid on top of them, with vias only.
+
+The abstract carries no antenna values. The top must place an antenna
+diode beside every input pin of each sector and beside every gate that a
+sector output drives, before global routing.
+
+``core_clk`` enters at the middle of the east edge. The sector's clock
+latency is 1.379 ns at the slow corner (run r12), and the port registers
+lie within 0.052 ns of each other. The top's tree is balanced to the
+latency that the Liberty views give. ``core_rst_n`` is taken by the
+sector's registers at a clock edge, so it must come from a register of the
+top's reset synchronizer within the input budget.
+
+The port budgets, counted from the mean clock arrival at the registers,
+are derived in the specification's section on sector port budgets. Every
+switching port has a buffer at its pin, and each constant output its own
+tie cell.
+
+The sector holds four scan chains of 679, 679, 679 and 677 flops between
+``scan_in[3:0]`` and ``scan_out[3:0]``, each on ``core_clk``, with ``scan_en``
+and ``test_mode`` from the top.
+
+At the peak workload the sector draws 30.9 mW, with a static drop of
+0.108 % against its share of 0.6 % (run r13).
+
+3 Top level
+===========
+
+The top's die, grid, taps and channels follow the specification's
+floorplan and power sections. Its run records in ``runs/`` give the
+measured figures of each routed layout.
+
+4 Status
+========
+
+The sector passes its whole sign-off run (run r13). The open items of the
+top stand in ``signoff/pending``.
