@@ -393,9 +393,11 @@ threshold and scale registers, and other register groups that load rarely.
 7.1 Sector
 ----------
 
-The sector is a strip of about 2,780 x 695 um (4:1) at 52% utilization,
-counted as standard cells plus macros over the core area, on Metal1 to
-Metal5 and TopMetal1. The data flows from west to east. Banks 0 and 1 lie
+The sector is a strip of 2,597.28 x 680.40 um (3.8:1), set from its first
+synthesis for about 52% utilization, counted as standard cells plus macros
+over the core area, on Metal1 to Metal5 and TopMetal1. The routed sector
+of run r13 is at 56.4%, since the clock tree, port buffers and repair add
+cells after placement. The data flows from west to east. Banks 0 and 1 lie
 flush with the north edge in R0 and banks 2 and 3 flush with the south edge
 in MX, so every pin edge faces the central channel of about 280 um. The
 west end holds the link inputs, address generation, queues and the
