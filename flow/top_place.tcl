@@ -84,6 +84,32 @@ proc first_stage {inst patterns} {
     return 0
 }
 
+# A flop whose reset pin is driven by logic, not by a tie cell behind
+# buffers or inverters, is cleared by its domain's reset.
+proc async_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [expr {[llength [$net getBTerms]] > 0}]
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 0
+        }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 set scan_masters [dict values $scan_map]
 set flops {}
 foreach inst [$block getInsts] {
@@ -127,10 +153,19 @@ dict for {root members} $flops {
 foreach chain $chains {
     lassign $chain in_name out_name clock order
 
-    # A chain must not end on a synchronizer's first stage, so the last
-    # flop that is none goes to the end.
-    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-        if {![first_stage [lindex $order $last] $sync_first_stage]} {
+    # A chain must not end on a synchronizer's first stage. Where the chain
+    # holds flops with a reset of their domain, it ends on one of them, so
+    # that its scan output is known after reset; a chain of the core's
+    # synchronously reset flops ends on the last flop that is no first stage.
+    set last -1
+    foreach need_reset {1 0} {
+        for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+            set inst [lindex $order $last]
+            if {![first_stage $inst $sync_first_stage] && (!$need_reset || [async_reset $inst])} {
+                break
+            }
+        }
+        if {$last >= 0} {
             break
         }
     }
