@@ -381,7 +381,8 @@ sector and four of the top's own, 20 in all, each within one clock, so no
 lockup latch is needed. The TAP's registers are left off the chains. Flops
 are swapped for scan flops after the floorplan and stitched by location
 after a first global placement. No chain ends on a synchronizer's first
-stage.
+stage, and a chain that holds flops with an asynchronous reset ends on one
+of them, so that every scan output is known after reset.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``mtp_clock_gate``, with
 ``scan_en`` on the test input. They gate the lane queues' storage, the
