@@ -13,3 +13,4 @@ r10,f570eb1,mtp_sector,RTL of f98d46c,clock tree,0.341,0.000,0.101,,,333490,,ban
 r11,e2b51b5,mtp_sector,RTL of f98d46c,routed (sign-off),0.988,0.000,0.087,0,0,339082,20179,first route; sign-off fails electrical (23 unbuffered ports) and gatesim
 r12,0126bad,mtp_sector,RTL of f98d46c,routed (sign-off),1.056,0.000,0.094,0,0,339024,20062,port buffers; tie cells; mode-tree slew repair; OPEN on gatesim only
 r13,53be84e,mtp_sector,RTL of f98d46c,routed (sign-off),1.056,0.000,0.094,0,0,339024,20062,SIGNOFF PASS with testbench 3cbffa8; recorded
+r14,85ed73b,mtp_sector,RTL of f98d46c,routed (sign-off),1.056,0.000,0.094,0,0,339024,20062,clean clone rebuilt from RTL to GDS and views by make (29 s) then a whole sign-off run: SIGNOFF PASS; same figures as r13
