@@ -155,8 +155,9 @@ def collect(layout, nets, kinds):
                     continue
                 shapes = list(cell.each_shape(index))
                 if kinds[name] == "CUT" and shapes:
-                    region = kdb.Region([shape.bbox() for shape in shapes])
-                    x0, y0, x1, y1 = box_um(region.bbox(), trans)
+                    # The analysis can put a via's node anywhere on its
+                    # plates, so the via is found by its metal, not its cuts.
+                    x0, y0, x1, y1 = box_um(cell.bbox(), trans)
                     cuts[name].add((x0 - VIA_MARGIN_UM, y0 - VIA_MARGIN_UM,
                                     x1 + VIA_MARGIN_UM, y1 + VIA_MARGIN_UM, len(shapes)))
                 elif kinds[name] == "ROUTING":
