@@ -217,3 +217,50 @@ cells and macros over the core area, must lie within 45 to 60 %, and its
 die's aspect within 3.5 to 4.5. At the top, the channels between
 consecutive sectors must be 0 to 30 um. The bad cases are a square sector
 at 15 % and a top with a 40 um channel.
+
+3 Results
+=========
+
+The checks were run on the sector of run r13 and the top of run r34, with
+the parasitics, netlists and drop analyses of those runs' whole sign-off,
+each step on its own. ``make signoff`` has not yet been run from end to
+end. The results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - check
+     - result
+     - figures
+   * - ``flat-timing``
+     - pass
+     - setup +0.560 ns at slow and +3.037 ns at fast in ``func`` and
+       ``bist``, +14.158 ns in ``shift``; hold +0.301 ns at slow and
+       +0.106 ns at fast in every mode
+   * - ``clock-skew``
+     - pass
+     - ``core_clk`` registers from 1.864 to 2.218 ns at slow (mean 1.954 ns,
+       spread 0.354 ns, window 0.5 ns), spread 0.086 ns at fast; worst
+       register clock pin slew 0.125 ns, with no clock-path limit set
+   * - ``scan-shift``
+     - pass
+     - sector chains of 679, 679, 679 and 677 flops; 11,939 flops on the
+       top's 20 chains, of which the top's own hold 332, 332, 330 and 89
+   * - ``reset-outputs``
+     - fail
+     - ``scan_out[19]`` unknown in all 200 cycles, since chain 19 ends on a
+       held request field without reset
+   * - ``mbist``
+     - pass
+     - MBIST_STATUS 0x40000000 after 11,264 core cycles
+   * - ``current-density``
+     - pass
+     - worst 21.5 % of the DC limit in the sector and 18.2 % at the top,
+       both on Metal1
+   * - ``topmetal2-spacing``
+     - pass
+     - 42 of the 44 TopMetal2 shapes are wider than 5 um, none too close
+   * - ``outline``
+     - pass
+     - sector at 56.4 % and 3.82:1, channels of 26.46 um
