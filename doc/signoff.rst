@@ -198,7 +198,10 @@ The current of every supply segment and via that the sign-off command's
 drop analysis wrote for each level is divided by the segment's width, or by
 the number of cuts, and compared with 70 % of the technology LEF's
 ``DCCURRENTDENSITY`` for that layer. Widths and cuts are read from the
-layout that the same sign-off run wrote, so that both describe one layout. The bad case is a 2 um Metal5 strap
+layout that the same sign-off run wrote, so that both describe one layout.
+A via segment is matched to the via whose metal plates hold its nodes,
+because the analysis can place a node anywhere on a plate. A segment that
+matches no wire or via fails the check. The bad case is a 2 um Metal5 strap
 that carries 3.2 mA, 80 % of its limit.
 
 2.8 TopMetal2 spacing
