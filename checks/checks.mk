@@ -376,7 +376,8 @@ PROJECT_CHECKS := flat-timing clock-skew scan-shift reset-outputs mbist \
 
 # Both levels to GDS, sign-off's whole run of each, then every project
 # check. Each step runs even when one before it failed, and the summary
-# gives one line a step.
+# gives one line a step. A level passes only on SIGNOFF PASS, since an
+# open item still leaves the exit status at 0.
 signoff:
 	@mkdir -p $(CHECKS)/summary
 	@$(MAKE) --no-print-directory $(SIGNOFF_BUILD) > $(CHECKS)/summary/build.log 2>&1 || \
@@ -394,7 +395,8 @@ signoff:
 	@passed=0; failed=0; \
 	for level in $(SIGNOFF_RUNS); do \
 	    read status verdict < $(CHECKS)/summary/signoff_$$level.status; \
-	    if [ "$$status" -eq 0 ]; then result=pass; passed=$$((passed + 1)); \
+	    if [ "$$status" -eq 0 ] && [ "$${verdict%% *}" = SIGNOFF ] && \
+	       [ "$$(echo $$verdict | cut -d' ' -f2)" = PASS ]; then result=pass; passed=$$((passed + 1)); \
 	    else result=FAIL; failed=$$((failed + 1)); fi; \
 	    printf '%-5s %-20s %s\n' $$result "signoff $$level" "$$verdict"; \
 	done; \
