@@ -264,9 +264,10 @@ ci-signoff:
 	done
 
 # The sector through global placement, proved equal to its RTL and held to
-# its floorplan and scan targets
+# its floorplan and scan targets. The routing stages' own stops are shown
+# on their bad cases too, since the sector routes in under a minute.
 ci-flow: sector-place sector-timing sector-equiv sector-equiv-bad sector-check sector-check-bad \
-         sector-place-bad
+         sector-place-bad sector-groute-bad sector-route-bad
 
 # Constraints and taps before routing: the placed sector and the
 # synthesized top
