@@ -52,5 +52,8 @@ if empty:
 print("top_merge_gds: top %s, %d child cells, sector with %d cells below it"
       % (top.name, top.child_cells(), sector.child_cells()))
 
-layout.write(gds_file)
+# No time stamps, so that the same DEF always gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print("top_merge_gds: wrote %s" % gds_file)
