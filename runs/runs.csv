@@ -14,3 +14,5 @@ r11,e2b51b5,mtp_sector,RTL of f98d46c,routed (sign-off),0.988,0.000,0.087,0,0,33
 r12,0126bad,mtp_sector,RTL of f98d46c,routed (sign-off),1.056,0.000,0.094,0,0,339024,20062,port buffers; tie cells; mode-tree slew repair; OPEN on gatesim only
 r13,53be84e,mtp_sector,RTL of f98d46c,routed (sign-off),1.056,0.000,0.094,0,0,339024,20062,SIGNOFF PASS with testbench 3cbffa8; recorded
 r14,85ed73b,mtp_sector,RTL of f98d46c,routed (sign-off),1.056,0.000,0.094,0,0,339024,20062,clean clone rebuilt from RTL to GDS and views by make (29 s) then a whole sign-off run: SIGNOFF PASS; same figures as r13
+r50,e830787,mtp_sector,RTL of a612ac6,routed (sign-off),1.056,0.000,0.094,0,0,339024,20062,make signoff in a clean clone: rebuilt from RTL to GDS; SIGNOFF PASS (28 passed); RTL freeze
+r50,e830787,mtp_top,RTL of a612ac6,routed (sign-off),0.496,0.000,0.110,0,0,149142,10151,make signoff in a clean clone: SIGNOFF PASS (30 passed) and all 8 project checks pass; 27 min 22 s in all
