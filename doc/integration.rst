@@ -79,11 +79,18 @@ At the peak workload the sector draws 30.9 mW, with a static drop of
 ===========
 
 The top's die, grid, taps and channels follow the specification's
-floorplan and power sections. Its run records in ``runs/`` give the
-measured figures of each routed layout.
+floorplan and power sections. The die is 3,067.20 x 2,906.82 um, with the
+four sectors stacked north to south in R0, channels of 26.46 um between
+them, and the east column with the two readout buffers and the shared
+logic. In run r50 the top's own logic took 10,151 placed cells and
+149,142 um2, the clock reached the ``core_clk`` registers of the whole die
+between 1.879 and 2.146 ns at slow, and the static drop at the peak
+workload was 0.468 % on VDD and 0.457 % on VSS, against the top's share of
+1.0 %, at 136.2 mW. Every supply wire and via carries at most 22.8 % of
+its DC limit.
 
 4 Status
 ========
 
-The sector passes its whole sign-off run (run r13). The open items of the
-top stand in ``signoff/pending``.
+Both levels pass their whole sign-off run, and the project's own checks
+pass across the hierarchy (run r50). The pending list is empty.

@@ -24,9 +24,10 @@ TopMetal2 spacing beside wide lines and the floorplan's outline.
 A step runs even when one before it failed, except that a build that stops
 ends the target at once. One summary line is printed for each sign-off run
 and each check, and the target fails if any of them failed. A sign-off run
-passes with the verdict PASS or OPEN, since OPEN means that every failure
-stands on the pending list. A failure of a project check is listed in the
-pending list under a key without a colon, with its figure.
+passes only with the verdict SIGNOFF PASS: OPEN, which means that every
+failure stands on the pending list, also exits 0 but counts as a failure
+here. A failure of a project check is listed in the pending list under a
+key without a colon, with its figure.
 
 Every project check fails where it cannot run: a missing netlist, layout or
 parasitics file, a netlist that does not read, a simulation without a
@@ -224,10 +225,10 @@ at 15 % and a top with a 40 um channel.
 3 Results
 =========
 
-The checks were run on the sector of run r13 and the top of run r34, with
-the parasitics, netlists and drop analyses of those runs' whole sign-off,
-each step on its own. ``make signoff`` has not yet been run from end to
-end. The results are listed below.
+``make signoff`` was run from end to end in a clean clone of commit
+e830787 (run r50, 27 min 22 s). Both whole sign-off runs gave SIGNOFF
+PASS, and every project check passed, on the parasitics, netlists and
+drop analyses of those runs. The results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -238,28 +239,27 @@ end. The results are listed below.
      - figures
    * - ``flat-timing``
      - pass
-     - setup +0.560 ns at slow and +3.037 ns at fast in ``func`` and
-       ``bist``, +14.158 ns in ``shift``; hold +0.301 ns at slow and
-       +0.106 ns at fast in every mode
+     - setup +0.496 ns at slow and +3.234 ns at fast in ``func`` and
+       ``bist``, +14.152 ns in ``shift``; hold +0.330 ns at slow and
+       +0.110 ns at fast in every mode
    * - ``clock-skew``
      - pass
-     - ``core_clk`` registers from 1.864 to 2.218 ns at slow (mean 1.954 ns,
-       spread 0.354 ns, window 0.5 ns), spread 0.086 ns at fast; worst
-       register clock pin slew 0.125 ns, with no clock-path limit set
+     - 11,850 ``core_clk`` registers from 1.879 to 2.146 ns at slow (mean
+       1.948 ns, spread 0.267 ns, window 0.5 ns), spread 0.068 ns at fast;
+       worst register clock pin slew 0.126 ns, with no clock-path limit set
    * - ``scan-shift``
      - pass
-     - sector chains of 679, 679, 679 and 677 flops; 11,939 flops on the
-       top's 20 chains, of which the top's own hold 332, 332, 330 and 89
+     - sector chains of 679, 679, 679 and 677 flops; the top's 20 chains,
+       of which the top's own hold 332, 332, 330 and 89 flops
    * - ``reset-outputs``
-     - fail
-     - ``scan_out[19]`` unknown in all 200 cycles, since chain 19 ends on a
-       held request field without reset
+     - pass
+     - no control output unknown in the 200 cycles checked
    * - ``mbist``
      - pass
      - MBIST_STATUS 0x40000000 after 11,264 core cycles
    * - ``current-density``
      - pass
-     - worst 21.5 % of the DC limit in the sector and 18.2 % at the top,
+     - worst 21.5 % of the DC limit in the sector and 22.8 % at the top,
        both on Metal1
    * - ``topmetal2-spacing``
      - pass
