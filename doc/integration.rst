@@ -89,7 +89,34 @@ workload was 0.468 % on VDD and 0.457 % on VSS, against the top's share of
 1.0 %, at 136.2 mW. Every supply wire and via carries at most 22.8 % of
 its DC limit.
 
-4 Status
+4 Fill and density
+==================
+
+Neither level draws metal or Activ fill, and the sign-off deck does not
+check density. The kit's density rules were run on both GDS files of run
+r50 (``run_drc.py --density_only``). No maximum is exceeded, and each rule
+that fails is a minimum, which fill at chip assembly can meet. The global
+densities are listed below.
+
+==========  ==============  ==========  ==========
+Layer       Rule            Sector      Top
+==========  ==============  ==========  ==========
+Activ       35 to 55 %      31.3 %      29.0 %
+GatPoly     15 % at least   23.6 %      22.6 %
+Metal1      35 to 60 %      25.6 %      23.3 %
+Metal2      35 to 60 %      15.8 %      14.4 %
+Metal3      35 to 60 %      20.3 %      18.1 %
+Metal4      35 to 60 %      18.1 %      16.9 %
+Metal5      35 to 60 %      10.4 %      8.8 %
+TopMetal1   25 to 70 %      7.9 %       12.1 %
+TopMetal2   25 to 70 %      0.0 %       27.1 %
+==========  ==============  ==========  ==========
+
+At the top, the local fill-window minimums of Metal1 to Metal5 (M1Fil.h to
+M5Fil.h) also fail in 23 to 49 windows each. The sector holds no
+TopMetal2, which belongs to the top's grid.
+
+5 Status
 ========
 
 Both levels pass their whole sign-off run, and the project's own checks
