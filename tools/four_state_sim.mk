@@ -13,7 +13,7 @@ $(POPPY_DIR)/files.f: $(BENCH_SOURCES)
 	   for file in $(BENCH_SOURCES); do echo "$$file"; done; } > $@
 
 # Same pass rule as the Verilator runs, and poppy's own exit status
-bench-poppy: $(POPPY_DIR)/files.f
+bench-four-state: $(POPPY_DIR)/files.f
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	    name=$${run%%.*}; args="+test=$$name"; seed=1; \
@@ -31,7 +31,7 @@ bench-poppy: $(POPPY_DIR)/files.f
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: bench-poppy
+.PHONY: bench-four-state
 
 # ------------------------------------------------------------ gate netlists
 # $(call gate_simulate,FILELIST,TOP,LOG,ARGUMENTS) runs a gate netlist with
