@@ -11,7 +11,7 @@ reference model written from the specification (package
 ``mtp_model_pkg``). It never looks inside the design. The sector is judged
 where it stands, as ``u_sector0`` of the top. The same bench runs in
 Verilator, as sign-off runs it, and in the four-state simulator
-(``make bench`` and ``make bench-poppy``). Each run has a watchdog of 3 ms
+(``make bench`` and ``make bench-four-state``). Each run has a watchdog of 3 ms
 of simulated time.
 
 The ten runs are listed below with what each one checks.
