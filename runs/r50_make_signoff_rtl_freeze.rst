@@ -116,8 +116,9 @@ failing test, named in its commit message.
 
 The DRC deck of sign-off ran without its extra rules at the top
 (``extra_rules = false``). Metal density is not part of sign-off. The
-kit's density rules, run apart on both GDS files, fail their minimums
-at both levels, since no fill is drawn (Metal5 at 10.4 % in the sector and
+kit's density rules, run apart on both GDS files, fail their minimums at
+both levels, since no fill is drawn (Metal5 at 10.4 % in the sector and
 8.8 % at the top, against 35 %), and exceed no maximum; the figures stand
-in the Lenana-MTP Integration Notes, section 4. Crosstalk is not analysed. Scan capture is not tested, and the
-TAP's start of a BIST run is tested on the RTL only.
+in the Lenana-MTP Integration Notes, section 4. Crosstalk is not analysed.
+Scan capture is not tested, and the TAP's start of a BIST run is tested on
+the RTL only.
