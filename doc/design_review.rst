@@ -62,12 +62,12 @@ The first review's findings are listed below.
      - The grant path was claimed to have negative setup at the memories; their enables need up to 0.97 ns, and a control request from the east end would add 2 mm.
      - low
      - Budget corrected to 6.4 ns; the control request is registered beside the arbiter (Specification 3.6).
-     - placed timing at the slow corner, trial netlist run record
+     - placed timing at the slow corner, run r06 (grant +4.90 ns)
    * - 9
      - TopMetal2 only over the sectors leaves the east column's TopMetal1 straps unable to reach both margin buses; the R90 buffers' Metal4 pins run parallel to Metal5.
      - low
      - TopMetal2 straps continue over the column; the column's TopMetal1 straps reach the buffers through via stacks (Specification 9).
-     - top grid and IR runs (not yet run)
+     - sign-off's grid and ir checks of the top and the project's current density check, run r50 (0.468 % drop, 22.8 % of the DC limit at most)
 
 2 Second reading
 ================
