@@ -115,10 +115,17 @@ failing test, named in its commit message.
 ==============
 
 The DRC deck of sign-off ran without its extra rules at the top
-(``extra_rules = false``). Metal density is not part of sign-off. The
-kit's density rules, run apart on both GDS files, fail their minimums at
-both levels, since no fill is drawn (Metal5 at 10.4 % in the sector and
-8.8 % at the top, against 35 %), and exceed no maximum; the figures stand
-in the Lenana-MTP Integration Notes, section 4. Crosstalk is not analysed.
-Scan capture is not tested, and the TAP's start of a BIST run is tested on
-the RTL only.
+(``extra_rules = false``). A separate run of sign-off's DRC alone with the
+extra rules, from a copy of the top's configuration kept outside the
+project, took 2 h 16 min. Every part that finished passed. The markers
+that it left (Metal1 pin shapes off the 5 nm grid) all lie inside the
+kit's memory layout, which sign-off treats as a black box, and the
+memory's own GDS holds 795 such shapes. One of its six extra-rule parts
+was stopped when the machine ran out of memory, so the run ended in
+``ERROR drc`` and the extra rules remain unchecked at the top. Metal
+density is not part of sign-off. The kit's density rules, run apart on
+both GDS files, fail their minimums at both levels, since no fill is drawn
+(Metal5 at 10.4 % in the sector and 8.8 % at the top, against 35 %), and
+exceed no maximum; the figures stand in the Lenana-MTP Integration Notes,
+section 4. Crosstalk is not analysed. Scan capture is not tested, and the
+TAP's start of a BIST run is tested on the RTL only.
