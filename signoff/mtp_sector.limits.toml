@@ -24,3 +24,9 @@ period_ns = 50.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: the strip of about 4:1 whose core holds the first
+# synthesis (cells and the four banks) at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1770000.0

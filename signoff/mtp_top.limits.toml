@@ -63,3 +63,9 @@ min = 24.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 22.0
+
+# Outline at RTL freeze: four sector strips stacked with channels of at
+# most 30 um, the west port strip and the east column
+[[goal]]
+figure = "die_area_um2"
+max = 8950000.0
