@@ -214,6 +214,7 @@ $(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.md5
 
 include flow/sector.mk
 include flow/top.mk
+include flow/utilization.mk
 
 # ============================================================================
 # Hand-off
@@ -264,9 +265,11 @@ ci-signoff:
 	done
 
 # The sector through global placement, proved equal to its RTL and held to
-# its floorplan and scan targets. The routing stages' own stops are shown
-# on their bad cases too, since the sector routes in under a minute.
+# its floorplan and scan targets, and its utilization at synthesis. The
+# routing stages' own stops and the utilization ceiling are shown on their
+# bad cases too, since the sector routes in under a minute.
 ci-flow: sector-place sector-timing sector-equiv sector-equiv-bad sector-check sector-check-bad \
+         sector-utilization sector-utilization-bad \
          sector-place-bad sector-groute-bad sector-route-bad
 
 # Constraints and taps before routing: the placed sector and the

@@ -65,11 +65,12 @@ if {$::env(LEVEL) eq "mtp_sector"} {
     puts [format "core            %10.2f x %.2f um" [um $block [$core dx]] [um $block [$core dy]]]
     puts [format "cells           %10.0f um2" $cell_area]
     puts [format "macros          %10.0f um2" $macro_area]
-    lassign $utilization_band low high
+    set low  [lindex $utilization_synthesis 0]
+    set high $utilization_ceiling
     if {$utilization < $low || $utilization > $high} {
-        fail utilization [format "%.1f %% lies outside %.0f to %.0f %%" $utilization $low $high]
+        fail utilization [format "%.1f %% lies outside %.1f to %.1f %%" $utilization $low $high]
     } else {
-        pass utilization [format "%.1f %% within %.0f to %.0f %%" $utilization $low $high]
+        pass utilization [format "%.1f %% within %.1f to %.1f %%" $utilization $low $high]
     }
 
     set aspect [expr {double([$die dx]) / [$die dy]}]

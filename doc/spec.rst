@@ -395,18 +395,62 @@ threshold and scale registers, and other register groups that load rarely.
 ----------
 
 The sector is a strip of 2,597.28 x 680.40 um (3.8:1), set from its first
-synthesis for about 52% utilization, counted as standard cells plus macros
-over the core area, on Metal1 to Metal5 and TopMetal1. The routed sector
-of run r13 is at 56.4%, since the clock tree, port buffers and repair add
-cells after placement. The data flows from west to east. Banks 0 and 1 lie
-flush with the north edge in R0 and banks 2 and 3 flush with the south edge
-in MX, so every pin edge faces the central channel of about 280 um. The
-west end holds the link inputs, address generation, queues and the
-arbiter. The channel holds the address crossbar, the read registers along
-each bank's pin edge, the read crossbar and the interpolators. The east end
-holds the sorter, the output, the control port and the BIST collar.
+synthesis for 52% utilization, on Metal1 to Metal5 and TopMetal1.
+Utilization is counted as standard cells plus macros over the core area,
+with filler and decap cells left out. In the floorplan, before any cell is
+added, it must lie within 51.0 to 53.0%. The data flows from west to east.
+Banks 0 and 1 lie flush with the north edge in R0 and banks 2 and 3 flush
+with the south edge in MX, so every pin edge faces the central channel of
+about 280 um. The west end holds the link inputs, address generation, queues
+and the arbiter. The channel holds the address crossbar, the read registers
+along each bank's pin edge, the read crossbar and the interpolators. The
+east end holds the sorter, the output, the control port and the BIST collar.
 Candidates enter on the west edge; all other ports are on the east edge,
 with ``core_clk`` at its middle.
+
+Each stage after synthesis adds cells. The growth measured on the
+reference build (run r50) is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 12 50
+
+   * - stage
+     - utilization
+     - growth
+     - cells added
+   * - floorplan
+     - 51.92%
+     - 0
+     - none (first synthesis)
+   * - scan
+     - 54.28%
+     - +2.36
+     - scan flops in place of plain flops
+   * - placement
+     - 55.33%
+     - +1.05
+     - repair buffers and inverters, tie cells
+   * - clock tree
+     - 56.00%
+     - +0.67
+     - tree, port and hold buffers, tie cells
+   * - global route
+     - 56.36%
+     - +0.36
+     - repair on estimated wires, antenna diodes
+   * - detailed route, ECO
+     - 56.36%
+     - 0
+     - none (no ECO round was needed)
+   * - final
+     - 56.36%
+     - 0
+     - fillers, which are not counted
+
+The routed sector must not exceed 58.0%, the top of the synthesis band
+plus the measured growth of 4.44 points and 0.5 point for one ECO round (a
+little more than the repair after global route added), rounded from 57.94%.
 
 7.2 Top
 -------

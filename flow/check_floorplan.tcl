@@ -34,32 +34,9 @@ proc um {value} {
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 
-# ------------------------------------------------------------ utilization
-set cell_area 0.0
-set macro_area 0.0
-set macros {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-        lappend macros $inst
-    } elseif {![$master isFiller]} {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-lassign $utilization_band low high
-if {$utilization < $low || $utilization > $high} {
-    fail utilization [format "%.1f %% lies outside %.0f to %.0f %%" $utilization $low $high]
-} else {
-    pass utilization [format "%.1f %% within %.0f to %.0f %%" $utilization $low $high]
-}
-
 # ------------------------------------------------------------------ banks
 set banks {}
-foreach inst $macros {
+foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master &&
         [regexp $bank_index_pattern [$inst getName] -> index]} {
         dict set banks $index $inst

@@ -16,10 +16,11 @@ set die_area              {0 0 2597.28 680.40}
 set core_area             {16.80 15.12 2580.48 665.28}
 set site                  CoreSite
 
-# The check's band leaves room for scan flops, repair buffers and tie
-# cells on top of the 52 % at synthesis, and stops a grown netlist before
-# it crowds the channel.
-set utilization_band      {45.0 60.0}
+# Utilization of cells and banks over the core, in %, on the floorplan
+# after synthesis and on the routed sector (Lenana-MTP Specification,
+# section 7.1)
+set utilization_synthesis {51.0 53.0}
+set utilization_ceiling   58.0
 
 # Tracks on the cells' own grid (0.48 um across, 0.42 um along the rows).
 set track_pitch           {Metal1 {0.48 0.42} Metal2 {0.48 0.42} Metal3 {0.48 0.42}
