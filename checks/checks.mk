@@ -92,6 +92,35 @@ topmetal2-spacing-bad:
 .PHONY: topmetal2-spacing topmetal2-spacing-bad
 
 # ============================================================================
+# Sector abstract antenna values
+# ============================================================================
+
+# Each signal pin of the abstract against the cells on its net in the
+# routed sector, by the cell library's own antenna figures
+abstract_antenna = python3 checks/abstract_antenna.py --abstract $(1) --def $(call final_def,mtp_sector) \
+                   --lef $(CELL_LEF) $(SRAM_LEF) > $(2) 2>&1; \
+                   status=$$?; tail -3 $(2); [ $$status -eq 0 ]
+
+abstract-antenna:
+	@mkdir -p $(CHECKS)/abstract_antenna
+	@$(call abstract_antenna,$(SECTOR)/mtp_sector.lef,$(CHECKS)/abstract_antenna/mtp_sector.log)
+
+# The abstract without the gate area of cand0_data[0] and with a wrong
+# diffusion area on res_valid
+abstract-antenna-bad:
+	@mkdir -p $(CHECKS)/abstract_antenna
+	@sed -f tests/cases/abstract_antenna_bad.sed $(SECTOR)/mtp_sector.lef > $(CHECKS)/abstract_antenna/bad.lef
+	@if $(call abstract_antenna,$(CHECKS)/abstract_antenna/bad.lef,$(CHECKS)/abstract_antenna/bad.log); then \
+	    echo "abstract antenna passed the broken abstract"; exit 1; \
+	fi
+	@grep -q '^FAIL cand0_data\[0\] has no ANTENNAGATEAREA' $(CHECKS)/abstract_antenna/bad.log && \
+	grep -q '^FAIL res_valid states ANTENNADIFFAREA' $(CHECKS)/abstract_antenna/bad.log || \
+	    { echo "abstract antenna did not name both broken pins"; exit 1; }
+	@echo "abstract antenna fails on the broken abstract as it should"
+
+.PHONY: abstract-antenna abstract-antenna-bad
+
+# ============================================================================
 # Outline: the sector's utilization and shape, the top's channels
 # ============================================================================
 
@@ -372,7 +401,7 @@ mbist-bad:
 SIGNOFF_BUILD  := sector-gds sector-views top-gds
 SIGNOFF_RUNS   := mtp_sector mtp_top
 PROJECT_CHECKS := flat-timing clock-skew scan-shift reset-outputs mbist \
-                  current-density topmetal2-spacing outline
+                  current-density topmetal2-spacing outline abstract-antenna
 
 # Both levels to GDS, sign-off's whole run of each, then every project
 # check. Each step runs even when one before it failed, and the summary
