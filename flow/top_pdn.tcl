@@ -21,20 +21,25 @@
 #     0.021 / 22 ohm/um x 4.2 mA x (174 + 324 + 475) um          = 3.90 mV
 #   Elsewhere a tap feeds at most 12 mA along 506 um of bus:
 #     9.55e-4 ohm/um x 12 mA x 506 um / 2                        = 2.90 mV
-#   TopVia2 arrays hold 30 cuts or more at 2.2 ohm a cut, under 0.2 mV.
+#   A tap's TopVia2 array onto its bus holds 15 x 11 cuts at 2.2 ohm a
+#   cut, under 0.01 mV.
 #
 # The worst sum, bus and column strap, is about 6.2 mV, half the share.
 # Current density stays far below 70 % of the technology LEF's limits:
 # 0.55 mA/um on the bus against 10.5 mA/um (TopMetal1), 1.2 mA/um at a tap
-# strap against 11.2 mA/um (TopMetal2), and 24 mA through a tap's arrays
-# of 60 cuts or more against 7 mA a cut (TopVia2). TopMetal2 is 20 um wide
-# so that its straps also cover a quarter of the sector area, the layer's
-# minimum density.
+# strap against 11.2 mA/um (TopMetal2), 0.8 mA/um across a 30 um tap, and
+# 24 mA through a tap's 165 cuts against 7 mA a cut (TopVia2). TopMetal2 is
+# 20 um wide so that its straps also cover a quarter of the sector area,
+# the layer's minimum density.
+#
+# Each tap is a pair of TopMetal2 supply pins, VDD and VSS side by side,
+# over the margin's two buses. Each pin joins its own bus through TopVia2
+# and merges with its own net's nearest strap where they meet.
 #
 # pdngen draws stripes only in a layer's preferred direction, and
-# TopMetal2 is horizontal, so the TopMetal2 straps and the TopMetal1 buses
-# are drawn here as special wires first. pdngen then takes them in as an
-# existing grid and places every TopVia2 array.
+# TopMetal2 is horizontal, so the TopMetal2 straps and taps and the
+# TopMetal1 buses are drawn here as special wires first. pdngen then takes
+# them in as an existing grid and places every TopVia2 array.
 
 source flow/views.tcl
 read_db $::env(INPUT_DB)
@@ -193,6 +198,61 @@ if {$strap_y0 < [um [$die yMin]] || $strap_y1 > [um [$die yMax]]} {
     error "the supply buses do not fit in the margins"
 }
 
+# ------------------------------------------------------------------- taps
+# At each fraction of the edge the pair's gap is centred on the fraction,
+# and each net takes the side of its own nearest strap.
+proc nearest_strap {straps net x} {
+    set best ""
+    foreach strap $straps {
+        lassign $strap x0 x1 strap_net
+        if {$strap_net ne $net} {
+            continue
+        }
+        set centre [expr {($x0 + $x1) / 2.0}]
+        if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
+            set best $centre
+        }
+    }
+    return $best
+}
+
+set taps {}
+foreach side {north south} {
+    set edges {}
+    dict for {net span} [dict get $buses $side] {
+        lappend edges {*}$span
+    }
+    set y0 [tcl::mathfunc::min {*}$edges]
+    set y1 [tcl::mathfunc::max {*}$edges]
+    foreach fraction $tap_fractions {
+        set centre [expr {$core_x0 + $fraction * ($core_x1 - $core_x0)}]
+        set centre [expr {round($centre / $tap_grid) * $tap_grid}]
+        set west_net [expr {[nearest_strap $straps VDD $centre] < [nearest_strap $straps VSS $centre] ? "VDD" : "VSS"}]
+        set east_net [expr {$west_net eq "VDD" ? "VSS" : "VDD"}]
+        set west_x1 [expr {$centre - $tap_gap / 2.0}]
+        set east_x0 [expr {$centre + $tap_gap / 2.0}]
+        lappend taps [list $west_net $side [expr {$west_x1 - $tap_width}] $y0 $west_x1 $y1]
+        lappend taps [list $east_net $side $east_x0 $y0 [expr {$east_x0 + $tap_width}] $y1]
+    }
+}
+
+# A tap keeps the wide-line spacing from every strap of the other net, and
+# either merges with a strap of its own net or keeps the same spacing.
+foreach tap $taps {
+    lassign $tap net side x0 y0 x1 y1
+    foreach strap $straps {
+        lassign $strap strap_x0 strap_x1 strap_net
+        set gap [expr {max($strap_x0 - $x1, $x0 - $strap_x1)}]
+        if {$strap_net ne $net && $gap < $wide_spacing} {
+            error [format "%s tap at %.2f um lies %.2f um from a %s strap" $net $x0 $gap $strap_net]
+        }
+        if {$strap_net eq $net && $gap > 0.0 && $gap < $wide_spacing} {
+            error [format "%s tap at %.2f um lies %.2f um from its own strap" $net $x0 $gap]
+        }
+    }
+    puts [format "tap %s %s: TopMetal2 (%.2f, %.2f) to (%.2f, %.2f) um" $net $side $x0 $y0 $x1 $y1]
+}
+
 # ------------------------------------------------------------------ draw
 set topmetal1 [$tech findLayer TopMetal1]
 set topmetal2 [$tech findLayer TopMetal2]
@@ -209,6 +269,27 @@ dict for {side nets} $buses {
         lassign $span y0 y1
         odb::dbSBox_create $wire($net) $topmetal1 [dbu $core_x0] [dbu $y0] [dbu $core_x1] [dbu $y1] STRIPE
     }
+}
+foreach tap $taps {
+    lassign $tap net side x0 y0 x1 y1
+    odb::dbSBox_create $wire($net) $topmetal2 [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1] STRIPE
+}
+
+# Supply pins on the taps
+foreach net {VDD VSS} {
+    set bterm [$block findBTerm $net]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $supply($net) $net]
+    }
+    $bterm setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+    $bterm setIoType INOUT
+    set pin_term($net) $bterm
+}
+foreach tap $taps {
+    lassign $tap net side x0 y0 x1 y1
+    set bpin [odb::dbBPin_create $pin_term($net)]
+    odb::dbBox_create $bpin $topmetal2 [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    $bpin setPlacementStatus FIRM
 }
 foreach net {VDD VSS} {
     set count 0
@@ -250,17 +331,12 @@ foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning -dont_require_terminals
 }
 
-# Taps for the drop analysis, on the centre line of each net's buses
-set taps [open $::env(OUT_DIR)/3_pdn_taps.txt w]
-dict for {side nets} $buses {
-    dict for {net span} $nets {
-        foreach fraction $tap_fractions {
-            set x [expr {$core_x0 + $fraction * ($core_x1 - $core_x0)}]
-            puts $taps [format "%s %s TopMetal1 %.2f %.2f" $net $side $x [expr {([lindex $span 0] + [lindex $span 1]) / 2.0}]]
-        }
-    }
+# Tap list for the documents and the drop analysis
+set tap_file [open $::env(OUT_DIR)/3_pdn_taps.txt w]
+foreach tap $taps {
+    puts $tap_file [format "%s %s TopMetal2 %.2f %.2f %.2f %.2f" {*}$tap]
 }
-close $taps
+close $tap_file
 
 write_db  $::env(OUT_DIR)/3_pdn.odb
 write_def $::env(OUT_DIR)/3_pdn.def

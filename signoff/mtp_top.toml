@@ -21,14 +21,9 @@ gds   = "$top/final.gds"
 # Supply taps
 # ----------------------------------------------------------------------------
 
-# Three taps a rail at 1/6, 1/2 and 5/6 of the core's width on each of the
-# north and south TopMetal1 buses, at the buses' centre lines (the power
-# grid's 3_pdn_taps.txt).
-[power]
-sources.VDD = [["TopMetal1",  521.44, 2893.90], ["TopMetal1", 1533.60, 2893.90], ["TopMetal1", 2545.76, 2893.90],
-               ["TopMetal1",  521.44,   12.92], ["TopMetal1", 1533.60,   12.92], ["TopMetal1", 2545.76,   12.92]]
-sources.VSS = [["TopMetal1",  521.44, 2867.90], ["TopMetal1", 1533.60, 2867.90], ["TopMetal1", 2545.76, 2867.90],
-               ["TopMetal1",  521.44,   38.92], ["TopMetal1", 1533.60,   38.92], ["TopMetal1", 2545.76,   38.92]]
+# Each rail is fed at its own supply pins: six TopMetal2 taps at 1/6, 1/2
+# and 5/6 of the north and south core edges, which the grid draws as pins
+# on both buses (the power grid's 3_pdn_taps.txt lists them).
 
 # ----------------------------------------------------------------------------
 # Decks

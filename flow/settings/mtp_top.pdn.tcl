@@ -26,8 +26,12 @@ set bus_width             22.00
 set bus_spacing           4.00
 set bus_core_gap          3.00
 
-# Supply taps, as fractions of the core's width on each bus
+# Supply taps, as fractions of the core's width on each side. Each is a
+# pair of TopMetal2 pins across both buses.
 set tap_fractions         {0.166667 0.5 0.833333}
+set tap_width             30.00
+set tap_gap               6.00
+set tap_grid              0.02
 
 # TopMetal2 spacing beside wide lines (TM2.bR)
 set wide_width            5.00
