@@ -11,6 +11,17 @@ def   = "build/mtp_sector/final.def"
 gds   = "build/mtp_sector/final.gds"
 
 # ----------------------------------------------------------------------------
+# Peak workload
+# ----------------------------------------------------------------------------
+
+# Power and drop are taken over the bench's sustained run alone, between the
+# figures that it prints, and not over the reset and the idle crossings
+# around it.
+[power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -18,6 +18,17 @@ def   = "$top/final.def"
 gds   = "$top/final.gds"
 
 # ----------------------------------------------------------------------------
+# Peak workload
+# ----------------------------------------------------------------------------
+
+# Power and drop are taken over the bench's sustained run alone, between the
+# figures that it prints, and not over the reset and the idle crossings
+# around it.
+[power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
+
+# ----------------------------------------------------------------------------
 # Supply taps
 # ----------------------------------------------------------------------------
 
