@@ -1,0 +1,86 @@
+# ============================================================================
+# power_reports.mk   drop and current density reports for integration
+# ============================================================================
+
+POWER_REPORTS := build/handoff_reports
+POWER_NETS    := VDD VSS
+
+# Sign-off outputs of a level that the reports read
+power_run_files = $(SIGNOFF_OUT)/$(1)/report.json \
+    $(foreach net,$(POWER_NETS),$(addprefix $(SIGNOFF_OUT)/$(1)/ir/$(net).,voltage.csv current.csv tcl log))
+
+# The top's picture and rail sums take in the sector's own run.
+POWER_FILES_mtp_sector = $(call power_run_files,mtp_sector) $(SECTOR)/final.def \
+                         $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+POWER_FILES_mtp_top    = $(POWER_FILES_mtp_sector) $(call power_run_files,mtp_top) \
+                         $(TOP)/final.def $(SECTOR)/mtp_sector.lef
+
+POWER_ARGS_mtp_sector = --signoff $(SIGNOFF_OUT)/mtp_sector --def $(SECTOR)/final.def \
+                        --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+                        $(addprefix --net ,$(POWER_NETS))
+POWER_ARGS_mtp_top    = --signoff $(SIGNOFF_OUT)/mtp_top --def $(TOP)/final.def \
+                        --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --lef $(SECTOR)/mtp_sector.lef \
+                        --inner $(SIGNOFF_OUT)/mtp_sector --inner-def $(SECTOR)/final.def \
+                        $(addprefix --net ,$(POWER_NETS))
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+# Both levels from the last sign-off run, named by RUN and COMMIT
+power-reports:
+	@[ -n "$(RUN)" ] && [ -n "$(COMMIT)" ] || \
+	    { echo "power reports: cannot run: give RUN and COMMIT, the run's name and the commit it built"; exit 1; }
+	@$(call require_files,power reports,$(POWER_FILES_mtp_top))
+	@mkdir -p $(POWER_REPORTS)
+	python3 flow/power_report.py $(POWER_ARGS_mtp_sector) --tech-lef $(TECH_LEF) \
+	    --run "$(RUN)" --commit "$(COMMIT)" --out $(POWER_REPORTS)
+	python3 flow/power_report.py $(POWER_ARGS_mtp_top) --tech-lef $(TECH_LEF) \
+	    --run "$(RUN)" --commit "$(COMMIT)" --out $(POWER_REPORTS)
+
+# The pictures that the documents show, from the last sign-off run
+drop-maps:
+	@[ -n "$(RUN)" ] || { echo "drop maps: cannot run: give RUN, the run's name"; exit 1; }
+	@$(call require_files,drop maps,$(POWER_FILES_mtp_top))
+	python3 flow/drop_map.py $(POWER_ARGS_mtp_sector) --run "$(RUN)" --out doc/mtp_sector_drop.png
+	python3 flow/drop_map.py $(POWER_ARGS_mtp_top) --run "$(RUN)" --out doc/mtp_top_drop.png
+
+.PHONY: power-reports drop-maps
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+
+# A 100 um strap design with four cells, whole, with its voltage file cut
+# inside the last row, with that row lost, and with power_mw taken out of
+# its report.json
+POWER_CASE := tests/cases/power_report_bad
+POWER_BAD   = $(CHECKS)/power_report_bad
+
+# $(call power_case,FOLDER) runs the report on a copy of the case
+power_case = python3 flow/power_report.py --signoff $(1) --def $(POWER_CASE)/strap.def \
+    --tech-lef $(TECH_LEF) --lef $(TECH_LEF) --lef $(CELL_LEF) --net VDD \
+    --run case --commit case --out $(1)/reports > $(1).log 2>&1
+
+# $(call power_fails,FOLDER,MESSAGE,WHAT)
+power_fails = if $(call power_case,$(1)); then \
+        cat $(1).log; echo "power reports passed $(3)"; exit 1; \
+    fi; \
+    grep -F '$(2)' $(1).log || { cat $(1).log; echo "power reports did not name $(3)"; exit 1; }
+
+power-reports-bad:
+	@rm -rf $(POWER_BAD)
+	@mkdir -p $(POWER_BAD)
+	@for variant in whole cut short figure; do cp -r $(POWER_CASE) $(POWER_BAD)/$$variant; done
+	@head -c -12 $(POWER_CASE)/ir/VDD.voltage.csv > $(POWER_BAD)/cut/ir/VDD.voltage.csv
+	@head -n -1 $(POWER_CASE)/ir/VDD.voltage.csv > $(POWER_BAD)/short/ir/VDD.voltage.csv
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["power_mw"]; \
+	    json.dump(report, open(sys.argv[1], "w"), indent=2)' $(POWER_BAD)/figure/report.json
+	@$(call power_case,$(POWER_BAD)/whole) || \
+	    { cat $(POWER_BAD)/whole.log; echo "power reports failed on the whole case"; exit 1; }
+	@$(call power_fails,$(POWER_BAD)/cut,VDD.voltage.csv:5: the file ends inside the row,the cut row)
+	@$(call power_fails,$(POWER_BAD)/short,has pins of 3 instances and the DEF 4,the lost row)
+	@$(call power_fails,$(POWER_BAD)/figure,report.json gives no power_mw,the missing figure)
+	@echo "power reports fail on the cut and the short voltage file and the missing figure as they should"
+
+.PHONY: power-reports-bad
