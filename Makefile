@@ -17,6 +17,7 @@ include tools/tools.mk
 include tb/bench.mk
 include tools/four_state_sim.mk
 include checks/checks.mk
+include flow/power_reports.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE
@@ -215,34 +216,21 @@ $(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.md5
 include flow/sector.mk
 include flow/top.mk
 include flow/utilization.mk
+include flow/handoff.mk
 
 # ============================================================================
 # Hand-off
 # ============================================================================
 
-# Views for chip integration. The drop and current reports come from the
-# last whole sign-off run of each level, so make signoff must run first.
+# Views for chip integration, collected from the last build and its whole
+# sign-off runs. Nothing is rebuilt: make signoff writes the hand-off
+# constraints and the drop and current reports, and the collection fails
+# when a view is missing or comes from another build than the runs read.
 HANDOFF := build/handoff
 
-handoff: sector-gds sector-views top-gds
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/mtp_sector $(HANDOFF)/mtp_top
-	cp $(SECTOR)/final.gds  $(HANDOFF)/mtp_sector/mtp_sector.gds
-	cp $(SECTOR)/mtp_sector.lef $(SECTOR)/mtp_sector_slow.lib $(SECTOR)/mtp_sector_typ.lib \
-	   $(SECTOR)/mtp_sector_fast.lib $(HANDOFF)/mtp_sector/
-	cp $(SECTOR)/final.v    $(HANDOFF)/mtp_sector/mtp_sector.v
-	cp $(SECTOR)/final.spef $(HANDOFF)/mtp_sector/mtp_sector.spef
-	cp constraints/mtp_sector.*.sdc $(HANDOFF)/mtp_sector/
-	cp $(TOP)/final.gds  $(HANDOFF)/mtp_top/mtp_top.gds
-	cp $(TOP)/final.v    $(HANDOFF)/mtp_top/mtp_top.v
-	cp $(TOP)/final.spef $(HANDOFF)/mtp_top/mtp_top.spef
-	cp constraints/mtp_top.*.sdc $(HANDOFF)/mtp_top/
-	@for level in mtp_sector mtp_top; do \
-	    test -d $(SIGNOFF_OUT)/$$level/ir || \
-	        { echo "handoff: no drop and current reports in $(SIGNOFF_OUT)/$$level/ir; run make signoff"; exit 1; }; \
-	    cp -r $(SIGNOFF_OUT)/$$level/ir $(HANDOFF)/$$level/ir; \
-	done
-	@ls -R $(HANDOFF)
+handoff:
+	python3 flow/handoff_collect.py --build build --signoff $(SIGNOFF_OUT) \
+	    --reports $(POWER_REPORTS) --out $(HANDOFF)
 .PHONY: handoff
 
 # ============================================================================

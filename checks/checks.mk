@@ -401,12 +401,19 @@ mbist-bad:
 SIGNOFF_BUILD  := sector-gds sector-views top-gds
 SIGNOFF_RUNS   := mtp_sector mtp_top
 PROJECT_CHECKS := flat-timing clock-skew scan-shift reset-outputs mbist \
-                  current-density topmetal2-spacing outline abstract-antenna
+                  current-density topmetal2-spacing outline abstract-antenna \
+                  handoff-sdc-check
+HANDOFF_STEPS  := power-reports
+
+# The run's name and the commit that it builds, for the hand-off reports
+COMMIT ?= $(shell git rev-parse --short=7 HEAD 2> /dev/null)$(shell git status --porcelain 2> /dev/null | grep -q . && echo -modified)
+RUN    ?= local
 
 # Both levels to GDS, sign-off's whole run of each, then every project
-# check. Each step runs even when one before it failed, and the summary
-# gives one line a step. A level passes only on SIGNOFF PASS, since an
-# open item still leaves the exit status at 0.
+# check and the drop and current reports for hand-off. Each step runs even
+# when one before it failed, and the summary gives one line a step. A
+# level passes only on SIGNOFF PASS, since an open item still leaves the
+# exit status at 0.
 signoff:
 	@mkdir -p $(CHECKS)/summary
 	@$(MAKE) --no-print-directory $(SIGNOFF_BUILD) > $(CHECKS)/summary/build.log 2>&1 || \
@@ -416,9 +423,9 @@ signoff:
 	    signoff run signoff/$$level.toml > $$log 2>&1; \
 	    echo "$$? $$(tail -1 $$log)" > $(CHECKS)/summary/signoff_$$level.status; \
 	done
-	@for check in $(PROJECT_CHECKS); do \
+	@for check in $(PROJECT_CHECKS) $(HANDOFF_STEPS); do \
 	    log=$(CHECKS)/summary/$$check.log; \
-	    $(MAKE) --no-print-directory $$check > $$log 2>&1; \
+	    $(MAKE) --no-print-directory $$check RUN="$(RUN)" COMMIT="$(COMMIT)" > $$log 2>&1; \
 	    echo "$$?" > $(CHECKS)/summary/$$check.status; \
 	done
 	@passed=0; failed=0; \
@@ -429,7 +436,7 @@ signoff:
 	    else result=FAIL; failed=$$((failed + 1)); fi; \
 	    printf '%-5s %-20s %s\n' $$result "signoff $$level" "$$verdict"; \
 	done; \
-	for check in $(PROJECT_CHECKS); do \
+	for check in $(PROJECT_CHECKS) $(HANDOFF_STEPS); do \
 	    log=$(CHECKS)/summary/$$check.log; \
 	    if [ "$$(cat $(CHECKS)/summary/$$check.status)" -eq 0 ]; then result=pass; passed=$$((passed + 1)); \
 	    else result=FAIL; failed=$$((failed + 1)); fi; \
@@ -438,8 +445,8 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Every project check's bad case
-CHECKS_BAD := $(addsuffix -bad,$(PROJECT_CHECKS))
+# Every project check's bad case, and the reports' own
+CHECKS_BAD := $(addsuffix -bad,$(PROJECT_CHECKS) $(HANDOFF_STEPS))
 
 checks-bad: $(CHECKS_BAD)
 	@echo "every project check fails on its bad case"

@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+# ============================================================================
+# handoff_collect.py   hand-off views of both levels from one build
+# ============================================================================
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import shutil
+import sys
+
+LEVELS = ("mtp_sector", "mtp_top")
+MODES = ("func", "shift", "bist")
+CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
+VIEW_CORNERS = ("slow", "typ", "fast")
+PHYSICAL_ONLY = ("sg13g2_fill_", "sg13g2_decap_", "sg13g2_filler")
+
+problems = []
+
+
+def problem(text):
+    problems.append(text)
+    print("handoff: " + text)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def read_report(signoff, level):
+    path = os.path.join(signoff, level, "report.json")
+    if not os.path.isfile(path):
+        problem("%s has no sign-off report %s" % (level, path))
+        return None
+    with open(path) as handle:
+        report = json.load(handle)
+    if report.get("verdict") != "PASS" or report.get("not_run"):
+        problem("%s sign-off verdict is %s, with %s not run" % (level, report.get("verdict"), report.get("not_run")))
+    return report
+
+
+def same_build(report, level, path):
+    stated = report["inputs"].get(path) if report else None
+    if stated is None:
+        problem("the %s sign-off run does not name %s among its inputs" % (level, path))
+    elif not os.path.isfile(path):
+        problem("%s is missing" % path)
+    elif sha256(path) != stated:
+        problem("%s differs from the file that the %s sign-off run read" % (path, level))
+
+
+# The netlist and the DEF come from the same database when they hold the
+# same instances, physical-only cells aside.
+def netlist_matches(netlist, def_file):
+    with open(netlist) as handle:
+        text = handle.read()
+    instances = set(re.findall(r"^\s+[A-Za-z_][\w$]*\s+(\\\S+|[\w$.\[\]]+)\s*\(", text, re.M))
+    with open(def_file) as handle:
+        layout = handle.read()
+    start = layout.index("\nCOMPONENTS")
+    components = dict(re.findall(r"\n    - (\S+) (\S+)", layout[start:layout.index("END COMPONENTS", start)]))
+    logical = {name.replace("\\", "") for name, master in components.items()
+               if not master.startswith(PHYSICAL_ONLY)}
+    named = {name.replace("\\", "") for name in instances}
+    if named != logical:
+        problem("%s holds %d instances and %s %d, %d of them differing"
+                % (netlist, len(named), def_file, len(logical), len(named ^ logical)))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--reports", default="build/handoff_reports")
+    parser.add_argument("--out", default="build/handoff")
+    args = parser.parse_args()
+
+    reports = {level: read_report(args.signoff, level) for level in LEVELS}
+    sector = os.path.join(args.build, "mtp_sector")
+    top = os.path.join(args.build, "mtp_top")
+
+    # One build: the files that each run read are the files delivered
+    for path in (sector + "/final.def", sector + "/final.gds"):
+        same_build(reports["mtp_sector"], "mtp_sector", path)
+    for path in (top + "/final.def", top + "/final.gds", sector + "/final.gds", sector + "/mtp_sector.lef") + \
+            tuple("%s/mtp_sector_%s.lib" % (sector, corner) for corner in VIEW_CORNERS):
+        same_build(reports["mtp_top"], "mtp_top", path)
+    for level, folder in (("mtp_sector", sector), ("mtp_top", top)):
+        if os.path.isfile(folder + "/final.v") and os.path.isfile(folder + "/final.def"):
+            netlist_matches(folder + "/final.v", folder + "/final.def")
+
+    # The drop and current reports name the DEF that their run read
+    for level, folder in (("mtp_sector", sector), ("mtp_top", top)):
+        for kind in ("ir", "em"):
+            path = os.path.join(args.reports, "%s_%s.rst" % (level, kind))
+            if not os.path.isfile(path):
+                problem("%s is missing; make signoff writes it" % path)
+                continue
+            stated = reports[level]["inputs"].get("build/%s/final.def" % level, "") if reports[level] else ""
+            with open(path) as handle:
+                if not stated or stated[:16] not in handle.read():
+                    problem("%s does not name the DEF of the %s sign-off run" % (path, level))
+
+    # Hand-off constraints, written from the same final database
+    for level in LEVELS:
+        for mode in MODES:
+            path = os.path.join(args.build, level, "handoff", "%s.%s.sdc" % (level, mode))
+            if not os.path.isfile(path):
+                problem("%s is missing; make signoff writes it" % path)
+
+    views = {
+        "mtp_sector": [
+            (sector + "/final.gds", "mtp_sector.gds"),
+            (sector + "/mtp_sector.lef", "mtp_sector.lef"),
+            (sector + "/final.v", "mtp_sector.v"),
+        ] + [("%s/mtp_sector_%s.lib" % (sector, corner), "mtp_sector_%s.lib" % corner) for corner in VIEW_CORNERS],
+        "mtp_top": [
+            (top + "/final.gds", "mtp_top.gds"),
+            (top + "/final.v", "mtp_top.v"),
+        ],
+    }
+    for level in LEVELS:
+        views[level] += [("%s/%s/parasitics/%s.spef" % (args.signoff, level, corner), "%s_%s.spef" % (level, corner))
+                         for corner in CORNERS]
+        views[level] += [("%s/%s/handoff/%s.%s.sdc" % (args.build, level, level, mode), "%s.%s.sdc" % (level, mode))
+                         for mode in MODES]
+        views[level] += [("%s/%s_%s" % (args.reports, level, name), "%s_%s" % (level, name))
+                         for name in ("ir.rst", "em.rst", "drop.png")]
+    for level in LEVELS:
+        for source, _ in views[level]:
+            if not os.path.isfile(source):
+                problem("%s is missing" % source)
+
+    if problems:
+        print("handoff: FAIL, %d problems, nothing collected" % len(problems))
+        return 1
+
+    # Collect
+    shutil.rmtree(args.out, ignore_errors=True)
+    lines = []
+    for level in LEVELS:
+        os.makedirs(os.path.join(args.out, level))
+        for source, name in views[level]:
+            target = os.path.join(args.out, level, name)
+            shutil.copyfile(source, target)
+            lines.append("%s  %s/%s  from %s" % (sha256(target), level, name, source))
+    with open(os.path.join(args.out, "MANIFEST"), "w") as handle:
+        handle.write("# Hand-off views, collected by flow/handoff_collect.py from one build\n")
+        for level in LEVELS:
+            handle.write("# %s sign-off: %s, final DEF %s\n"
+                         % (level, reports[level]["verdict"], reports[level]["inputs"]["build/%s/final.def" % level]))
+        handle.write("\n".join(lines) + "\n")
+    print("handoff: PASS, %d files in %s" % (len(lines), args.out))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
