@@ -21,14 +21,14 @@
 #     0.021 / 22 ohm/um x 4.2 mA x (174 + 324 + 475) um          = 3.90 mV
 #   Elsewhere a tap feeds at most 12 mA along 506 um of bus:
 #     9.55e-4 ohm/um x 12 mA x 506 um / 2                        = 2.90 mV
-#   A tap's TopVia2 array onto its bus holds 15 x 11 cuts at 2.2 ohm a
+#   A tap's TopVia2 array onto its bus holds 14 x 11 cuts at 2.2 ohm a
 #   cut, under 0.01 mV.
 #
 # The worst sum, bus and column strap, is about 6.2 mV, half the share.
 # Current density stays far below 70 % of the technology LEF's limits:
 # 0.55 mA/um on the bus against 10.5 mA/um (TopMetal1), 1.2 mA/um at a tap
-# strap against 11.2 mA/um (TopMetal2), 0.8 mA/um across a 30 um tap, and
-# 24 mA through a tap's 165 cuts against 7 mA a cut (TopVia2). TopMetal2 is
+# strap against 11.2 mA/um (TopMetal2), 0.9 mA/um across a 28 um tap, and
+# 24 mA through a tap's 154 cuts against 7 mA a cut (TopVia2). TopMetal2 is
 # 20 um wide so that its straps also cover a quarter of the sector area,
 # the layer's minimum density.
 #
@@ -200,7 +200,11 @@ if {$strap_y0 < [um [$die yMin]] || $strap_y1 > [um [$die yMax]]} {
 
 # ------------------------------------------------------------------- taps
 # At each fraction of the edge the pair's gap is centred on the fraction,
-# and each net takes the side of its own nearest strap.
+# and each net takes the side of its own nearest strap. A pin that would
+# overlap part of its own strap makes a TopMetal2 shape wider than the
+# 30 um that the kit allows without slits (Slt.c), so the pair is moved by
+# the least step that lets each pin cover its strap whole or keep clear of
+# it.
 proc nearest_strap {straps net x} {
     set best ""
     foreach strap $straps {
@@ -216,6 +220,23 @@ proc nearest_strap {straps net x} {
     return $best
 }
 
+# Returns the first fault of a pin against the straps, or nothing.
+proc tap_fault {straps net x0 x1} {
+    global wide_spacing
+    foreach strap $straps {
+        lassign $strap strap_x0 strap_x1 strap_net
+        set gap [expr {max($strap_x0 - $x1, $x0 - $strap_x1)}]
+        if {$strap_net ne $net && $gap < $wide_spacing} {
+            return [format "lies %.2f um from a %s strap" $gap $strap_net]
+        }
+        set inside [expr {$strap_x0 >= $x0 && $strap_x1 <= $x1}]
+        if {$strap_net eq $net && !$inside && $gap < $wide_spacing} {
+            return [format "lies %.2f um from its own strap at %.2f um" $gap $strap_x0]
+        }
+    }
+    return ""
+}
+
 set taps {}
 foreach side {north south} {
     set edges {}
@@ -229,28 +250,31 @@ foreach side {north south} {
         set centre [expr {round($centre / $tap_grid) * $tap_grid}]
         set west_net [expr {[nearest_strap $straps VDD $centre] < [nearest_strap $straps VSS $centre] ? "VDD" : "VSS"}]
         set east_net [expr {$west_net eq "VDD" ? "VSS" : "VDD"}]
-        set west_x1 [expr {$centre - $tap_gap / 2.0}]
-        set east_x0 [expr {$centre + $tap_gap / 2.0}]
-        lappend taps [list $west_net $side [expr {$west_x1 - $tap_width}] $y0 $west_x1 $y1]
-        lappend taps [list $east_net $side $east_x0 $y0 [expr {$east_x0 + $tap_width}] $y1]
+        set placed 0
+        for {set step 0} {$step * $tap_grid <= $tap_shift_limit && !$placed} {incr step} {
+            foreach shift [lsort -unique -real [list [expr {$step * $tap_grid}] [expr {-$step * $tap_grid}]]] {
+                set west_x1 [expr {$centre + $shift - $tap_gap / 2.0}]
+                set east_x0 [expr {$centre + $shift + $tap_gap / 2.0}]
+                set west_x0 [expr {$west_x1 - $tap_width}]
+                set east_x1 [expr {$east_x0 + $tap_width}]
+                if {[tap_fault $straps $west_net $west_x0 $west_x1] eq "" &&
+                    [tap_fault $straps $east_net $east_x0 $east_x1] eq ""} {
+                    lappend taps [list $west_net $side $west_x0 $y0 $west_x1 $y1]
+                    lappend taps [list $east_net $side $east_x0 $y0 $east_x1 $y1]
+                    puts [format "tap pair at %.4f of the %s edge: centre %.2f um, moved %.2f um" \
+                        $fraction $side [expr {$centre + $shift}] $shift]
+                    set placed 1
+                    break
+                }
+            }
+        }
+        if {!$placed} {
+            error [format "no tap pair fits within %.2f um of %.2f um on the %s edge" $tap_shift_limit $centre $side]
+        }
     }
 }
-
-# A tap keeps the wide-line spacing from every strap of the other net, and
-# either merges with a strap of its own net or keeps the same spacing.
 foreach tap $taps {
-    lassign $tap net side x0 y0 x1 y1
-    foreach strap $straps {
-        lassign $strap strap_x0 strap_x1 strap_net
-        set gap [expr {max($strap_x0 - $x1, $x0 - $strap_x1)}]
-        if {$strap_net ne $net && $gap < $wide_spacing} {
-            error [format "%s tap at %.2f um lies %.2f um from a %s strap" $net $x0 $gap $strap_net]
-        }
-        if {$strap_net eq $net && $gap > 0.0 && $gap < $wide_spacing} {
-            error [format "%s tap at %.2f um lies %.2f um from its own strap" $net $x0 $gap]
-        }
-    }
-    puts [format "tap %s %s: TopMetal2 (%.2f, %.2f) to (%.2f, %.2f) um" $net $side $x0 $y0 $x1 $y1]
+    puts [format "tap %s %s: TopMetal2 (%.2f, %.2f) to (%.2f, %.2f) um" {*}$tap]
 }
 
 # ------------------------------------------------------------------ draw

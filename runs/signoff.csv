@@ -14,7 +14,7 @@ mtp_sector,excepted_endpoints,0
 mtp_sector,exceptions,6
 mtp_sector,hold_slack_ns,0.093901
 mtp_sector,period_ns,8.3167
-mtp_sector,power_mw,30.9145
+mtp_sector,power_mw,41.1532
 mtp_sector,setup_slack_ns,1.05628
 mtp_sector,synth_cells,16300
 mtp_sector,timed_endpoints,18423
@@ -27,16 +27,16 @@ mtp_top,bench_latency_cycles,22
 mtp_top,bench_max_latency_cycles,22
 mtp_top,bench_workload_end_ns,183484
 mtp_top,bench_workload_start_ns,58495
-mtp_top,cell_area_um2,149142
+mtp_top,cell_area_um2,143566
 mtp_top,core_area_um2,8.50512e+06
 mtp_top,die_area_um2,8.9158e+06
 mtp_top,excepted_endpoints,1228
 mtp_top,exceptions,14
-mtp_top,hold_slack_ns,0.109955
+mtp_top,hold_slack_ns,0.10397
 mtp_top,max_delays_ns,58.3167
 mtp_top,period_ns,8.3167
-mtp_top,power_mw,136.232
-mtp_top,setup_slack_ns,0.496337
+mtp_top,power_mw,180.249
+mtp_top,setup_slack_ns,0.45036
 mtp_top,synth_cells,4784
 mtp_top,timed_endpoints,11047
-mtp_top,wire_length_um,1.10972e+06
+mtp_top,wire_length_um,1.1003e+06

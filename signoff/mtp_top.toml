@@ -37,16 +37,6 @@ to_ns   = "workload_end_ns"
 # on both buses (the power grid's 3_pdn_taps.txt lists them).
 
 # ----------------------------------------------------------------------------
-# Decks
-# ----------------------------------------------------------------------------
-
-# The flat top holds about 90,000 cells, so the kit's extra rules are left
-# out as at a release, which keeps the DRC of the 3 x 3 mm die near 20
-# minutes.
-[decks]
-extra_rules = false
-
-# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -29,9 +29,10 @@ set bus_core_gap          3.00
 # Supply taps, as fractions of the core's width on each side. Each is a
 # pair of TopMetal2 pins across both buses.
 set tap_fractions         {0.166667 0.5 0.833333}
-set tap_width             30.00
+set tap_width             28.00
 set tap_gap               6.00
 set tap_grid              0.02
+set tap_shift_limit       20.00
 
 # TopMetal2 spacing beside wide lines (TM2.bR)
 set wide_width            5.00
