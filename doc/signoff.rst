@@ -8,10 +8,11 @@ Lenana-MTP Sign-off
 Both levels of Lenana-MTP are signed off by the installed ``signoff``
 command, one whole run for the sector partition and one for the top level,
 each with its own configuration and the specification's locked limits. The
-project adds eight checks of its own for what that command does not judge:
+project adds ten checks of its own for what that command does not judge:
 timing and clock arrival across the hierarchy, the scan chains, the state of
 the control outputs after reset, the memory BIST, supply current density,
-TopMetal2 spacing beside wide lines and the floorplan's outline.
+TopMetal2 spacing beside wide lines, the floorplan's outline, the antenna
+values of the sector's abstract and the hand-off constraints.
 
 ``make signoff`` runs every step from a clean checkout, in this order:
 
@@ -19,7 +20,11 @@ TopMetal2 spacing beside wide lines and the floorplan's outline.
    (``sector-gds``, ``sector-views`` and ``top-gds``);
 2. the sign-off command runs whole on the sector, then on the top, each into
    its default folder under ``build/signoff``;
-3. each project check of section 2 runs.
+3. each project check of section 2 runs, the hand-off constraints of
+   section 2.11 written first;
+4. the drop and current reports for hand-off are written from the two runs
+   (Lenana-MTP Integration Notes, section 4), named by the make variables
+   ``RUN`` and ``COMMIT``.
 
 A step runs even when one before it failed, except that a build that stops
 ends the target at once. One summary line is printed for each sign-off run
@@ -35,7 +40,7 @@ verdict line or a timing session that timed no path ends the check with a
 failure that names the cause. Each check has a bad case in ``tests/cases``
 and a make target named after the check with ``-bad`` appended, which passes
 only if the check fails on that case in the expected way. ``make
-checks-bad`` runs all eight.
+checks-bad`` runs all ten, and the reports' own bad case.
 
 2 Project checks
 ================
@@ -79,9 +84,17 @@ The checks, their limits and the source of each limit are listed below.
        than 50 um
      - Lenana-MTP Specification, section 9 (the kit's rule TM2.bR)
    * - ``outline``
-     - sector utilization 45 to 60 %, sector aspect 3.5 to 4.5, channels
-       between sectors 0 to 30 um
+     - sector utilization 51.0 to 58.0 %, sector aspect 3.5 to 4.5,
+       channels between sectors 0 to 30 um
      - Lenana-MTP Specification, section 7
+   * - ``abstract-antenna``
+     - each signal pin's gate and diffusion areas in the abstract equal to
+       those of the cells on its net, within 0.5 %
+     - the kit's antenna rules, through the cell library's own figures
+   * - ``handoff-sdc-check``
+     - worst setup and hold slack of the hand-off constraints within 10 ps
+       of the sign-off run's, in every mode and corner
+     - Lenana-MTP Integration Notes, section 6
 
 2.2 Flat timing
 ---------------
@@ -217,10 +230,41 @@ bad case holds three pairs of lines of which only one breaks the rule: a
 -----------
 
 On each level's final layout the sector's utilization, counted as standard
-cells and macros over the core area, must lie within 45 to 60 %, and its
+cells and macros over the core area with fillers and decap cells left out,
+must lie within 51.0 to 58.0 %, from the bottom of the band at synthesis to
+the routed ceiling of the Lenana-MTP Specification, section 7.1, and its
 die's aspect within 3.5 to 4.5. At the top, the channels between
 consecutive sectors must be 0 to 30 um. The bad cases are a square sector
-at 15 % and a top with a 40 um channel.
+at 15 % and a top with a 40 um channel. The synthesis band itself (51.0 to
+53.0 % on the floorplan) is checked in CI by ``sector-utilization``.
+
+2.10 Abstract antenna values
+----------------------------
+
+Each signal pin of the sector's LEF abstract is matched to its net in the
+routed sector. The gate areas of the input pins and the diffusion areas of
+the output and diode pins on that net are summed from the cell library's
+LEF and must equal the pin's ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA``
+within 0.5 %. A value that is missing where a cell gives one, or stated
+where none does, fails. The bad case is the abstract with the gate area of
+``cand0_data[0]`` removed and the diffusion area of ``res_valid`` changed,
+which must fail on both pins.
+
+2.11 Hand-off constraints
+-------------------------
+
+For each level and mode a plain SDC is written from the final layout
+(``flow/handoff_sdc.tcl``): the sign-off constraints are read with the three
+corners and the sign-off run's parasitics loaded, and written back with
+every port budget resolved to a number and a reference pin. The check then
+reads each plain SDC, the level's final netlist, the sign-off run's SPEF of
+each corner and the libraries of that corner into a plain timing session
+that reads none of the sign-off command's files, and compares the worst
+setup and hold slack with the sign-off run's figures of that mode and
+corner. The bad cases are the sector's functional SDC with the result
+outputs' budget 20 ps longer, which must fail at the typical and fast
+corners alone, and the sign-off report with the fast hold slack 20 ps
+higher, which must fail on that figure alone.
 
 3 Results
 =========

@@ -494,10 +494,34 @@ The sector grid uses Metal1 follow-pins, Metal5 horizontal straps that also
 cross the memories' Metal4 supply pins, and TopMetal1 vertical straps that
 are its supply pins. The top's TopMetal2 straps run north to south over the
 whole core, each on a sector TopMetal1 strap of its net, and continue over
-the east column on the column's own TopMetal1 straps. TopMetal1 buses in
-the north and south margins join them to six taps per rail at 1/6, 1/2 and
-5/6 of each edge. TopMetal2 lines keep 5 um apart where one is wider than
-5 um and they run side by side for over 50 um.
+the east column on the column's own TopMetal1 straps. Two TopMetal1 buses
+of 22 um lie in each of the north and south margins, ``VDD`` outside and
+``VSS`` inside, and join the straps through TopVia2 arrays. TopMetal2 lines
+keep 5 um apart where one is wider than 5 um and they run side by side for
+over 50 um.
+
+Each rail enters at six taps, at 1/6, 1/2 and 5/6 of the north and south
+core edges. A tap is a pair of TopMetal2 supply pins, ``VDD`` and ``VSS``
+side by side, each 28 um wide and 48 um tall across both buses of its
+margin, with 6 um between them. Each pin joins its own bus through a
+TopVia2 array of 14 x 11 cuts. It takes the side of the pair on which its
+own net's nearest strap lies, and keeps at least 5 um from every strap of
+the other net. A pin must cover its own strap whole or keep 5 um clear of
+it, since a pin merged with part of a strap would draw TopMetal2 wider than
+the 30 um that the kit allows without slits, so the pair at 5/6 is moved
+4.96 um east. The pins are listed below in um, in the top's coordinates.
+
+=====  ==========================  ==========================
+Tap    ``VDD`` pin, x              ``VSS`` pin, x
+=====  ==========================  ==========================
+1/6    490.44 to 518.44            524.44 to 552.44
+1/2    1,502.60 to 1,530.60        1,536.60 to 1,564.60
+5/6    2,553.72 to 2,581.72        2,519.72 to 2,547.72
+=====  ==========================  ==========================
+
+The pins span y = 1.92 to 49.92 um on the south side and 2,856.90 to
+2,904.90 um on the north side. The sign-off drop analysis feeds each rail
+at these pins.
 
 10 Sizes
 ========
