@@ -16,3 +16,5 @@ r13,53be84e,mtp_sector,RTL of f98d46c,routed (sign-off),1.056,0.000,0.094,0,0,33
 r14,85ed73b,mtp_sector,RTL of f98d46c,routed (sign-off),1.056,0.000,0.094,0,0,339024,20062,clean clone rebuilt from RTL to GDS and views by make (29 s) then a whole sign-off run: SIGNOFF PASS; same figures as r13
 r50,e830787,mtp_sector,RTL of a612ac6,routed (sign-off),1.056,0.000,0.094,0,0,339024,20062,make signoff in a clean clone: rebuilt from RTL to GDS; SIGNOFF PASS (28 passed); RTL freeze
 r50,e830787,mtp_top,RTL of a612ac6,routed (sign-off),0.496,0.000,0.110,0,0,149142,10151,make signoff in a clean clone: SIGNOFF PASS (30 passed) and all 8 project checks pass; 27 min 22 s in all
+r51,0582808,mtp_sector,RTL of a612ac6,routed (sign-off),1.056,0.000,0.094,0,0,339024,20062,whole run with --record; power over the sustained run alone (41.2 mW); SIGNOFF PASS (29 passed)
+r51,0582808,mtp_top,RTL of a612ac6,routed (sign-off),0.450,0.000,0.104,0,2,143566,9584,whole run with --record; TopMetal2 tap pins; FAIL on Slt.c.TM2 (pin merged with a strap 32.96 um wide); fixed by 28 um pins at ecaeb7c
