@@ -231,7 +231,30 @@ HANDOFF := build/handoff
 handoff:
 	python3 flow/handoff_collect.py --build build --signoff $(SIGNOFF_OUT) \
 	    --reports $(POWER_REPORTS) --out $(HANDOFF)
-.PHONY: handoff
+
+# The collection must refuse a top GDS that differs from the one that the
+# top's sign-off run read, and a missing report.
+HANDOFF_BAD := build/checks/handoff_bad
+
+handoff-bad:
+	@rm -rf $(HANDOFF_BAD)
+	@mkdir -p $(HANDOFF_BAD)/build/mtp_top $(HANDOFF_BAD)/reports
+	@ln -s $(abspath $(SECTOR)) $(HANDOFF_BAD)/build/mtp_sector
+	@for file in $(TOP)/*; do ln -s $(abspath $$file) $(HANDOFF_BAD)/build/mtp_top/; done
+	@rm $(HANDOFF_BAD)/build/mtp_top/final.gds
+	@{ cat $(TOP)/final.gds; printf 'x'; } > $(HANDOFF_BAD)/build/mtp_top/final.gds
+	@for file in $(POWER_REPORTS)/*; do ln -s $(abspath $$file) $(HANDOFF_BAD)/reports/; done
+	@rm $(HANDOFF_BAD)/reports/mtp_sector_em.rst
+	@if python3 flow/handoff_collect.py --build $(HANDOFF_BAD)/build --signoff $(SIGNOFF_OUT) \
+	    --reports $(HANDOFF_BAD)/reports --out $(HANDOFF_BAD)/out > $(HANDOFF_BAD)/collect.log 2>&1; then \
+	    cat $(HANDOFF_BAD)/collect.log; echo "handoff collected a changed GDS"; exit 1; \
+	fi
+	@grep -q 'mtp_top/final.gds differs from the file that the mtp_top sign-off run read' $(HANDOFF_BAD)/collect.log && \
+	 grep -q 'mtp_sector_em.rst is missing' $(HANDOFF_BAD)/collect.log && \
+	 [ ! -e $(HANDOFF_BAD)/out ] || { cat $(HANDOFF_BAD)/collect.log; echo "handoff did not name both faults"; exit 1; }
+	@grep '^handoff: ' $(HANDOFF_BAD)/collect.log
+	@echo "handoff refuses the changed GDS and the missing report as it should"
+.PHONY: handoff handoff-bad
 
 # ============================================================================
 # CI

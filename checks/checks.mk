@@ -446,7 +446,7 @@ signoff:
 	[ $$failed -eq 0 ]
 
 # Every project check's bad case, and the reports' own
-CHECKS_BAD := $(addsuffix -bad,$(PROJECT_CHECKS) $(HANDOFF_STEPS))
+CHECKS_BAD := $(addsuffix -bad,$(PROJECT_CHECKS) $(HANDOFF_STEPS)) handoff-bad
 
 checks-bad: $(CHECKS_BAD)
 	@echo "every project check fails on its bad case"

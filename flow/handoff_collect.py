@@ -45,10 +45,12 @@ def read_report(signoff, level):
     return report
 
 
+# A run names its inputs by their paths in the project, build/LEVEL/FILE.
 def same_build(report, level, path):
-    stated = report["inputs"].get(path) if report else None
+    key = "/".join(["build"] + path.split(os.sep)[-2:])
+    stated = report["inputs"].get(key) if report else None
     if stated is None:
-        problem("the %s sign-off run does not name %s among its inputs" % (level, path))
+        problem("the %s sign-off run does not name %s among its inputs" % (level, key))
     elif not os.path.isfile(path):
         problem("%s is missing" % path)
     elif sha256(path) != stated:
