@@ -57,8 +57,10 @@ Sector power                    30.9 mW               41.2 mW
 Top power, sectors included     136.2 mW              180.2 mW
 Sector drop VDD / VSS           0.108 / 0.099 %       0.136 / 0.102 %
 Top drop VDD / VSS              0.468 / 0.457 %       0.496 / 0.623 %
-Top placed cells, cell area     10,151, 149,142 um2   9,584, 143,566 um2
-Die area, sector / top          1,767,189 / 8,915,798 um2, both runs
+Top placed cells                10,151                9,584
+Top cell area                   149,142 um2           143,566 um2
+Sector die area                 1,767,189 um2         1,767,189 um2
+Top die area                    8,915,798 um2         8,915,798 um2
 ==============================  ====================  ====================
 
 The power rose because r50 took the mean over the whole bench run, of

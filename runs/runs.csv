@@ -18,3 +18,11 @@ r50,e830787,mtp_sector,RTL of a612ac6,routed (sign-off),1.056,0.000,0.094,0,0,33
 r50,e830787,mtp_top,RTL of a612ac6,routed (sign-off),0.496,0.000,0.110,0,0,149142,10151,make signoff in a clean clone: SIGNOFF PASS (30 passed) and all 8 project checks pass; 27 min 22 s in all
 r51,0582808,mtp_sector,RTL of a612ac6,routed (sign-off),1.056,0.000,0.094,0,0,339024,20062,whole run with --record; power over the sustained run alone (41.2 mW); SIGNOFF PASS (29 passed)
 r51,0582808,mtp_top,RTL of a612ac6,routed (sign-off),0.450,0.000,0.104,0,2,143566,9584,whole run with --record; TopMetal2 tap pins; FAIL on Slt.c.TM2 (pin merged with a strap 32.96 um wide); fixed by 28 um pins at ecaeb7c
+r52,3456ac8,mtp_sector,RTL of a612ac6,routed (sign-off),1.056,0.000,0.094,0,0,339024,20062,make signoff in a clean clone: SIGNOFF PASS (29 passed)
+r52,3456ac8,mtp_top,RTL of a612ac6,routed (sign-off),0.450,0.000,0.104,0,0,143566,9584,make signoff in a clean clone: SIGNOFF PASS (30 passed); 10 project checks and the reports pass; 29 min 43 s
+r53,3456ac8,mtp_sector,RTL of a612ac6,routed (sign-off),1.056,0.000,0.094,0,0,339024,20062,release run in the r52 clone: SIGNOFF PASS (29 passed); extra DRC rules left out above 10000 cells
+r53,3456ac8,mtp_top,RTL of a612ac6,routed (sign-off),0.450,0.000,0.104,0,0,143566,9584,release run in the r52 clone: SIGNOFF PASS (30 passed)
+r54,82e09c7,mtp_sector,RTL of a612ac6,routed (sign-off),1.056,0.000,0.094,0,0,339024,20062,release 1.0: make signoff in a clean clone: SIGNOFF PASS (29 passed)
+r54,82e09c7,mtp_top,RTL of a612ac6,routed (sign-off),0.450,0.000,0.104,0,0,143566,9584,release 1.0: make signoff: SIGNOFF PASS (30 passed); 10 project checks and the reports pass; 31 min 16 s; make handoff 26 files
+r55,82e09c7,mtp_sector,RTL of a612ac6,routed (sign-off),1.056,0.000,0.094,0,0,339024,20062,release 1.0: release run in the r54 clone: SIGNOFF PASS (29 passed); extra DRC rules left out above 10000 cells; 4 min 28 s
+r55,82e09c7,mtp_top,RTL of a612ac6,routed (sign-off),0.450,0.000,0.104,0,0,143566,9584,release 1.0: release run in the r54 clone: SIGNOFF PASS (30 passed) with the extra DRC rules; 9 min 25 s
