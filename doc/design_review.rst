@@ -129,35 +129,35 @@ requirements before hand-off, and the cases below were found.
      - Each rail entered at points on the centre lines of the TopMetal1 margin buses. No TopMetal2 shape, supply pin or label marked a tap, so chip integration could not see where to connect, and the drop analysis left out the TopMetal2 and TopVia2 that carry a tap's current of up to 24 mA.
      - medium
      - Each tap is a pair of labelled TopMetal2 supply pins, ``VDD`` and ``VSS`` side by side at 1/6, 1/2 and 5/6 of the north and south edges, each joined to its own bus by 154 TopVia2 cuts, kept 5 um from the other net's straps and at most 30 um wide where it meets its own. The drop analysis is fed at these pins (Specification 9).
-     - run r51: grid, ir, drc and lvs, ``current-density``, ``topmetal2-spacing``
+     - runs r51 and r54: grid, ir, drc and lvs, ``current-density``, ``topmetal2-spacing``
    * - 16
      - The delivered SDC sourced the sign-off command's own helper and took its port budgets from ``at_mean_arrival``, so an integrator's timing tool could not read it.
      - medium
      - ``make signoff`` writes a plain SDC for each level and mode from the final layout, with every budget resolved to a number and a reference pin, and checks that a plain timing session on the delivered netlist, SPEF and libraries gives the sign-off run's worst setup and hold slack within 10 ps (Integration Notes 6).
-     - run r51: ``handoff-sdc``
+     - run r54: ``handoff-sdc-check``
    * - 17
      - The integration notes stated that the sector's abstract carries no antenna values, so a chip that places the sector again would have no gate or diffusion area behind its pins.
      - low
      - The abstract carries the gate area of every input's port buffer and the diffusion area of every output's driver and every port diode. A project check holds each pin's values to the cells on its net in the routed sector, and the notes give them (Integration Notes 2.3).
-     - run r51: ``abstract-antenna``
+     - run r54: ``abstract-antenna``
    * - 18
      - The floorplan check accepted any sector utilization from 45 to 60 %, against 52 % at synthesis.
      - low
      - The first synthesis must lie within 51 to 53 % and the routed sector at 58 % or below, a ceiling derived from the growth measured at each stage (Specification 7.1).
-     - ``sector-utilization`` in CI, ``outline`` in run r51
+     - ``sector-utilization`` in CI, ``outline`` in run r54
    * - 19
      - The README did not say that the top's DRC runs without the kit's extra rules, nor that the one attempt at them apart ran out of memory.
      - low
-     - The README's status says so, and the extra rules were run again on the top's GDS in the kit's hierarchical mode, which reads each sector once.
-     - run r51 record
+     - The README's status says so. Once the taps were drawn, the top held 9,584 cells of its own, under the 10,000 above which sign-off honours ``extra_rules = false``, so the key was removed and sign-off runs the extra rules on the top with each sector as a black box checked in its own whole run. They found the tap that was too wide (run r51), and pass since.
+     - runs r51 and r54
    * - 20
      - Power and drop were taken over the whole bench run, reset and idle crossings included, of which the sustained run covers 64.5 %, so the peak workload read 136.2 mW at the top instead of about 180 mW.
      - medium
      - Sign-off counts activity between the bench's ``workload_start_ns`` and ``workload_end_ns`` figures at both levels.
-     - run r51: power and ir
+     - runs r51 and r54: power and ir
    * - 21
      - The top's drop analysis joins each sector's whole current at one of its supply pins, so the TopMetal1 and TopVia2 near that pin carry more than they do in silicon, and the sector's own straps none.
      - low
      - None. The figure errs high, and the sector's own run analyses its grid with its own pins fed; the two drops are added against the 2 % limit (Integration Notes 4).
-     - run r51: ir at both levels
+     - run r54: ir at both levels
 

@@ -269,10 +269,12 @@ higher, which must fail on that figure alone.
 3 Results
 =========
 
-``make signoff`` was run from end to end in a clean clone of commit
-e830787 (run r50, 27 min 22 s). Both whole sign-off runs gave SIGNOFF
-PASS, and every project check passed, on the parasitics, netlists and
-drop analyses of those runs. The results are listed below.
+``make signoff RUN=r54`` was run from end to end in a clean clone of
+commit 82e09c7 (run r54, 31 min 16 s), the commit of release 1.0. Both
+whole sign-off runs gave SIGNOFF PASS, every project check passed, and the
+hand-off reports were written, on the parasitics, netlists and drop
+analyses of those runs. ``signoff run --release`` then gave SIGNOFF PASS on
+both levels in the same clone (run r55). The results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -283,14 +285,14 @@ drop analyses of those runs. The results are listed below.
      - figures
    * - ``flat-timing``
      - pass
-     - setup +0.496 ns at slow and +3.234 ns at fast in ``func`` and
-       ``bist``, +14.152 ns in ``shift``; hold +0.330 ns at slow and
-       +0.110 ns at fast in every mode
+     - setup +0.461 ns at slow and +3.217 ns at fast in ``func`` and
+       ``bist``, +14.129 ns in ``shift``; hold +0.321 ns at slow and
+       +0.104 ns at fast in every mode
    * - ``clock-skew``
      - pass
-     - 11,850 ``core_clk`` registers from 1.879 to 2.146 ns at slow (mean
-       1.948 ns, spread 0.267 ns, window 0.5 ns), spread 0.068 ns at fast;
-       worst register clock pin slew 0.126 ns, with no clock-path limit set
+     - 11,850 ``core_clk`` registers from 1.877 to 2.145 ns at slow (mean
+       1.953 ns, spread 0.268 ns, window 0.5 ns), spread 0.076 ns at fast;
+       worst register clock pin slew 0.125 ns, with no clock-path limit set
    * - ``scan-shift``
      - pass
      - sector chains of 679, 679, 679 and 677 flops; the top's 20 chains,
@@ -303,11 +305,17 @@ drop analyses of those runs. The results are listed below.
      - MBIST_STATUS 0x40000000 after 11,264 core cycles
    * - ``current-density``
      - pass
-     - worst 21.5 % of the DC limit in the sector and 22.8 % at the top,
+     - worst 27.2 % of the DC limit in the sector and 22.7 % at the top,
        both on Metal1
    * - ``topmetal2-spacing``
      - pass
-     - 42 of the 44 TopMetal2 shapes are wider than 5 um, none too close
+     - 48 of the 50 TopMetal2 shapes are wider than 5 um, none too close
    * - ``outline``
      - pass
      - sector at 56.4 % and 3.82:1, channels of 26.46 um
+   * - ``abstract-antenna``
+     - pass
+     - 326 signal pins, 200 with gate area, no value missing or differing
+   * - ``handoff-sdc-check``
+     - pass
+     - 36 slacks of both levels within 1.0 ps of sign-off's

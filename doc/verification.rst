@@ -69,7 +69,8 @@ The ten runs are listed below with what each one checks.
 
 The figures below were measured by sign-off's design, bench, coverage and
 mutant checks at both levels in the CI run of commit 05bc913. The whole
-sign-off runs of run r50 (commit e830787) gave the same figures.
+sign-off runs of run r50 (commit e830787) and of release 1.0 (runs r54 and
+r55) gave the same figures.
 
 =================================  ==========  ==========  ==============
 Figure                             mtp_top     mtp_sector  Bar
