@@ -2,100 +2,323 @@
 Lenana-MTP Integration Notes
 =====================================
 
+Lenana-MTP is delivered as two hardened levels: the sector partition
+``mtp_sector``, placed four times, and the top level ``mtp_top``, which holds
+the four sectors, the shared logic and two readout buffers. Both levels
+are signed off at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C) corners in the ``func``, ``shift`` and ``bist`` modes. Every
+figure below comes from the release runs r54 (``make signoff``) and r55
+(``signoff run --release``), made from commit 82e09c7, unless another run
+is named.
+
 1 Deliverables
 ==============
 
-``make handoff`` collects the views below in ``build/handoff/`` once both
-levels are built and signed off with ``make signoff``. Nothing in the list
-is kept in the repository, since every view is rebuilt from it.
+``make signoff`` builds both levels, signs them off and writes the hand-off
+constraints and reports. ``make handoff`` then collects the views below into
+``build/handoff/`` without rebuilding anything. It fails if a view or
+report is missing, if either sign-off run did not pass, or if a layout,
+abstract or timing view differs from the file that the sign-off runs read.
+``build/handoff/MANIFEST`` lists the sha256 and source of every file. No view
+is kept in the repository, since each is rebuilt from it. The views of
+release 1.0 were collected from run r54, and the release runs r55 judged
+the same layouts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 12 32 36 20
 
    * - Level
      - File
      - Content
+     - Corner
    * - ``mtp_sector``
      - ``mtp_sector.gds``
-     - routed and filled layout with the four banks
+     - routed layout with the four banks and filler cells
+     - all
    * -
      - ``mtp_sector.lef``
-     - abstract: outline, pins, supply straps and obstructions
+     - abstract: outline, signal and supply pins with antenna values,
+       obstructions
+     - all
    * -
      - ``mtp_sector_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each
-       written with only its own corner loaded
+     - timing views, each written in a session with its own corner alone
+     - slow, typical, fast
    * -
-     - ``mtp_sector.v``, ``mtp_sector.spef``
-     - routed netlist and its parasitics
+     - ``mtp_sector.v``
+     - routed netlist
+     - all
+   * -
+     - ``mtp_sector_<corner>.spef``
+     - parasitics extracted by the sign-off run, one file a corner
+     - slow, typical, fast
    * -
      - ``mtp_sector.{func,shift,bist}.sdc``
-     - the sector's constraints by mode, with ``mtp_sector.common.sdc``
+     - plain constraints by mode (section 6)
+     - all
    * - ``mtp_top``
      - ``mtp_top.gds``
      - the top with the sector's own layout in each of the four instances
+     - all
    * -
-     - ``mtp_top.v``, ``mtp_top.spef``, SDC by mode
-     - routed netlist, parasitics and constraints of the top's own logic
+     - ``mtp_top.v``, ``mtp_top_<corner>.spef``
+     - routed netlist of the top's own logic and its parasitics, the
+       sectors as instances of ``mtp_sector``
+     - all; slow, typical, fast
+   * -
+     - ``mtp_top.{func,shift,bist}.sdc``
+     - plain constraints by mode (section 6)
+     - all
    * - both
-     - ``ir/``
-     - static drop and supply currents at the peak workload
+     - ``<level>_ir.rst``, ``<level>_drop.png``
+     - static drop at the peak workload: power, workload, worst drop of
+       each net and where it lies, current at each tap or supply pin, and
+       the drop map
+     - typical
+   * -
+     - ``<level>_em.rst``
+     - worst supply current density of each layer and via layer of each
+       net against 70 % of the technology LEF's DC limit, and where it lies
+     - typical
+
+The drop maps of both levels are shown below, from run r54 and
+run r54.
+
+.. image:: mtp_sector_drop.png
+   :width: 640
+   :alt: static drop map of mtp_sector
+
+.. image:: mtp_top_drop.png
+   :width: 640
+   :alt: static drop map of mtp_top
 
 2 Sector partition
 ==================
 
-The sector is 2,597.28 x 680.40 um. Every instance is placed in R0, because
-its candidate pins lie on the west edge and all other pins on the east
-edge. Its routing uses Metal1 to TopMetal1, and nothing of the sector lies
-on TopMetal2. The supply pins are the TopMetal1 straps of ``VDD`` and ``VSS``,
-which run north to south over the whole sector. The top joins them from
-TopMetal2 straps laid on top of them, with vias only.
+2.1 Outline, pins and layers
+----------------------------
 
-The abstract carries no antenna values. The top must place an antenna
-diode beside every input pin of each sector and beside every gate that a
-sector output drives, before global routing.
+The sector is 2,597.28 x 680.40 um, and every instance is placed in R0. Its
+signal pins are on Metal3, 0.72 um deep and 0.20 um wide, on the two short
+edges. The clock pin is at the middle of the east edge. The pins are
+listed by edge below.
 
-``core_clk`` enters at the middle of the east edge. The sector's clock
-latency is 1.379 ns at the slow corner (run r12), and the port registers
-lie within 0.052 ns of each other. The top's tree is balanced to the
-latency that the Liberty views give. ``core_rst_n`` is taken by the
-sector's registers at a clock edge, so it must come from a register of the
-top's reset synchronizer within the input budget.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
 
-The port budgets, counted from the mean clock arrival at the registers,
-are derived in the specification's section on sector port budgets. Every
-switching port has a buffer at its pin, and each constant output its own
-tie cell.
+   * - Edge
+     - Pins
+     - Ports
+   * - west
+     - 146
+     - ``cand0_data[71:0]``, ``cand0_valid``, ``cand1_data[71:0]``,
+       ``cand1_valid``
+   * - east
+     - 180
+     - ``core_clk``, ``core_rst_n``, ``bx_first``, ``res_valid``,
+       ``res_word0[31:0]``, ``res_word1[31:0]``, ``ctl_req``, ``ctl_we``,
+       ``ctl_addr[12:0]``, ``ctl_wdata[31:0]``, ``ctl_ack``,
+       ``ctl_rdata[31:0]``, ``bist_en``, ``bist_op[1:0]``,
+       ``bist_addr[8:0]``, ``bist_bg[1:0]``, ``bist_fail[3:0]``,
+       ``stat_stale[1:0]``, ``stat_full[1:0]``, ``scan_en``, ``test_mode``,
+       ``scan_in[3:0]``, ``scan_out[3:0]``
 
-The sector holds four scan chains of 679, 679, 679 and 677 flops between
-``scan_in[3:0]`` and ``scan_out[3:0]``, each on ``core_clk``, with ``scan_en``
-and ``test_mode`` from the top.
+The sector uses Metal1 to TopMetal1, and its abstract blocks these six
+layers over the whole outline. TopMetal2 is free over the sector and
+carries the top's supply straps. ``cand0_data[43:36]`` and
+``cand1_data[43:36]`` are read by no logic; each has its port diode only.
 
-At the peak workload the sector draws 30.9 mW, with a static drop of
-0.108 % against its share of 0.6 % (run r13).
+2.2 Supply pins
+---------------
+
+The supply pins are the sector's TopMetal1 straps, 6 um wide and running
+north to south from about y = 14.5 to 665.9 um: 17 of ``VDD`` at x = 128.52 +
+150.48 k um and 17 of ``VSS`` at x = 53.28 + 150.48 k um (k = 0 to 16, centre
+lines). One more pair lies over the gap between the banks, ``VDD`` at x =
+1,297.32 um and ``VSS`` at x = 1,306.44 um, each in a north piece (y = 464.3
+to 665.9 um) and a south piece (y = 14.5 to 216.1 um). The top joins every
+strap from a TopMetal2 strap of its net laid on it, through TopVia2 only.
+
+2.3 Antenna values
+------------------
+
+Each signal pin of the abstract carries the antenna values of the cells on
+its net: ``ANTENNAGATEAREA`` for the gates that an input drives, its port
+buffer or, for ``core_clk``, ``scan_en`` and ``test_mode``, the first cells
+of their trees (200 of the 216 inputs, 0.1092 to 2.9016 um2), and ``ANTENNADIFFAREA`` for an input's port
+diode (2.0154 um2, every input) or an output's driver (every output, from
+0.2992 um2). The abstract also gives the partial metal areas of the wire
+between pin and cell. The project's ``abstract-antenna`` check holds every
+pin's gate and diffusion areas to the cell library's figures. The top
+still places an antenna diode beside every input pin of each sector and
+beside every gate that a sector output drives.
+
+2.4 Clock
+---------
+
+``core_clk`` reaches the sector's registers at the mean latencies below,
+counted from the clock pin, and the registers on port paths lie within the
+listed window of that mean. The top's clock tree is balanced to these
+latencies, which the Liberty views carry.
+
+=========  ==============  =====================
+Corner     Mean latency    Port registers
+=========  ==============  =====================
+slow       1.379 ns        0.051 ns
+typical    0.893 ns        0.037 ns
+fast       0.612 ns        0.031 ns
+=========  ==============  =====================
+
+The memories' clock pins are clocked 0.70 to 0.73 ns ahead of the registers
+at slow, against the specification's about 0.8 ns (run r13, on the same
+layout).
 
 3 Top level
 ===========
 
-The top's die, grid, taps and channels follow the specification's
-floorplan and power sections. The die is 3,067.20 x 2,906.82 um, with the
-four sectors stacked north to south in R0, channels of 26.46 um between
-them, and the east column with the two readout buffers and the shared
-logic. In run r50 the top's own logic took 10,151 placed cells and
-149,142 um2, the clock reached the ``core_clk`` registers of the whole die
-between 1.879 and 2.146 ns at slow, and the static drop at the peak
-workload was 0.468 % on VDD and 0.457 % on VSS, against the top's share of
-1.0 %, at 136.2 mW. Every supply wire and via carries at most 22.8 % of
-its DC limit.
+The top's die is 3,067.20 x 2,906.82 um. The four sectors are stacked north
+to south in R0 with channels of 26.46 um, behind a 20.16 um strip of port
+buffers on the west, and the east column holds the two readout buffers and
+the shared logic. Signal pins are on Metal3: each sector's candidate links
+on the west edge beside it, and the trigger output, readout, register port,
+TAP, ``ttc`` inputs, scan, clocks and resets on the east edge.
 
-4 Fill and density
+Each rail enters at six taps, at 1/6, 1/2 and 5/6 of the north and south
+core edges. Each tap is a pair of TopMetal2 supply pins with their labels,
+``VDD`` and ``VSS`` side by side, 30 um wide and 48 um tall across the two
+TopMetal1 buses of its margin, 6 um apart. Each pin joins its own bus
+through 165 TopVia2 cuts. The pins and the current that each delivered at
+the peak workload are listed below, in um in the top's coordinates.
+
+===  =====  ===  ====================  ====================  ============
+Tap  Side   Net  x                     y                     Current (mA)
+===  =====  ===  ====================  ====================  ============
+1/6  north  VDD  490.44 to 518.44      2,856.90 to 2,904.90  25.2
+1/6  north  VSS  524.44 to 552.44      2,856.90 to 2,904.90  44.1
+1/2  north  VDD  1,502.60 to 1,530.60  2,856.90 to 2,904.90  33.1
+1/2  north  VSS  1,536.60 to 1,564.60  2,856.90 to 2,904.90  38.2
+5/6  north  VSS  2,519.72 to 2,547.72  2,856.90 to 2,904.90  28.2
+5/6  north  VDD  2,553.72 to 2,581.72  2,856.90 to 2,904.90  32.2
+1/6  south  VDD  490.44 to 518.44      1.92 to 49.92         6.0
+1/6  south  VSS  524.44 to 552.44      1.92 to 49.92         9.5
+1/2  south  VDD  1,502.60 to 1,530.60  1.92 to 49.92         30.6
+1/2  south  VSS  1,536.60 to 1,564.60  1.92 to 49.92         20.1
+5/6  south  VSS  2,519.72 to 2,547.72  1.92 to 49.92         10.1
+5/6  south  VDD  2,553.72 to 2,581.72  1.92 to 49.92         23.1
+===  =====  ===  ====================  ====================  ============
+
+The pair at 5/6 stands 4.96 um east of the exact fraction, so that each pin
+covers its own strap whole, as the specification's power section explains.
+The currents add to 150.2 mA a rail, the top's 180.2 mW at 1.2 V. They
+differ from tap to tap with the distance to the loads, and the top's
+analysis draws each sector's whole current at one of its supply pins near
+the middle of its width (section 4), so the split between the taps is an
+estimate. Even at 44.1 mA a pin stays far below its limits: 1.6 mA/um of
+TopMetal2 against 11.2 mA/um, and 0.3 mA a TopVia2 cut against 7 mA.
+
+Chip integration connects each pin on TopMetal2 from above its whole area.
+No other TopMetal2 shape of either net may be placed within 5 um of a pin
+of the other net.
+
+4 Power, drop and current density
+=================================
+
+The peak workload is the testbench's sustained run: every sector takes two
+non-colliding candidates every cycle, and the readout buffers write every
+crossing and read 128 bits every crossing. Power is counted over that run
+alone, at the typical corner. The static drop of each level is analysed on
+its own: the sector fed at its TopMetal1 supply pins, and the top fed at its
+twelve TopMetal2 tap pins with each sector's current at its supply pins.
+The drops of the two levels add.
+
+The figures of both levels are listed below. The sum of the two levels'
+drops is the drop of a rail from the top's taps to a sector's cell.
+
+==============================  ==============  ==============
+Figure                          mtp_sector      mtp_top
+==============================  ==============  ==============
+Power at the peak workload      41.2 mW         180.2 mW
+Worst static drop, VDD          0.136 %         0.494 %
+Worst static drop, VSS          0.101 %         0.629 %
+Share of 1.2 V at that power    0.6 %           1.0 %
+Worst current density, of DC    27.2 %          22.7 %
+==============================  ==============  ==============
+
+The top's power counts each sector at the 41.2 mW of its own run. Through
+both levels the worst rail (VSS) drops 0.730 %, or 0.913 % at 1.25 times
+the workload's power, against 2 %. The sector's worst drop lies at the port
+buffer ``input4150`` near its west edge on ``VDD`` and at the memories' clock
+root on its east edge on ``VSS``. The top's lies over ``u_sector3`` (VSS) and
+at the second readout buffer (VDD). The worst current density of both levels
+is on Metal1.
+
+The top's analysis joins each sector's current at one of its supply pins,
+so the TopMetal1 and TopVia2 near that pin carry more than in silicon, and
+the top's figure errs high. Every supply wire and via of both levels
+carries less than 70 % of the technology LEF's DC limit; the worst of each
+layer is in ``<level>_em.rst``.
+
+5 Reset, scan and memory BIST
+=============================
+
+Each of ``core_rst_n``, ``reg_rst_n`` and ``trst_n`` must be held low for at
+least 100 ns, which covers its two-stage synchronizer and, for the core
+reset, 12 core cycles. The core reset is synchronized on assertion as well
+as on release. The outcomes of resets that meet are given in the Lenana-MTP
+Interface Specification, section 8.
+
+Every ``core_clk`` and ``reg_clk`` register is on one of twenty scan
+chains. Each sector holds four chains of 679, 679, 679 and 677 flops, and
+the top's own logic four chains of 332, 332, 330 and 89 flops, so the
+longest chain at the top is 679 flops. Shifting needs ``scan_en`` = 1 and
+``test_mode`` = 1 with the core and register clocks at 20 MHz. The TAP's
+registers are on no chain.
+
+A memory BIST run tests all 18 macros at once with March C- on two
+backgrounds in 10,240 core cycles and a few more. It is started by writing
+1 to MBIST_CTRL through the register port, or by raising the TAP's
+MBIST_REQ level after it was seen low since the last core reset. The result
+is read from MBIST_STATUS (bit 31 running, bit 30 done, bits 17 to 0 a
+failing macro each) through the register port, or through the TAP's
+MBIST_STATUS data register of 20 bits. The tables must be loaded again
+after a run.
+
+6 Constraints
+=============
+
+The port budgets of the top are those of the specification: 3.3 ns of
+input delay on the candidate links and the ``ttc`` inputs, 3.7 ns of output
+delay on the trigger output and 4.2 ns on readout, 11 ns each way on the
+register port and 10 ns on the TAP, with 0.25 ns of setup and 0.05 ns of
+hold uncertainty and 5 % of variation on cells and wires. The sector's
+budgets are derived from the top's in the specification's section on
+sector port budgets: 3.6 ns in on the candidate links, 2.5 ns in on the
+east inputs, 6.0 ns out on the results, 4.0 ns out on the control, BIST
+and discard outputs, and 4.5 ns each way on the scan ports (10 ns in
+``shift``). Every budget counts from the mean clock arrival at the level's
+registers, so a block placed again keeps its budgets whatever the clock
+tree's insertion.
+
+The sign-off constraints in ``constraints/`` find that mean arrival with a
+helper of the sign-off tool. The hand-off constraints are plain SDC,
+written for each level and mode from the final layout with every budget
+resolved to a number against a reference pin: a register whose clock
+arrives within 2.7 ps of the mean at all three corners. They time the
+routed level only. In a plain timing session on the delivered netlist,
+SPEF and libraries they give the sign-off run's worst setup and hold slack
+within 1.0 ps in every mode and corner (``handoff-sdc-check``).
+Recovery, removal and clock-gating checks are not SDC commands, and the
+integrator's timer must have them turned on.
+
+7 Fill and density
 ==================
 
 Neither level draws metal or Activ fill, and the sign-off deck does not
-check density. The kit's density rules were run on both GDS files of run
-r50 (``run_drc.py --density_only``). No maximum is exceeded, and each rule
-that fails is a minimum, which fill at chip assembly can meet. The global
+check density. The kit's density rules were run on both GDS files
+(``run_drc.py --density_only``). No maximum is exceeded, and each rule that
+fails is a minimum, which fill at chip assembly must meet. The global
 densities are listed below.
 
 ==========  ==============  ==========  ==========
@@ -103,21 +326,54 @@ Layer       Rule            Sector      Top
 ==========  ==============  ==========  ==========
 Activ       35 to 55 %      31.3 %      29.0 %
 GatPoly     15 % at least   23.6 %      22.6 %
-Metal1      35 to 60 %      25.6 %      23.3 %
+Metal1      35 to 60 %      25.6 %      23.2 %
 Metal2      35 to 60 %      15.8 %      14.4 %
-Metal3      35 to 60 %      20.3 %      18.1 %
+Metal3      35 to 60 %      20.3 %      18.0 %
 Metal4      35 to 60 %      18.1 %      16.9 %
 Metal5      35 to 60 %      10.4 %      8.8 %
 TopMetal1   25 to 70 %      7.9 %       12.1 %
-TopMetal2   25 to 70 %      0.0 %       27.1 %
+TopMetal2   25 to 70 %      0.0 %       27.2 %
 ==========  ==============  ==========  ==========
 
-At the top, the local fill-window minimums of Metal1 to Metal5 (M1Fil.h to
-M5Fil.h) also fail in 23 to 49 windows each. The sector holds no
-TopMetal2, which belongs to the top's grid.
+The sector's figures were taken on the GDS of run r50, which is the same
+file, byte for byte, as the release's. The top's were taken on the
+release's GDS, with its TopMetal2 taps.
 
-5 Status
+At the top, the local fill-window minimums of Metal1 to Metal5 (M1Fil.h to
+M5Fil.h) also fail in 23 to 49 windows each. Chip assembly must add Activ,
+GatPoly and metal fill on every layer, keeping fill out of the supply pins
+of section 3.
+
+8 Not checked
+=============
+
+The following are not checked, for the reasons given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Reason
+   * - crosstalk
+     - No noise or crosstalk-delay analysis is part of sign-off or of the
+       project's checks.
+   * - scan capture
+     - Only shifting is simulated on the final netlists; no capture cycle
+       or ATPG pattern is applied.
+   * - TAP start of a BIST run on the final netlist
+     - The final-netlist BIST check starts its run through the register
+       port; the TAP's start is tested on the RTL only.
+   * - metal density
+     - No fill is drawn (section 7).
+   * - the sector's own straps in the top's drop analysis
+     - The top joins each sector's current at one pin (section 4).
+
+9 Status
 ========
 
-Both levels pass their whole sign-off run, and the project's own checks
-pass across the hierarchy (run r50). The pending list is empty.
+Release 1.0 is commit 82e09c7. Both levels gave SIGNOFF PASS in the whole
+runs of ``make signoff`` (run r54) and under the release bars (run r55),
+every project check passed, and ``make handoff`` delivered every view and
+report of section 1 from that build. The pending list is empty. What was
+not checked is listed in section 8.

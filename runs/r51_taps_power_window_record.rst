@@ -34,7 +34,10 @@ The top holds 9,584 placed cells of its own. Sign-off applies
 ``extra_rules = false`` only above 10,000 cells, so its DRC ran the kit's
 extra rules on the top, with the sectors as black boxes checked in their
 own run, and they passed apart from the rule above. The key was removed
-from the top's configuration.
+from the top's configuration. A run of the kit's extra-rule deck alone, in
+its hierarchical mode on the whole top GDS with the first taps, had been
+started beside this one; it was stopped after 37 minutes without a result
+once sign-off's own run covered the rules.
 
 The top's global route differed from r50's once the supply pins were in the
 database. Before the repair after routing the top's setup slack at slow
