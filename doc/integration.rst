@@ -340,9 +340,9 @@ file, byte for byte, as the release's. The top's were taken on the
 release's GDS, with its TopMetal2 taps.
 
 At the top, the local fill-window minimums of Metal1 to Metal5 (M1Fil.h to
-M5Fil.h) also fail in 23 to 49 windows each. Chip assembly must add Activ,
-GatPoly and metal fill on every layer, keeping fill out of the supply pins
-of section 3.
+M5Fil.h) also fail in 23 to 49 windows each. Chip assembly must add Activ
+fill and metal fill on Metal1 to TopMetal1, keeping fill out of the supply
+pins of section 3. GatPoly and the top's TopMetal2 meet their minimums.
 
 8 Not checked
 =============
