@@ -112,12 +112,22 @@ Top cell area                   149,142 um2           143,566 um2
 Power and drop rose because r50 took the mean over the whole bench run,
 reset and idle crossings included, and release 1.0 takes the sustained run
 alone (run r51). The top's drop is now fed at its twelve TopMetal2 tap
-pins. Lines from the reports of run r54::
+pins. Lines from the drop and current reports of run r54, the sector's
+first::
 
+    mtp_sector_ir.rst:
+    VDD  1.630      0.136     0.6        0.170       0.136      ``input4150`` (23.24, 298.94)
+    VSS  1.218      0.101     0.6        0.127       0.101      ``bank_clock_root`` (2574.48, 340.59)
+    The 19 sources of VDD deliver 34.294 mA in all, against 34.294 mA for 41.15 mW at 1.2 V.
+    mtp_sector_em.rst:
+    Metal1     0.2722  0.7000        mA/um   27.2             under   (124.81, 298.25) 0.26 um wide
+    mtp_top_ir.rst:
     VSS  7.543      0.629     1          0.786       0.629      ``u_sector3`` (1297.83, 393.12)
     VSS  0.629        0.101           0.730    0.913       0.730      2
     The 6 sources of VDD deliver 150.204 mA in all, against 150.207 mA for 180.25 mW at 1.2 V.
-    Metal1     0.2722  0.7000        mA/um   27.2             under   (124.81, 298.25) 0.26 um wide
+    mtp_top_em.rst:
+    Metal1     0.2272  0.7000        mA/um   22.7             under   (2799.87, 1443.96) 0.44 um wide
+    TopVia2    0.9924  7.0000        mA/cut  9.9              under   (1342.43, 168.01) 204 cuts in 46 parts
 
 The hand-off constraints gave the sign-off run's worst slack within 1.0 ps
 in all 36 modes, corners and checks of both levels.
