@@ -219,6 +219,7 @@ include flow/utilization.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/spares.mk
+include flow/eco2.mk
 include checks/spares.mk
 
 # ============================================================================
