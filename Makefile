@@ -221,6 +221,7 @@ include flow/eco.mk
 include flow/spares.mk
 include flow/eco2.mk
 include checks/spares.mk
+include checks/eco2.mk
 
 # ============================================================================
 # Hand-off
@@ -230,17 +231,19 @@ include checks/spares.mk
 # sign-off runs. Nothing is rebuilt: make signoff writes the hand-off
 # constraints and the drop and current reports, and the collection fails
 # when a view is missing or comes from another build than the runs read.
-# Release 1.2 is the default; RELEASE=1.1 or RELEASE=1.0 collects an
-# earlier release's views.
+# Release 1.3 is the default, with the mask layers that changed from
+# release 1.2; RELEASE=1.2, 1.1 or 1.0 collects an earlier release's views.
 HANDOFF := build/handoff
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 
 HANDOFF_FOLDERS_1.0 := --build build --signoff build/signoff --reports build/handoff_reports
 HANDOFF_FOLDERS_1.1 := --build build/eco1 --signoff build/eco1/signoff --reports build/eco1/handoff_reports
 HANDOFF_FOLDERS_1.2 := --build build/spares --signoff build/spares/signoff --reports build/spares/handoff_reports
+HANDOFF_FOLDERS_1.3 := --build build/eco2 --signoff build/eco2/signoff --reports build/eco2/handoff_reports \
+                       --mask-layers build/eco2/checks/layer_diff
 
 handoff:
-	@test -n "$(HANDOFF_FOLDERS_$(RELEASE))" || { echo "handoff: no release $(RELEASE); 1.0, 1.1 and 1.2 exist"; exit 1; }
+	@test -n "$(HANDOFF_FOLDERS_$(RELEASE))" || { echo "handoff: no release $(RELEASE); 1.0, 1.1, 1.2 and 1.3 exist"; exit 1; }
 	python3 flow/handoff_collect.py $(HANDOFF_FOLDERS_$(RELEASE)) --out $(HANDOFF)/release$(RELEASE)
 
 # The collection must refuse a top GDS that differs from the one that the
@@ -273,14 +276,14 @@ handoff-bad:
 
 # Levels whose sign-off configuration CI runs. Their order is the order of
 # the runs, one at a time.
-SIGNOFF_LEVELS := mtp_top mtp_sector mtp_top_eco1 mtp_sector_eco1
+SIGNOFF_LEVELS := mtp_top mtp_sector mtp_top_eco1 mtp_sector_eco1 mtp_top_eco2 mtp_sector_eco2
 
 ci: ci-signoff ci-flow ci-early
 	@echo "ci: every step passed"
 
 # Sign-off's lock, design, bench, coverage and mutant checks on every
-# level, release 1.0's and the ECO's on the patched sources
-ci-signoff: eco-src
+# level, release 1.0's and each change's on its patched sources
+ci-signoff: eco-src eco2-src
 	@for level in $(SIGNOFF_LEVELS); do \
 	    echo "== signoff $$level: lock, design, bench, coverage, mutants"; \
 	    signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
@@ -294,12 +297,16 @@ ci-signoff: eco-src
 # change 1 runs on the routed sector, and a changed patch is refused. The
 # spare stage runs on the ECO's sector, whose groups are held to the
 # specification, with the check's bad cases, and to the utilization
-# ceiling.
+# ceiling. Change 2's metal-only stage runs on that sector after its base
+# digest check; its spares are held to the mapping and its GDS layers to
+# release 1.2's below Metal1, each check with its bad cases.
 ci-flow: sector-place sector-timing sector-equiv sector-equiv-bad sector-check sector-check-bad \
          sector-utilization sector-utilization-bad \
          sector-place-bad sector-groute-bad sector-route-bad \
          eco-sector-views eco-src-bad \
-         spares-sector spare-check-sector spare-check-bad spares-utilization
+         spares-sector spare-check-sector spare-check-bad spares-utilization \
+         spares-sector-views eco2-sector-views eco2-base-bad spare-check-eco2-sector spare-check-mapping-bad \
+         layer-diff-sector layer-diff-bad
 
 # Constraints and taps before routing: the placed sector and the
 # synthesized top

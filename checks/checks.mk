@@ -456,7 +456,8 @@ mbist-bad:
 # Whole sign-off
 # ============================================================================
 
-SIGNOFF_BUILD  := sector-gds sector-views top-gds eco-sector-views eco-top spares-sector-views spares-top
+SIGNOFF_BUILD  := sector-gds sector-views top-gds eco-sector-views eco-top spares-sector-views spares-top \
+                  eco2-sector-views eco2-top
 PROJECT_CHECKS := flat-timing clock-skew scan-shift reset-outputs mbist \
                   current-density topmetal2-spacing outline abstract-antenna \
                   handoff-sdc-check
@@ -464,10 +465,11 @@ HANDOFF_STEPS  := power-reports
 
 # Each release's configurations, with the folder of each run, and the
 # variables that point the project checks at its layouts
-RELEASES          := release1.0 release1.1 release1.2
+RELEASES          := release1.0 release1.1 release1.2 release1.3
 RUNS_release1.0   := mtp_sector:build/signoff/mtp_sector mtp_top:build/signoff/mtp_top
 RUNS_release1.1   := mtp_sector_eco1:build/eco1/signoff/mtp_sector mtp_top_eco1:build/eco1/signoff/mtp_top
 RUNS_release1.2   := mtp_sector_spares:build/spares/signoff/mtp_sector mtp_top_spares:build/spares/signoff/mtp_top
+RUNS_release1.3   := mtp_sector_eco2:build/eco2/signoff/mtp_sector mtp_top_eco2:build/eco2/signoff/mtp_top
 CHECK_VARS_release1.0 :=
 CHECK_VARS_release1.1 := CHECK_SECTOR=build/eco1/mtp_sector CHECK_TOP=build/eco1/mtp_top \
                          SIGNOFF_OUT=build/eco1/signoff CHECKS=build/eco1/checks \
@@ -475,11 +477,15 @@ CHECK_VARS_release1.1 := CHECK_SECTOR=build/eco1/mtp_sector CHECK_TOP=build/eco1
 CHECK_VARS_release1.2 := CHECK_SECTOR=build/spares/mtp_sector CHECK_TOP=build/spares/mtp_top \
                          SIGNOFF_OUT=build/spares/signoff CHECKS=build/spares/checks \
                          POWER_REPORTS=build/spares/handoff_reports
+CHECK_VARS_release1.3 := CHECK_SECTOR=build/eco2/mtp_sector CHECK_TOP=build/eco2/mtp_top \
+                         SIGNOFF_OUT=build/eco2/signoff CHECKS=build/eco2/checks \
+                         POWER_REPORTS=build/eco2/handoff_reports SPARE_MAPPING=eco/empty_veto.map
 
 # Checks of one release's layouts only
 RELEASE_CHECKS_release1.0 :=
 RELEASE_CHECKS_release1.1 :=
 RELEASE_CHECKS_release1.2 := spare-check spares-utilization
+RELEASE_CHECKS_release1.3 := spare-check eco2-base layer-diff
 
 # The run's name and the commit that it builds, for the hand-off reports
 COMMIT ?= $(shell git rev-parse --short=7 HEAD 2> /dev/null)$(shell git status --porcelain 2> /dev/null | grep -q . && echo -modified)
@@ -487,7 +493,7 @@ RUN    ?= local
 
 SUMMARY := build/checks/summary
 
-# Releases 1.0, 1.1 and 1.2 to GDS, sign-off's whole run of all six
+# Releases 1.0 to 1.3 to GDS, sign-off's whole run of all eight
 # configurations, then every project check and the drop and current
 # reports of each release. Each step runs even when one before it
 # failed, and the summary gives one line a step. A configuration passes
@@ -503,6 +509,7 @@ signoff:
 	        release1.0) runs="$(RUNS_release1.0)" ;; \
 	        release1.1) runs="$(RUNS_release1.1)" ;; \
 	        release1.2) runs="$(RUNS_release1.2)" ;; \
+	        release1.3) runs="$(RUNS_release1.3)" ;; \
 	    esac; \
 	    for entry in $$runs; do \
 	        config=$${entry%%:*}; out=$${entry#*:}; log=$(SUMMARY)/signoff_$$config.log; \
@@ -515,6 +522,7 @@ signoff:
 	        release1.0) vars="$(CHECK_VARS_release1.0)"; extra="$(RELEASE_CHECKS_release1.0)" ;; \
 	        release1.1) vars="$(CHECK_VARS_release1.1)"; extra="$(RELEASE_CHECKS_release1.1)" ;; \
 	        release1.2) vars="$(CHECK_VARS_release1.2)"; extra="$(RELEASE_CHECKS_release1.2)" ;; \
+	        release1.3) vars="$(CHECK_VARS_release1.3)"; extra="$(RELEASE_CHECKS_release1.3)" ;; \
 	    esac; \
 	    for check in $(PROJECT_CHECKS) $$extra $(HANDOFF_STEPS); do \
 	        log=$(SUMMARY)/$$release.$$check.log; \
@@ -523,7 +531,7 @@ signoff:
 	    done; \
 	done
 	@passed=0; failed=0; \
-	for entry in $(RUNS_release1.0) $(RUNS_release1.1) $(RUNS_release1.2); do \
+	for entry in $(foreach release,$(RELEASES),$(RUNS_$(release))); do \
 	    config=$${entry%%:*}; \
 	    read status verdict < $(SUMMARY)/signoff_$$config.status; \
 	    if [ "$$status" -eq 0 ] && [ "$${verdict%% *}" = SIGNOFF ] && \
@@ -536,6 +544,7 @@ signoff:
 	        release1.0) extra="$(RELEASE_CHECKS_release1.0)" ;; \
 	        release1.1) extra="$(RELEASE_CHECKS_release1.1)" ;; \
 	        release1.2) extra="$(RELEASE_CHECKS_release1.2)" ;; \
+	        release1.3) extra="$(RELEASE_CHECKS_release1.3)" ;; \
 	    esac; \
 	    for check in $(PROJECT_CHECKS) $$extra $(HANDOFF_STEPS); do \
 	        log=$(SUMMARY)/$$release.$$check.log; \
@@ -548,7 +557,8 @@ signoff:
 	[ $$failed -eq 0 ]
 
 # Every project check's bad case, and the reports' own
-CHECKS_BAD := $(addsuffix -bad,$(PROJECT_CHECKS) spare-check $(HANDOFF_STEPS)) handoff-bad
+CHECKS_BAD := $(addsuffix -bad,$(PROJECT_CHECKS) spare-check $(HANDOFF_STEPS)) handoff-bad \
+              spare-check-mapping-bad eco2-base-bad layer-diff-bad
 
 checks-bad: $(CHECKS_BAD)
 	@echo "every project check fails on its bad case"

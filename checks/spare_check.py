@@ -231,6 +231,34 @@ def read_def(path):
     }
 
 
+# ============================================================================
+# Mapping of a metal-only change
+# ============================================================================
+
+# Each line is INSTANCE PIN NET, with names as the DEF writes them and '-'
+# for a pin that must be left open.
+def read_mapping(path):
+    if not os.path.isfile(path):
+        raise CannotRun(f"no mapping file {path}")
+    mapping = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = re.split(r"(?:^|\s)#", line, maxsplit=1)[0].split()
+            if not words:
+                continue
+            if len(words) != 3:
+                raise CannotRun(f"{path} line {number} is not 'INSTANCE PIN NET': {line.strip()[:80]}")
+            inst, pin, net = words
+            key = (unescape(inst), unescape(pin))
+            if key in mapping:
+                raise CannotRun(f"{path} line {number} gives {inst} {pin} a second time")
+            mapping[key] = {"line": number, "inst": inst, "pin": pin, "net": net,
+                            "expected": None if net == "-" else unescape(net)}
+    if not mapping:
+        raise CannotRun(f"{path} holds no mapping line")
+    return mapping
+
+
 def centre(macro, place, dbu):
     width, height = macro["size"]
     x, y, orient = place
@@ -243,7 +271,7 @@ def centre(macro, place, dbu):
 # Checks
 # ============================================================================
 
-def check(layout, macros, level, expected_groups, faults):
+def check(layout, macros, level, expected_groups, faults, mapping=None):
     dbu = layout["dbu"]
     components = layout["components"]
     nets = layout["nets"]
@@ -323,6 +351,8 @@ def check(layout, macros, level, expected_groups, faults):
 
     # -------------------------------------------------------- spare pins
     tie_cells = {TIE_LOW[0]: TIE_LOW[1], TIE_HIGH[0]: TIE_HIGH[1]}
+    used = {inst for inst, _ in mapping or {} if inst in components and GROUP_NAME.match(inst)}
+    unused_note = "" if mapping is None else "; the mapping does not use the cell"
     spare_pins = set()
     for number in sorted(groups):
         own = re.compile(rf"spare_g{number:02d}_tie\d+$")
@@ -330,6 +360,13 @@ def check(layout, macros, level, expected_groups, faults):
             if master not in macros:
                 continue
             role = role_of(rest)
+            # used spares, held to the mapping alone
+            if name in used:
+                missing = [pin["name"] for pin in macros[master]["pins"].values()
+                           if pin["use"] not in POWER_USES and (name, pin["name"]) not in mapping]
+                if missing:
+                    faults.append(f"{name} is used, the mapping gives no net for {', '.join(sorted(missing))}")
+                continue
             for pin in sorted(macros[master]["pins"].values(), key=lambda item: item["name"]):
                 if pin["use"] in POWER_USES:
                     continue
@@ -343,7 +380,7 @@ def check(layout, macros, level, expected_groups, faults):
                                               f"not a tie net of group {number:02d}")
                     else:
                         for net in on:
-                            faults.append(f"{name} output {pin['name']} is on net {net}")
+                            faults.append(f"{name} output {pin['name']} is on net {net}{unused_note}")
                     continue
                 if not on:
                     faults.append(f"{name} {pin['name']} is on no net")
@@ -353,7 +390,7 @@ def check(layout, macros, level, expected_groups, faults):
                 for net in on:
                     if not own.match(net):
                         faults.append(f"{name} {pin['name']} is on net {net}, "
-                                      f"not a tie net of group {number:02d}")
+                                      f"not a tie net of group {number:02d}{unused_note}")
                         continue
                     tie = TIE_HIGH if (role, pin["name"]) in HIGH_INPUTS else TIE_LOW
                     drivers = [inst for inst, term in nets[net]
@@ -394,10 +431,13 @@ def check(layout, macros, level, expected_groups, faults):
                 loads.append((inst, term))
                 # A spare input of another group has been reported from its
                 # own side already.
-                if not inst.startswith(prefix) and not inst.startswith("spare_"):
+                if not inst.startswith(prefix) and not inst.startswith("spare_") \
+                        and (inst, term) not in (mapping or {}):
                     faults.append(f"tie net {net} reaches {inst} {term}, outside group {number:02d}")
         if not drivers:
-            faults.append(f"tie net {net} has no driver")
+            # A change may leave behind a tie net with neither driver nor load.
+            if loads or mapping is None:
+                faults.append(f"tie net {net} has no driver")
         elif len(drivers) > 1:
             faults.append(f"tie net {net} has {len(drivers)} drivers "
                           f"({', '.join(f'{inst} {term}' for inst, term in drivers)})")
@@ -417,6 +457,9 @@ def check(layout, macros, level, expected_groups, faults):
         x, y = centres.get(number, (float("nan"), float("nan")))
         print(f"group {number:02d}  centre ({x:8.2f}, {y:7.2f}) um  {summary[number]['cells']:2d} cells  "
               f"{summary[number]['ties']} tie nets  worst tie load {summary[number]['load']}")
+
+    if mapping is not None:
+        check_mapping(layout, macros, groups, mapping, used, faults)
 
     # ---------------------------------------------------------- distance
     if not logic:
@@ -452,6 +495,52 @@ def check(layout, macros, level, expected_groups, faults):
     return distance, line
 
 
+def check_mapping(layout, macros, groups, mapping, used, faults):
+    # ----------------------------------------------------- mapping lines
+    components = layout["components"]
+    for (inst, pin), entry in sorted(mapping.items(), key=lambda item: item[1]["line"]):
+        if inst not in components:
+            faults.append(f"the mapping names {entry['inst']}, which is not a component")
+            continue
+        macro = macros.get(components[inst][0])
+        if macro is not None:
+            if pin not in macro["pins"]:
+                faults.append(f"the mapping names {entry['inst']} {entry['pin']}, "
+                              f"which its cell {components[inst][0]} does not have")
+                continue
+            if macro["pins"][pin]["use"] in POWER_USES:
+                faults.append(f"the mapping names the supply pin {entry['pin']} of {entry['inst']}")
+                continue
+        found = layout["by_pin"].get((inst, pin), [])
+        if entry["expected"] is None:
+            if found:
+                faults.append(f"{entry['inst']} {entry['pin']} is on net {', '.join(found)}, "
+                              f"the mapping leaves it unconnected")
+        elif found != [entry["expected"]]:
+            where = f"net {', '.join(found)}" if found else "no net"
+            faults.append(f"{entry['inst']} {entry['pin']} is on {where}, the mapping asks for {entry['net']}")
+
+    # ---------------------------------------------------------- inventory
+    roles = [role for role, _, _ in GROUP_CELLS]
+    print(f"{'unused':8}  " + " ".join(f"{role:>6}" for role in roles) + "    left  used")
+    totals = defaultdict(int)
+    for number in sorted(groups):
+        left = defaultdict(int)
+        taken = 0
+        for name, (rest, master, place) in groups[number].items():
+            if name in used:
+                taken += 1
+            else:
+                left[role_of(rest)] += 1
+        for role in roles:
+            totals[role] += left[role]
+        totals["used"] += taken
+        print(f"group {number:02d}  " + " ".join(f"{left[role]:6d}" for role in roles)
+              + f"  {sum(left.values()):6d}  {taken:4d}")
+    left = sum(totals[role] for role in roles)
+    print(f"spares used: {totals['used']}, left: {left} of {left + totals['used']}")
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -463,6 +552,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--groups", type=int, required=True)
     parser.add_argument("--show", type=int, default=100)
+    parser.add_argument("--mapping")
     args = parser.parse_args()
     if args.groups < 1:
         parser.error("--groups must be 1 or more")
@@ -470,13 +560,14 @@ def main():
     try:
         macros = read_lefs(args.lef)
         layout = read_def(args.def_file)
+        mapping = None if args.mapping is None else read_mapping(args.mapping)
     except CannotRun as reason:
         print(f"FAIL cannot run: {reason}")
         print(f"spare cells: FAIL ({args.level}, cannot run)")
         return 2
 
     faults = []
-    distance, line = check(layout, macros, args.level, args.groups, faults)
+    distance, line = check(layout, macros, args.level, args.groups, faults, mapping)
     for fault in faults[:args.show]:
         print("FAIL " + fault)
     if len(faults) > args.show:
@@ -486,7 +577,11 @@ def main():
     if faults:
         print(f"spare cells: FAIL ({args.level}, {len(faults)} fault{'s' if len(faults) > 1 else ''})")
         return 1
-    print(f"spare cells: PASS ({args.level}, {args.groups} groups, worst distance {distance:.2f} um)")
+    used = ""
+    if mapping is not None:
+        spares = {inst for inst, _ in mapping if GROUP_NAME.match(inst)}
+        used = f", {len(spares)} spares used as the mapping's {len(mapping)} lines say"
+    print(f"spare cells: PASS ({args.level}, {args.groups} groups, worst distance {distance:.2f} um{used})")
     return 0
 
 

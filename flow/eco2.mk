@@ -48,7 +48,7 @@ $(ECO2_SECTOR)/synth.v: $(ECO2_SECTOR)/synth.md5
 
 # ------------------------------------------------------------------ bench
 # The doubly patched bench in its own copy, with change 2's runs added
-ECO2_BENCH_RUNS := $(ECO_BENCH_RUNS)
+ECO2_BENCH_RUNS := $(ECO_BENCH_RUNS) veto.1 veto.2 veto_switch veto_readback veto_resets veto_bist veto_random.1 veto_all
 
 eco2-bench: $(ECO2_SRC)/applied
 	$(MAKE) --no-print-directory -C $(ECO2_SRC) -f tb/bench.mk bench \
@@ -74,8 +74,12 @@ eco2:              eco2-sector-views eco2-top
 $(ECO2_SECTOR)/final.md5: $(SPARE_SECTOR)/final.def FORCE
 	$(call stamp,$(SPARE_SECTOR)/final.odb $(ECO2_MAP) flow/eco2_sector.tcl flow/eco_map.tcl $(SECTOR_BACK_INPUTS))
 
+# Release 1.2's sector must be the one whose base the digest holds, or the
+# stage does not start.
 $(ECO2_SECTOR)/final.def: $(ECO2_SECTOR)/final.md5
-	@mkdir -p $(ECO2_SECTOR)/logs
+	@mkdir -p $(ECO2_SECTOR)/logs $(BASE_LISTS)
+	@$(call base_check,mtp_sector=$(SPARE_SECTOR)/final.def,$(BASE_LISTS),$(ECO2_SECTOR)/logs/base_digest.log) || \
+	    { echo "eco2: release 1.2's sector differs from eco/release1.2_base.digest; the metal-only stage does not start"; exit 1; }
 	$(SECTOR_BACK_ENV) OUT_DIR=$(ECO2_SECTOR) INPUT_DB=$(SPARE_SECTOR)/final.odb ECO_MAP=$(ECO2_MAP) \
 	$(call pnr,flow/eco2_sector.tcl,$(ECO2_SECTOR)/logs/10_eco2.log)
 
@@ -116,7 +120,9 @@ $(ECO2_TOP)/final.md5: $(SPARE_TOP)/final.def $(ECO2_TOP_VIEWS) FORCE
 	        $(wildcard flow/settings/mtp_top.*.tcl) flow/top_final.tcl $(TOP_SDCS))
 
 $(ECO2_TOP)/final.def: $(ECO2_TOP)/final.md5
-	@mkdir -p $(ECO2_TOP)/logs
+	@mkdir -p $(ECO2_TOP)/logs $(BASE_LISTS)
+	@$(call base_check,mtp_top=$(SPARE_TOP)/final.def,$(BASE_LISTS),$(ECO2_TOP)/logs/base_digest.log) || \
+	    { echo "eco2: release 1.2's top differs from eco/release1.2_base.digest; its final stage does not run again"; exit 1; }
 	$(ECO2_TOP_ENV) INPUT_DB=$(SPARE_TOP)/9_spares.odb \
 	$(call pnr,flow/top_final.tcl,$(ECO2_TOP)/logs/final.log)
 

@@ -93,6 +93,8 @@ def main():
     parser.add_argument("--reports", default="build/handoff_reports")
     parser.add_argument("--out", default="build/handoff")
     parser.add_argument("--recorded-as", help="the build folder as the sign-off runs name it (default: --build)")
+    parser.add_argument("--mask-layers", metavar="DIR",
+                        help="the release comparison's logs, one a level, for a metal-only release")
     args = parser.parse_args()
     RECORDED["build"] = os.path.normpath(args.build)
     RECORDED["as"] = os.path.normpath(args.recorded_as or args.build)
@@ -148,6 +150,23 @@ def main():
                          for mode in MODES]
         views[level] += [("%s/%s_%s" % (args.reports, level, name), "%s_%s" % (level, name))
                          for name in ("ir.rst", "em.rst", "drop.png")]
+    # A metal-only release lists the mask layers that changed, from a
+    # comparison that passed on the delivered GDS
+    if args.mask_layers:
+        for level, folder in (("mtp_sector", sector), ("mtp_top", top)):
+            path = os.path.join(args.mask_layers, level + ".log")
+            if not os.path.isfile(path):
+                problem("%s is missing; make layer-diff writes it" % path)
+                continue
+            with open(path) as handle:
+                text = handle.read()
+            if not re.search(r"^layer diff: PASS \(%s," % level, text, re.MULTILINE):
+                problem("%s holds no passing comparison of %s" % (path, level))
+            if os.path.isfile(folder + "/final.gds") and \
+                    os.path.normpath(folder + "/final.gds") not in map(os.path.normpath, re.findall(r"\S+\.gds", text)):
+                problem("%s does not compare %s/final.gds" % (path, folder))
+            views[level].append((path, "%s_mask_layers.txt" % level))
+
     for level in LEVELS:
         for source, _ in views[level]:
             if not os.path.isfile(source):
