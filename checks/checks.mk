@@ -485,7 +485,7 @@ CHECK_VARS_release1.3 := CHECK_SECTOR=build/eco2/mtp_sector CHECK_TOP=build/eco2
 RELEASE_CHECKS_release1.0 :=
 RELEASE_CHECKS_release1.1 :=
 RELEASE_CHECKS_release1.2 := spare-check spares-utilization
-RELEASE_CHECKS_release1.3 := spare-check eco2-base layer-diff
+RELEASE_CHECKS_release1.3 := spare-check eco2-base eco2-top-nets layer-diff
 
 # The run's name and the commit that it builds, for the hand-off reports
 COMMIT ?= $(shell git rev-parse --short=7 HEAD 2> /dev/null)$(shell git status --porcelain 2> /dev/null | grep -q . && echo -modified)
@@ -558,7 +558,7 @@ signoff:
 
 # Every project check's bad case, and the reports' own
 CHECKS_BAD := $(addsuffix -bad,$(PROJECT_CHECKS) spare-check $(HANDOFF_STEPS)) handoff-bad \
-              spare-check-mapping-bad eco2-base-bad layer-diff-bad
+              spare-check-mapping-bad eco2-base-bad layer-diff-bad eco2-top-nets-bad
 
 checks-bad: $(CHECKS_BAD)
 	@echo "every project check fails on its bad case"

@@ -140,3 +140,36 @@ spare-check-eco2-sector: build/eco2/mtp_sector/final.def
 	status=$$?; cat $(ECO2_CHECKS)/spares/mtp_sector.log; exit $$status
 
 .PHONY: spare-check-eco2-sector
+
+# ============================================================================
+# Nets of the top against release 1.2's
+# ============================================================================
+
+# Every net of the top, clock nets too, whose pins or wiring differ from
+# release 1.2's top, counted by flow/rerouted_nets.py: none may, since the
+# top's own layout is release 1.2's.
+TOP_NETS := $(ECO2_CHECKS)/top_nets
+
+# $(call top_nets,START,FINAL,LOG)
+top_nets = python3 flow/rerouted_nets.py --start $(1) --final $(2) --use SIGNAL CLOCK > $(3) 2>&1; \
+           status=$$?; grep -E 'changed, new or removed|cannot run' $(3); \
+           [ $$status -eq 0 ] && grep -q -E '^ +changed, new or removed +0$$' $(3)
+
+eco2-top-nets:
+	@mkdir -p $(TOP_NETS)
+	@if $(call top_nets,$(RELEASE12_TOP)/final.def,$(BASE_TOP_DEF),$(TOP_NETS)/check.log); then \
+	    echo "top nets: PASS (no net of $(BASE_TOP_DEF) differs from release 1.2's)"; \
+	else \
+	    echo "top nets: FAIL ($(BASE_TOP_DEF) against release 1.2's, $(TOP_NETS)/check.log)"; false; \
+	fi
+
+# Release 1.1's top against release 1.2's, which added the spare groups
+eco2-top-nets-bad:
+	@mkdir -p $(TOP_NETS)
+	@if $(call top_nets,build/eco1/mtp_top/final.def,$(RELEASE12_TOP)/final.def,$(TOP_NETS)/bad.log) > /dev/null; then \
+	    cat $(TOP_NETS)/bad.log; echo "top nets passed release 1.2's top against release 1.1's"; exit 1; \
+	fi
+	@grep -E 'changed, new or removed' $(TOP_NETS)/bad.log
+	@echo "top nets fails on release 1.2's top against release 1.1's as it should"
+
+.PHONY: eco2-top-nets eco2-top-nets-bad
