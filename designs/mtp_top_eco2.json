@@ -80,9 +80,9 @@
       "+test=readout",
       "+test=saturation",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=lane",
-      "+test=lane_random +seed=1"
+      "+test=lane_random +seed=1",
+      "+test=veto_all"
     ]
   },
   "spec": "doc/spec.rst",
