@@ -8,10 +8,13 @@ second reading of the plan raised five more cases, and a reading of the
 signed-off layouts and views of run r50 raised seven more. The plan of the
 first change after release 1.0, the lane enable of release 1.1, raised three
 more and its first placement one, and a reading of release 1.0 after its
-hand-off raised three. Each fault that was shown is listed below with its failing case, its
-severity, the fix now in the Lenana-MTP Specification or the reason for
-none, and the bench run or flow run that covers it. Bench runs are named by
-their ``+test`` argument.
+hand-off raised three. The plan of the spare cells of release 1.2 raised
+four more and a reading of release 1.1's records one, and the plan of the
+second change, the empty-segment veto of release 1.3, raised four. Each
+fault that was shown is listed below with its failing case, its severity,
+the fix now in the Lenana-MTP Specification or the reason for none, and the
+bench run or flow run that covers it. Bench runs are named by their
+``+test`` argument.
 
 1 Findings
 ==========
@@ -276,3 +279,41 @@ reviewed before the spare stage was written. Findings 29 to 32 are faults
      - low
      - The frozen check counts every net, clock nets too, whose pins or wiring differ from the start, with every new and every removed net. ``flow/rerouted_nets.py`` reproduces 373 from the two DEFs: 145 new nets, 43 removed (the outputs of the swept cells), 133 re-pinned and 52 moved by the router. The stage's count leaves out the 43 removed nets, 5 clock nets, 10 nets moved at an equal length and 8 changed after it counted. Release 1.2's goals count new nets and moved neighbours.
      - ``flow/rerouted_nets.py`` on release 1.0 and 1.1; release 1.2's goal on nets rerouted
+
+7 Change 2: empty-segment veto
+==============================
+
+Findings 34 to 37 are faults 17 to 20 of the Lenana-MTP plan review,
+section Change 2, raised on the plan of change 2, which adds EMPTY_VETO to
+LANE_ENABLE as a metal-only change on release 1.2's spare cells
+(Specification 13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 34
+     - Every sector register takes its reset at a clock edge, with ``rst_n`` in its D logic and ``RESET_B`` tied high. The plan joined the spare flop's ``RESET_B`` to the reset and built D from an a22oi and one inverter. With ``rst_n`` = 0, a write and data 1, that flop's next state differs from the patched synthesis, so the equivalence check fails. The a22oi also inverts, and with the one inverter spent on the write term the flop would store the complement of the bit.
+     - high
+     - ``RESET_B`` stays tied high and D = nor2(a22oi(hold, Q, write, data 2), reset), the reset taken from an inverted copy of the sector reset that already runs near the group. The use of a spare flop is corrected, and with it the reset tap of finding 31 (Specification 12.4, 13.3).
+     - sign-off's equiv and rtl checks of ``mtp_sector_eco2``; sign-off's gate simulation of the final netlist, whose run ``veto_all`` cuts LANE_ENABLE writes with core resets (bench run ``veto_resets`` under ``make eco2-bench``)
+   * - 35
+     - The bench's LANE_ENABLE window monitor of release 1.1 fails any LANE_ENABLE write that a core reset or a register-port reset cuts, and records only bits [1:0]. The reset cases of the Interface Specification could not be run, and the switch edge of EMPTY_VETO would not be checked.
+     - medium
+     - The patch extends the window model to bit 2 and carries it across both resets as the Interface Specification states (Interface Specification 7.3, 8.4).
+     - bench run ``veto_resets`` (24 writes cut by a core reset, 8 by a register-port reset and 8 by both, each followed by an access in the first cycle), and ``veto_all`` in sign-off's bench
+   * - 36
+     - Release 1.2 ignores writes to LANE_ENABLE[31:2]. The released bench writes 0xFFFFFFFC, 0xFFFFFFFD, 0xFFFFFFFE, 0xFFFFFFFF, 0x80000006 and 0x5A5AA5A5, all with bit 2 set, and ``lane_random`` writes random 32-bit values. A host that enables both lanes with 0xFFFFFFFF would now drop every candidate with an empty station.
+     - medium
+     - The Interface Specification marks bits [31:3] write 0 and bit 2 live from release 1.3. The claim of release 1.2's behaviour is narrowed to the reset value or bit 2 written 0. The bench runs that write bit 2 are changed in the patch, each with its reason (Interface Specification 7.2, Specification 13.1).
+     - the release 1.2 runs on the patched sources (``make eco2-bench``, 20 runs); bench run ``veto``, which writes 0xFFFFFFFF and checks that every word with an empty station is dropped, and 0xFFFFFFFB, which lets them through
+   * - 37
+     - The outputs of sg13g2_nor2_1, sg13g2_a21oi_1 and sg13g2_a22oi_1 reach the slew limit of 1.0 ns at about 77 fF at slow, about 400 um of wire. A nor2 of group 06 driving the veto gate in group 10 (461 um, about 0.09 pF) would rise in about 1.17 ns.
+     - low
+     - A net between groups leaves from a nand2, an inverter or a buffer, and NOR-type and AOI outputs stay within their group. The one exception is each veto gate's a21oi, which drives only the stage A valid register beside it (Specification 13.3).
+     - sign-off's electrical check of ``mtp_sector_eco2``; the stage report's slew of every new net at slow, run r63: 0.254 ns at most, and 0.227 ns on a NOR-type or AOI output

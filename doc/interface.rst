@@ -168,11 +168,17 @@ A candidate word holds three 24-bit station segments. Segment *k* (0 inner,
      - two's complement, a\ :sub:`i`, a\ :sub:`m`, a\ :sub:`o`
    * - [23:20]
      - quality
-     - unsigned, q\ :sub:`i`, q\ :sub:`m`, q\ :sub:`o`
+     - unsigned, q\ :sub:`i`, q\ :sub:`m`, q\ :sub:`o`, 0 when the station found no segment
 
 A word is taken when its valid bit is high and its lane is enabled in
 LANE_ENABLE (section 7.2). A word presented in the cycle in
 which ``bx_first`` of its sector is high belongs to phase 0 of a new crossing.
+
+A quality of 0 marks a station without a segment. With EMPTY_VETO at 0,
+its reset value, such a word is processed as any other. While EMPTY_VETO
+(LANE_ENABLE bit 2) is 1, a word with a quality of 0 in any of its three
+segments is dropped before its queue and counted nowhere, and a word whose
+three qualities are all non-zero is taken as usual.
 
 4 Trigger output and readout
 ============================
@@ -449,7 +455,7 @@ keep their contents.
      - LANE_ENABLE
      - RW
      - 0x3
-     - [1:0] bit l enables lane l; [31:2] read 0
+     - [1:0] bit l enables lane l, [2] EMPTY_VETO, [31:3] write 0 and read 0
 
 The four counters saturate at 0xFFFF, and any write clears one. A read
 returns the count as it stood before the events of the cycle in which the
@@ -466,9 +472,22 @@ enters the queue and is counted in no counter, status bit or ``stat_*``
 output. At the top, the register of sector s lies at ``reg_addr`` 0x1014 +
 0x2000 s (0x1014, 0x3014, 0x5014 and 0x7014), and the link of lane l is
 ``cand``\ *N* with N = 2s + l. The addresses 0x1015 to 0x101F hold no
-register. The register was added in release 1.1. Left at its reset value,
-it makes the sector behave exactly as in release 1.0, with the same latency
-and throughput.
+register.
+
+EMPTY_VETO (bit 2) lets the trigger drop candidates that lack a station.
+While it is 1, a word of either lane whose inner, middle or outer quality
+is 0 (section 3) is dropped before its queue, as a word of a lane that is
+switched off is, and counted nowhere. The sector applies it at address
+generation, one edge after the link register, inside the write window of
+section 7.3. A word whose three qualities are all non-zero is treated as
+before. The bit is 0 after every core reset.
+
+The register was added in release 1.1 and its bit 2 in release 1.3. At its
+reset value, or with bit 2 written 0, the sector behaves exactly as in
+release 1.2, with the same latency and throughput. Bits [31:3] must be
+written 0. Note that release 1.2 ignored writes to bits [31:2], while bit 2
+is live from release 1.3, so a host that wrote ones there on release 1.2
+(0xFFFFFFFF to enable both lanes, say) now sets the veto.
 
 7.3 Requests that meet
 ----------------------
@@ -501,11 +520,13 @@ below. "Granted at edge *g*" means that the bank's input is captured at *g*.
    * - threshold or scale write while lookups run
      - The new value takes effect at one edge. A candidate in address generation at that edge may use either value; the order is free.
    * - LANE_ENABLE write while candidates arrive
-     - The new setting takes effect at one edge, which the ports do not show. A word captured before ``reg_req`` of the write rises is taken or dropped by the old setting, and one captured after ``reg_ack`` rises by the new one. A word captured in between may see either; the order is free. Entries already queued when a bit clears go on as usual (section 7.4).
-   * - BIST run with a lane switched off
-     - Every word is dropped during the run, whatever LANE_ENABLE holds. The register keeps its value through the run, and a lane that was off stays off after it.
+     - The new setting takes effect at one edge, which the ports do not show. A word captured before ``reg_req`` of the write rises is taken or dropped by the old setting of all three bits, and one captured after ``reg_ack`` rises by the new one. A word captured in between may see either setting, and the order is free. This holds for EMPTY_VETO too, although the sector applies it one edge after bits [1:0]. Entries already queued when a lane is switched off or the veto is set go on as usual (section 7.4).
+   * - BIST run with a lane switched off or EMPTY_VETO set
+     - Every word is dropped during the run, whatever LANE_ENABLE holds. The register keeps its value through the run, so a lane that was off stays off after it and the veto stays as it was.
+   * - EMPTY_VETO set with a lane switched off
+     - A word of the lane that is off is dropped whatever its qualities. Words of the other lane are dropped when a quality is 0.
    * - core reset after a LANE_ENABLE write
-     - The reset returns LANE_ENABLE to 0x3, so both lanes take words from the first crossing after it. A write held across the reset is performed after it (section 8.4).
+     - The reset returns LANE_ENABLE to 0x3, so both lanes take words from the first crossing after it and EMPTY_VETO is 0. A write held across the reset is performed after it (section 8.4).
 
 7.4 Lane queue, arbitration and crossing close
 ----------------------------------------------
@@ -542,11 +563,12 @@ is in reset accepts no transfer.
 clock cycles) resets all core logic: the sectors, the crossing counter,
 merge, readout pointers and fill count, the register file and BIST
 controller, and the core side of the register bridge. The register side of
-the bridge is also cleared (section 8.4). The sector registers, LANE_ENABLE
-included, take their reset values. The table and readout memories and the
-TAP keep their contents. Every core-domain register leaves and enters
-reset at a ``core_clk`` edge: the reset is synchronized on assertion as well
-as on release, so that no memory input changes between edges.
+the bridge is also cleared (section 8.4). The sector registers take their
+reset values, LANE_ENABLE 0x3 with EMPTY_VETO at 0. The table and readout
+memories and the TAP keep their contents. Every core-domain register
+leaves and enters reset at a ``core_clk`` edge: the reset is synchronized
+on assertion as well as on release, so that no memory input changes
+between edges.
 
 If edge *k* is the first edge with ``core_rst_n`` sampled high, the top's
 registers leave reset at edge *k* + 2 and the sectors' at edge *k* + 3. The
@@ -586,6 +608,10 @@ request never starts a BIST run.
      - ``reg_ack`` stays or goes low within three ``reg_clk`` edges. The held request is performed once the core leaves reset. A write performed before the reset may be performed again; every register write gives the same result when repeated.
    * - register-port reset during a transfer
      - ``reg_ack`` goes low at once. A table write in progress writes the word that it addressed, with its data, or is not performed at all.
+   * - core reset during a LANE_ENABLE write
+     - LANE_ENABLE returns to 0x3 with EMPTY_VETO at 0, and words are taken or dropped by that value. The held write is performed after the reset, and its value, bit 2 included, then takes effect as in section 7.3.
+   * - register-port reset during a LANE_ENABLE write
+     - ``reg_ack`` goes low at once. The write is performed or not, and the host, which sees no acknowledge, repeats it. The repeated write leaves the register as a single write would.
    * - core reset during a table write
      - The write is performed whole at the edge before the reset takes effect, or not at all. Every other word keeps its contents.
    * - core reset during a BIST run

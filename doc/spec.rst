@@ -252,6 +252,10 @@ From release 1.1 the control port also holds LANE_ENABLE, one enable bit
 for each lane. Each bit is ANDed into its lane's valid at the link
 register, beside the drop during a BIST run, so a word of a lane that is
 switched off is dropped before its queue and counted nowhere (section 11).
+From release 1.3 its bit 2, EMPTY_VETO, while set, drops in the same way
+a word of either lane that has a station without a segment. The veto acts
+on the valid of address generation stage A, one edge after the link
+register, and the bit clears at every core reset (section 13).
 
 The BIST collar registers each operation from the top, drives the four
 banks' BIST inputs from registers, and compares each bank's read register
@@ -824,11 +828,20 @@ A flop takes more work, because the nets that it must join are buffered
 to the fanout limit. The group's sg13g2_buf_4 is driven from a clock net
 with room under the limit, as change 1's new leaf was, and the flop's
 ``CLK`` hangs on it. The flop is stitched into the nearest chain after the
-chain's flop nearest to it. Its ``SCE`` and ``RESET_B`` are new loads of
-``scan_en`` and of the core reset tree, whose buffers near it may already
-drive 8 pins. There, one existing load of that net is moved behind one of
-the group's sg13g2_buf_1, which then drives that load and the new pin. The
-group's two sg13g2_buf_1 serve both nets.
+chain's flop nearest to it, and its ``SCE`` becomes a new load of
+``scan_en``.
+
+Every sector register takes its reset at a clock edge (section 5), so the
+spare flop's ``RESET_B`` stays tied high and the reset enters its D logic.
+A nor2 of the group clears D, fed either from an inverted copy of the core
+reset that already runs near the group or from the reset through one of
+the group's inverters. Change 2 takes the first way (section 13.3).
+
+The scan enable and reset nets near most registers are buffered to the
+limit of 8 pins. Where the net that a new pin must join already drives 8
+pins, one existing load of that net is moved behind one of the group's
+sg13g2_buf_1, which then drives that load and the new pin. The group's
+two sg13g2_buf_1 serve the scan enable and such a reset net.
 
 A metal-only change cannot add a cell that no group holds, a second flop in
 a group's reach, or a clock gate. It cannot resize, move or remove a cell,
@@ -836,3 +849,299 @@ since that changes the base layers, and it cannot change the memories,
 the pins or a timing view's drive. A spare cell is up to 250 um from the
 logic it serves, so a change on a path with little slack may not close.
 The masks from Metal1 up can change, the active, poly and contact masks not.
+
+13 Change 2: empty-segment veto (release 1.3)
+=============================================
+
+A station that finds no segment sends a quality of 0 in its field of the
+candidate word, and the sagitta and angle difference formed with that
+station's fields do not describe a track. Release 1.3 adds a switch that
+drops such words before they reach a queue. The change is made in the
+metal layers alone, on the spare cells of release 1.2's routed sector, and
+every cell of release 1.2 keeps its master, place and orientation.
+
+13.1 Function
+-------------
+
+LANE_ENABLE (control-port address 0x1014) gains bit 2, EMPTY_VETO, read and
+write. The register resets to 0x3 at every core reset, so the veto is off
+after every reset. While EMPTY_VETO is 1, a word of either lane whose inner,
+middle or outer quality field is 0 is dropped before its queue, as a word
+of a lane that is switched off is, and is counted nowhere. A word whose
+three quality fields are all non-zero is treated as before. Bits [1:0] are
+unchanged, and bits [31:3] read 0.
+
+At its reset value, or with bit 2 written 0, the sector behaves exactly as
+in release 1.2, with the same latency and throughput. Release 1.2 ignored
+writes to bits [31:2], so a host could enable both lanes by writing
+0xFFFFFFFF. On release 1.3 such a write sets the veto. From this release
+bits [31:3] must be written 0, and a host must write bit 2 with the value
+that it intends. The register, its write window and the requests and
+resets that meet it are given in the Interface Specification, sections 3,
+7.2, 7.3 and 8.4.
+
+The sector's pins do not change, and neither does the top's RTL, since
+its register file passes every sector address through to the control
+port.
+
+13.2 Register and veto
+----------------------
+
+EMPTY_VETO is a field of LANE_ENABLE and not a register at an address of
+its own, because release 1.2's layout already holds that register's write
+decode (the hold enable of change 1's register) and its read select. A new
+address would need a new 13-bit decode built from spare gates.
+
+The veto acts on the valid register of address generation stage A
+(``g_lane[l].u_addr_gen.stage_a_valid``), one edge after the link register
+where bits [1:0] act. There the quality fields come from the link
+registers a full cycle (8.3167 ns) ahead. At the link valid register they
+would arrive from the sector's pins 3.6 ns into the cycle through the input
+hold delay cells, and the spare groups within reach stand 120 to 600 um
+from the link registers. A word captured at edge *t* thus meets bits [1:0] at
+*t* and EMPTY_VETO at *t* + 1. The write window of the Interface
+Specification, section 7.3, opens when ``reg_req`` rises, and the write is
+performed only after the request has passed the bridge's synchronizers,
+several core edges later, so the window covers the later edge.
+
+A BIST run drops every word at the link register whatever EMPTY_VETO
+holds, and the bit keeps its value through the run.
+
+The registers whose next state changes are listed below, with the signal
+names of the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - register
+     - next state
+   * - ``u_control_port.lane_enable[2]`` (new)
+     - 0 at a core reset, request data bit 2 at a LANE_ENABLE write, else
+       its own value
+   * - ``g_lane[l].u_addr_gen.stage_a_valid``, l = 0 and 1
+     - release 1.2's next state, and not (EMPTY_VETO and an empty station
+       in lane l's link register)
+   * - ``u_control_port.ctl_rdata[2]``
+     - release 1.2's next state, or EMPTY_VETO when the LANE_ENABLE select
+       of a register read is active
+
+13.3 Mapping onto spare cells
+-----------------------------
+
+The RTL change is the patch ``eco/empty_veto.patch``, applied after change
+1's patch to a copy of the sources. The mapping ``eco/empty_veto.map``
+wires it onto 35 spare cells in 8 groups of the sector, one line a pin,
+with every name as the routed sector's DEF gives it.
+
+Each lane has an empty-station detect in two groups at the west end, near
+its link registers. A 4-bit quality field is 0 when two NOR gates, each
+over two of its bits, are both high. The detect of lane 0 takes the cells
+below, and that of lane 1 takes the same cells of groups 02 and 01.
+
+* In group 03, two nor2 cover the inner field, and the a21oi and the
+  o21ai, with joined or tied-high inputs, act as the two NOR gates of the
+  middle field. The a22oi combines them and is high while neither the
+  inner nor the middle field is 0.
+* In group 04, two nor2 cover the outer field and a nand2 is high while
+  that field is not 0.
+* In group 03, a nand2 of these two forms the lane's empty signal, and the
+  group's sg13g2_buf_4 repeats it east to the veto gate.
+
+The veto gate of each lane is the inverter and the a21oi of the group
+beside that lane's stage A valid register, group 09 for lane 0 and group
+10 for lane 1. The a21oi forms next = valid and not (EMPTY_VETO and empty),
+with release 1.2's valid input through the inverter.
+
+The register takes group 12's flop. Its D is nor2(a22oi(hold, Q, write,
+data 2), reset), built as follows.
+
+* An inverter turns change 1's hold enable ``net5256``, high while
+  LANE_ENABLE is neither written nor reset, into the write term.
+* The a22oi selects the flop's own value or request data bit 2.
+* A nor2 inverts the result and clears it at reset. Its reset input is
+  ``net2066``, an inverted copy of the sector reset that already runs in
+  the reset tree near group 12, so the reset needs neither an inverter
+  nor a tap buffer. ``RESET_B`` stays tied high (Lenana-MTP Design Review,
+  section 7).
+
+The read-back forms next(``ctl_rdata[2]``) = old or (select and EMPTY_VETO
+and gate) from a nand2, an inverter, the o21ai and a buf_1 of group 12.
+The select is change 1's LANE_ENABLE select ``eco1_net8``, and the gate is
+``eco1_net57``, which is low for a register hit outside a table read's
+return, as for bits 1 and 0.
+
+The flop's clock and scan connections are listed below.
+
+* Clock. Group 12's sg13g2_buf_4 is driven from ``clknet_5_11__f_core_clk``,
+  a branch of the ``core_clk`` tree one level above the leaves, which
+  drives 7 loads in release 1.2 and 8 with the buffer. The flop thus sees
+  a leaf's arrival. The leaves near group 12 already drive 8 loads each.
+* Chain. The flop is stitched between ``full_counter[1][13]`` and
+  ``full_counter[1][11]`` of the control port, so chain 1 holds 680 flops
+  and the other three chains 679.
+* Scan enable. ``SCE`` joins ``net1055``, the scan enable of
+  ``full_counter[1][11]``, which drives 6 loads in release 1.2 and 7 with
+  the flop, so no tap buffer is needed.
+
+EMPTY_VETO runs west to both veto gates through group 12's buf_1 and
+group 11's sg13g2_buf_4, used as repeaters. Every net between groups
+leaves from a nand2, an inverter or a buffer. No output of a nor2, a21oi,
+o21ai or a22oi runs to another group, and each veto gate's a21oi drives
+only the stage A valid register beside it, under 100 um away.
+
+The cells used and left in each group are listed below. A group holds 15
+spare cells besides its 5 tie cells (section 12.1).
+
+=====  =================================================  ====  ====
+Group  Cells used                                         Used  Left
+=====  =================================================  ====  ====
+01     2 nor2, 1 nand2                                    3     12
+02     2 nor2, a21oi, o21ai, a22oi, 1 nand2, buf_4        7     8
+03     2 nor2, a21oi, o21ai, a22oi, 1 nand2, buf_4        7     8
+04     2 nor2, 1 nand2                                    3     12
+09     1 inv, a21oi                                       2     13
+10     1 inv, a21oi                                       2     13
+11     buf_4                                              1     14
+12     flop, buf_4, 2 buf_1, 2 inv, 1 nand2, 1 nor2,      10    5
+       o21ai, a22oi
+Total                                                     35    85
+=====  =================================================  ====  ====
+
+The other 18 groups of the sector and the top's 27 groups are untouched.
+Group 12 keeps a nand2, a nor2, the a21oi, the xnor2 and the diode, and
+has no flop left. Groups 02, 03 and 11 have given their clock buffer to a
+data net, so a later change can use their flop only on a clock net that
+has room for one more load.
+
+13.4 Timing of the new paths
+----------------------------
+
+Every new path is a single-cycle ``core_clk`` path, and none takes an
+exception. The stage computes the worst setup and hold slack through each
+new or re-pinned net at both corners, and the slew of its pins at the slow
+corner, from the router's own timing on the extracted wires. Its figures
+of run r63 are listed below for each group of paths, with the largest slew
+on the group's new nets. The sign-off figures are those of the run
+record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - paths
+     - setup, slow (ns)
+     - hold, slow (ns)
+     - hold, fast (ns)
+     - slew, slow (ns)
+   * - link data through the empty-station detect to stage A valid, lane 0 and lane 1
+     - +6.135, +6.028
+     - +1.221, +1.251
+     - +0.474, +0.487
+     - 0.177
+   * - release 1.2's valid input through the veto gate, lane 0 and lane 1
+     - +3.262, +3.183
+     - +0.846, +0.909
+     - +0.316, +0.339
+     - 0.227
+   * - EMPTY_VETO to the veto gates
+     - +6.286
+     - +1.277
+     - +0.493
+     - 0.247
+   * - write, hold enable, data and reset to the EMPTY_VETO flop
+     - +2.018
+     - +0.830
+     - +0.309
+     - 0.146
+   * - read-back to ``ctl_rdata[2]``
+     - +2.003
+     - +1.047
+     - +0.396
+     - 0.254
+   * - EMPTY_VETO flop to the next flop of chain 1
+     - +6.286 or more
+     - +0.522
+     - +0.178
+     - 0.172
+
+The worst setup slack of the stage, +1.531 ns at slow, lies on a release
+path through change 1's LANE_ENABLE select and hold enable, which gained
+loads, and on no new net. The worst hold slack is the +0.178 ns of the
+scan link at fast. The largest slew at slow is 0.254 ns on a new net.
+Among the release nets that gained a load, it is 0.378 ns on a link data
+bit and 0.672 ns on ``eco1_net8``, all under the limit of 1.0 ns.
+
+13.5 Metal-only ECO method
+--------------------------
+
+The change may alter the metal and via layers from Metal1 up. It must not
+add, remove, move or resize a cell, fill included, change a cell's
+orientation, or change a pin or the outline of either level.
+
+The RTL and the testbench stay as released, and ``eco/empty_veto.patch``
+is applied after ``eco/lane_enable.patch`` to a copy of both, each hunk
+exactly. The patched RTL is synthesized as the releases were, and the
+final netlist is proved against that synthesis by the equivalence check.
+
+The base that the stage starts from is release 1.2 as the build makes it
+again. ``checks/base_digest.py`` writes a digest of every instance of both
+levels, fill included, with its master, place and orientation, from the
+rebuilt DEFs of release 1.2. The digest of release 1.2 is kept as
+``eco/release1.2_base.digest``, and the stage refuses to start when the
+rebuild differs from it.
+
+The sector stage ``flow/eco2_sector.tcl`` then takes the steps below on
+release 1.2's routed sector.
+
+1. Apply the mapping: cut each used spare pin from its tie, join the nets
+   and re-pin the release nets that the mapping breaks. A tie cell whose
+   loads are all taken is left without a load.
+2. Destroy the wires of the touched nets only, and route them by
+   incremental global and detailed route.
+3. Check router violations and antennas, check that every cell of the
+   start keeps its master, place and orientation, and report the timing of
+   every touched net. Place, resize, buffer, fill and repair nothing.
+4. Write the database, DEF, netlist and SPEF. The GDS, the LEF and the
+   Liberty view at each of the three corners are then written, each in a
+   session of its own.
+
+The top runs its final stage again on release 1.2's routed top with the
+new sector views, and its GDS is merged with the new sector GDS.
+
+Each level has a sign-off configuration of its own, ``mtp_sector_eco2``
+and ``mtp_top_eco2``. Their frozen tables compare release 1.2's final DEF
+with no exception. The sector keeps its pins, pin order, outline and base
+layers, and the top keeps those, its placement and its clock tree. The
+goals were set before the first run and are listed below with the sector
+stage's figures of run r63. The top's figures are sign-off's, given in the
+run record.
+
+==========================================  ==========  ====================
+Figure                                      Goal        Stage, run r63
+==========================================  ==========  ====================
+Sector cells added or removed               0           0
+Sector cells moved or resized               0           0
+Sector nets rerouted                        124         93 touched, 0 moved
+Top cells added, removed, moved or resized  0           --
+Top nets rerouted                           0           --
+==========================================  ==========  ====================
+
+The sector's goal on nets rerouted counts the 93 nets that the mapping
+touches, 35 new nets and 58 release nets whose pins move, and allows 31
+neighbours that the router moves, one for every three touched nets, as in
+release 1.2's routes.
+
+The release comparison ``checks/layer_diff.py`` lists every GDS layer that
+differs between releases 1.2 and 1.3 and fails on any layer below Metal1.
+
+13.6 Release 1.3
+----------------
+
+Release 1.3 is release 1.2 with change 2. The pins, the outline, the
+cells and the places of both levels are those of release 1.2. The
+sector's GDS differs in its metal and via layers alone, and its LEF,
+Liberty at three corners, netlist and SPEF are new. The top's merged GDS
+and timing take them. Since the RTL and the testbench are kept as
+released, releases 1.2, 1.1 and 1.0 can still be rebuilt and collected,
+and change 2 starts from the rebuild of release 1.2.
