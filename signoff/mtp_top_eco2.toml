@@ -31,7 +31,9 @@ report      = "build/eco2/signoff/mtp_sector/report.json"
 
 # The top's final stage runs again on release 1.2's routed top, with the
 # new sector views: fill is drawn again on the same free sites, and every
-# cell, wire and clock buffer stays.
+# cell, wire and clock buffer stays. The resulting DEF equals release
+# 1.2's byte for byte, and sign-off refuses a start equal to the final
+# layout, so this table is open in signoff/pending with that reason.
 [frozen]
 start = "build/spares/mtp_top/final.def"
 keep  = ["pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
