@@ -12,27 +12,30 @@ figure below comes from the release runs r54 (``make signoff``) and r55
 is named. Release 1.1 changes only the sector's views, and section 10
 lists what it changes and every figure that it moves. Release 1.2 adds
 spare cells to both levels, and section 11 lists every group and what the
-release changes.
+release changes. Release 1.3 adds the empty-segment veto in the sector's
+metal layers, and section 12 lists what it changes for chip integration.
 
 1 Deliverables
 ==============
 
 ``make signoff`` builds both levels, signs them off and writes the hand-off
-constraints and reports, for releases 1.0, 1.1 and 1.2. ``make handoff``
-then collects release 1.2's views below into
-``build/handoff/release1.2/`` without rebuilding anything, and ``make
-handoff RELEASE=1.1`` and ``make handoff RELEASE=1.0`` collect the earlier
-releases' into ``build/handoff/release1.1/`` and
-``build/handoff/release1.0/``. Each fails if a view or report is missing,
-if either sign-off run of that release did not pass, or if a layout,
-abstract or timing view differs from the file that the sign-off runs read.
+constraints and reports, for releases 1.0, 1.1, 1.2 and 1.3. ``make
+handoff`` then collects release 1.3's views below into
+``build/handoff/release1.3/`` without rebuilding anything, and ``make
+handoff RELEASE=1.2``, ``RELEASE=1.1`` and ``RELEASE=1.0`` collect the
+earlier releases' into ``build/handoff/release1.2/``,
+``build/handoff/release1.1/`` and ``build/handoff/release1.0/``. Each fails
+if a view or report is missing, if either sign-off run of that release did
+not pass, or if a layout, abstract or timing view differs from the file that
+the sign-off runs read.
 ``MANIFEST`` in each folder lists the sha256 and source of every file. No view
 is kept in the repository, since each is rebuilt from it. The views of
 release 1.0 were collected from run r54, and the release runs r55 judged
 the same layouts. Those of release 1.1 were collected from run r58, and
 its release runs r59 judged the same layouts. Those of release 1.2 were
 collected from run r61, whose build also gave releases 1.1 and 1.0 again,
-and its release runs r62 judged the same layouts.
+and its release runs r62 judged the same layouts. Those of release 1.3 come
+from the build of its sign-off runs, which the README names.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +94,11 @@ and its release runs r62 judged the same layouts.
      - worst supply current density of each layer and via layer of each
        net against 70 % of the technology LEF's DC limit, and where it lies
      - typical
+   * -
+     - ``<level>_mask_layers.txt``
+     - the layer comparison against release 1.2, which lists each GDS
+       layer that differs, for release 1.3 alone (section 12)
+     - all
 
 The drop maps of both levels are shown below, from run r54 (release 1.0;
 release 1.1 moves no drop by more than 0.002 points, section 10).
@@ -421,21 +429,38 @@ The following are not checked, for the reasons given.
    * - the sector's own straps in the top's drop analysis
      - The top ties each sector's supply pins together at one node and
        leaves most straps unjoined to the south bus (section 3).
-   * - use of the spare cells
-     - No metal-only change has used them; how a change uses a group is
-       given in the Specification, section 12.4, and is not simulated.
+   * - the spare cells that change 2 leaves
+     - Change 2's 35 cells are covered by the equivalence check, sign-off's
+       gate simulation of the final netlist and the scan shift check. The
+       cells left are not simulated in use, and how a later change uses a
+       group is given in the Specification, section 12.4.
+   * - release 1.3's top against its start
+     - The top's DEF equals release 1.2's byte for byte, and sign-off
+       cannot compare a layout with itself, so its frozen table and its
+       goals on the size of the change are open in the pending list as
+       tool rows. The base digest check, the top nets check and the layer
+       comparison stand in (section 12).
 
 9 Status
 ========
 
-Release 1.2 is commit c8df0f1. All six configurations gave SIGNOFF PASS
-in the whole runs of ``make signoff`` (run r61), release 1.2's two under
-the release bars (run r62), every project check passed on the layouts of
-all three releases, and ``make handoff`` delivered every view and report
-of section 1 for each release from that build. Release 1.1 is commit
-6397824, signed off in runs r58 and r59, and release 1.0 is commit
-82e09c7, signed off in runs r54 and r55. The pending list is empty. What
-was not checked is listed in section 8.
+Release 1.3 is the current release, and the README gives its commit and
+its runs. ``make signoff`` runs the eight configurations of releases 1.0 to
+1.3 and the project checks on the layouts of each release, and on release
+1.3's also the spare check against the mapping, the base digest check, the
+top nets check and the layer comparison. ``make handoff`` delivers release
+1.3 with the mask layer lists of both levels. The pending list holds three
+tool rows of ``mtp_top_eco2``, on its frozen table and its goals on cells
+and rerouted nets, with the checks that stand in for them (section 8).
+
+Release 1.2 is commit c8df0f1. All six configurations of releases 1.0 to
+1.2 gave SIGNOFF PASS in the whole runs of ``make signoff`` (run r61),
+release 1.2's two under the release bars (run r62), every project check
+passed on the layouts of all three releases, and ``make handoff``
+delivered every view and report of section 1 for each release from that
+build. Release 1.1 is commit 6397824, signed off in runs r58 and r59, and
+release 1.0 is commit 82e09c7, signed off in runs r54 and r55. What was not
+checked is listed in section 8.
 
 10 Release 1.1
 ==============
@@ -699,3 +724,153 @@ figure at the typical corner, since the timing views carry none. A chip
 that wired release 1.1 needs no change at the sector's or the top's pins;
 its timing takes the new Liberty views, and its layout the new GDS of
 both levels.
+
+12 Release 1.3
+==============
+
+Release 1.3 adds change 2, the empty-segment veto (Lenana-MTP
+Specification, section 13), as a metal-only change on release 1.2's routed
+sector. Its views come from the sign-off runs of ``mtp_sector_eco2`` and
+``mtp_top_eco2``, and the README gives the release's commit and runs. Each
+cell of both levels, fill included, keeps its master, place and
+orientation, and the pins, the outline and the clock tree are release
+1.2's. The top's RTL, cells and wires are unchanged, and its final stage
+runs again only to take the new sector views.
+
+The views of release 1.3 differ from release 1.2's as listed below.
+
+==============================  ==============================================
+View                            Change from release 1.2
+==============================  ==============================================
+LEF abstract                    none, the file is release 1.2's byte for byte
+Liberty, three corners          written again from the new routes, each
+                                corner in a separate session
+GDS                             Metal2 to Metal5 and Via1 to Via4 only
+Netlist and SPEF                35 spare cells joined by 35 new nets, and 58
+                                release nets with pins moved, 93 nets routed
+                                again in all, with no cell added, removed or
+                                moved
+Top DEF                         none, the file is release 1.2's byte for byte
+Top GDS                         the sector's cell replaced, with Metal2 to
+                                Metal5 and Via1 to Via4 changed inside the
+                                sector instances alone
+==============================  ==============================================
+
+The layer comparison of each level against release 1.2 fails on any layer
+below Metal1, and on release 1.3 it finds the eight layers above and no
+other. The masks of Metal1, of TopVia1 to TopMetal2 and of the base layers
+are therefore those of release 1.2. ``make handoff`` puts each level's
+comparison into ``mtp_sector_mask_layers.txt`` and
+``mtp_top_mask_layers.txt``. The base digest check holds all instances of
+both levels, fill included, to the digest committed from release 1.2's
+layouts (``eco/release1.2_base.digest``, 78,046 sector and 64,717 top
+instances) with their masters, places and orientations, and the top nets
+check finds no net of the top changed from release 1.2's.
+
+LANE_ENABLE (control-port address 0x1014, at ``reg_addr`` 0x1014 + 0x2000 s
+for sector s at the top) gains bit 2, EMPTY_VETO. The register's fields are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 10 62
+
+   * - Bits
+     - Name
+     - Reset
+     - Function
+   * - [1:0]
+     - lane enable
+     - 0x3
+     - bit l enables lane l, as in release 1.1
+   * - [2]
+     - EMPTY_VETO
+     - 0
+     - while 1, a word of either lane with a quality of 0 in its inner,
+       middle or outer field is dropped before its queue and counted
+       nowhere
+   * - [31:3]
+     -
+     - 0
+     - must be written 0, read 0
+
+Release 1.2 ignored writes to bits [31:2], and a host could enable both
+lanes by writing 0xFFFFFFFF. On release 1.3 that write also sets the
+veto. A host enables both lanes by writing 0x3, or 0x7 to set the veto as
+well. At its reset value, or with bit 2 written 0, the sector behaves as
+release 1.2 does, with the same latency and throughput. The write window
+and the requests and resets that meet the register are given in the
+Interface Specification, sections 7.2, 7.3 and 8.4.
+
+The register's flop is group 12's spare flop, stitched into chain 1 of
+each sector. Chain 1 now holds 680 flops and the other three 679, so the
+longest chain at the top is 680 flops. Section 5 stands otherwise.
+
+Change 2 uses 35 spare cells in groups 01 to 04 and 09 to 12 of the sector
+(Specification, section 13.3). The other 18 groups of the sector and the
+top's 27 groups are whole, each with its 15 spare cells besides its 5 tie
+cells. The spare check of release 1.3 reads the mapping, holds each used
+cell to it and each unused cell to release 1.2's rules, and counts 35
+cells used and 485 left of the sector's 520, tie cells included. No cell
+moved, so the worst distance from a logic cell to a group is release 1.2's
+226.97 um (run r61). The cells left in the groups that change 2 used are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 66 12
+
+   * - Group
+     - Area
+     - Cells left
+     - Left
+   * - 01
+     - west end
+     - flop, buf_4, 2 buf_1, 2 inv, 1 nand2, a21oi, o21ai, a22oi, xnor2,
+       diode
+     - 12
+   * - 02
+     - west end
+     - flop, 2 buf_1, 2 inv, 1 nand2, xnor2, diode
+     - 8
+   * - 03
+     - west end
+     - flop, 2 buf_1, 2 inv, 1 nand2, xnor2, diode
+     - 8
+   * - 04
+     - west end
+     - flop, buf_4, 2 buf_1, 2 inv, 1 nand2, a21oi, o21ai, a22oi, xnor2,
+       diode
+     - 12
+   * - 09
+     - channel
+     - flop, buf_4, 2 buf_1, 1 inv, 2 nand2, 2 nor2, o21ai, a22oi, xnor2,
+       diode
+     - 13
+   * - 10
+     - channel
+     - flop, buf_4, 2 buf_1, 1 inv, 2 nand2, 2 nor2, o21ai, a22oi, xnor2,
+       diode
+     - 13
+   * - 11
+     - channel
+     - flop, 2 buf_1, 2 inv, 2 nand2, 2 nor2, a21oi, o21ai, a22oi, xnor2,
+       diode
+     - 14
+   * - 12
+     - channel
+     - 1 nand2, 1 nor2, a21oi, xnor2, diode
+     - 5
+   * - total
+     -
+     -
+     - 85
+
+Group 12 has no flop left. Groups 02, 03 and 11 have given their
+sg13g2_buf_4 to a data net, so their flop can serve a later change only on
+a clock net with room for one more load. The timing of the new paths is
+given in the Specification, section 13.4, and the sign-off figures of both
+levels are recorded with the release's runs. A chip that wired release 1.2
+needs no change at the sector's or the top's pins. Its timing takes the new
+Liberty views, its layout the new GDS of both levels, and its host the rule
+on LANE_ENABLE above.

@@ -98,6 +98,98 @@ discard counters that its members allow until a read narrows it.
      - Random traffic, ``ttc_bc0``, random 32-bit LANE_ENABLE writes and
        read-backs against the model.
 
+Release 1.3 patches the bench again with change 2 (``eco/empty_veto.patch``,
+applied after change 1's patch), and ``make eco2-bench`` and ``make
+eco2-bench-four-state`` run the doubly patched bench. The model takes
+EMPTY_VETO in bit 2 of LANE_ENABLE, reads the register back in bits [2:0]
+and returns it to 0x3 at every core reset. While the bit is set, the model
+drops a word with an empty station one edge after its capture and counts it
+nowhere.
+
+The window model of release 1.1 follows bit 2 as well. The sector applies
+the veto one edge after bits [1:0], so a copy that switches at edge *e*
+applies the veto from the word captured at edge *e* − 1. For a write that
+changes the veto, the first copy therefore starts one edge later than for
+bits [1:0], and a write that changes the veto alone keeps its window open
+up to the second edge after ``reg_ack``. Release 1.1's bench failed any LANE_ENABLE write
+that a reset cut, and the model is now carried across resets as the
+Lenana-MTP Interface Specification, sections 7.3 and 8.4, states. A core
+reset returns every copy to 0x3 and opens the window again, from the reset
+to the acknowledge of the held write, which the bridge performs after the
+reset. A write cut by a register-port reset may or may not have been
+performed, and its window stays open until the host's repeat is
+acknowledged.
+
+The eight runs below are added, and the doubly patched bench has twenty
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Checks
+   * - ``veto`` (seeds 1 and 2)
+     - Each station empty alone and several at once, at full rate and
+       then sparse, under random, same-bank and peak traffic, with one
+       sector left without the veto in each step and a lane off in two
+       sectors at peak. In sector 0 alone, with an empty station in each
+       word, a write of 0xFFFFFFFF to LANE_ENABLE must drop all such words
+       and one of 0xFFFFFFFB must let them through.
+   * - ``veto_switch``
+     - 48 writes, 12 in each sector, that set and clear the veto with
+       ``reg_req`` in each crossing phase and each quarter of the core
+       cycle, on ranked traffic in which each word of a window reaches
+       the output. Each write must resolve to one switch edge inside its
+       window, and the switches must fall in all three crossing phases.
+       Settings with the veto, some with a lane off, are then switched in
+       random, same-bank and peak traffic at full rate.
+   * - ``veto_readback``
+     - Read-back of bits [2:0] with bits [31:3] at 0 after values written
+       with the upper bits set, the register kept through a register-port
+       reset and returned to 0x3 by a core reset.
+   * - ``veto_resets``
+     - LANE_ENABLE writes of bit 2 and bits [1:0] cut by a core reset at
+       24 offsets, by a register-port reset at 8 and by both at 8, each
+       reset at its minimum length of 100 ns and followed by an access in
+       the first cycle after it. After a register-port reset the register
+       must read the old or the new setting, and the host repeats the
+       write.
+   * - ``veto_bist``
+     - A BIST run with the veto set and a lane off, with traffic,
+       read-backs and a write that clears the veto during the run, and
+       traffic after the run that follows the register.
+   * - ``veto_random`` (seed 1)
+     - Random traffic with a random share of words with empty stations,
+       random 32-bit LANE_ENABLE writes, the veto included, and read-backs
+       against the model.
+   * - ``veto_all``
+     - The steps of ``veto_readback``, ``veto``, ``veto_switch``,
+       ``veto_resets`` and ``veto_bist`` in one run.
+
+Sign-off's bench list holds at most 12 runs a design. The configurations
+of change 2 run ``veto_all`` in place of ``random`` seed 2, which ``make
+eco2-bench`` still runs.
+
+From release 1.3, bit 2 of LANE_ENABLE is EMPTY_VETO, and ones in the bits
+that release 1.2 ignored set the veto. The patch therefore changes the two
+runs of release 1.2 below, and the other ten run as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Change in release 1.3
+   * - ``lane``
+     - The read-back values 0xFFFFFFFC, 0xFFFFFFFD, 0xFFFFFFFE, 0xFFFFFFFF,
+       0x80000006 and 0x5A5AA5A5 become 0xFFFFFFF8, 0xFFFFFFF9, 0xFFFFFFFA,
+       0xFFFFFFFB, 0x80000002 and 0x5A5AA5A1, and the reads expect bits
+       [2:0]. The writes that switch both lanes at once have bit 2
+       cleared.
+   * - ``lane_random``
+     - The random 32-bit writes have bit 2 cleared.
+
 2 Results
 =========
 
@@ -159,6 +251,58 @@ netlists. The scan check counts the 26 spare flops of the sector and the
 27 of the top apart, as flops on no chain by design, and still fails on
 any other flop off a chain.
 
+Release 1.3 adds change 2. Sign-off's bench, coverage and mutant checks of
+``mtp_top_eco2`` and ``mtp_sector_eco2`` gave the figures below in run r63,
+on change 2's sources and with new mutant samples drawn from the doubly
+patched RTL.
+
+=================================  ==========  ==========  ==============
+Figure                             mtp_top     mtp_sector  Bar
+=================================  ==========  ==========  ==============
+Bench runs passed                  12 of 12    12 of 12    all
+Lines covered                      99.52 %     99.49 %     90 %
+Lines not covered                  4 of 831    2 of 389
+Branches covered                   99.46 %     99.26 %     90 %
+Branches not covered               2 of 368    1 of 135
+Mutants caught, all modules        29 of 30    28 of 30    26 of 30
+Mutants caught, control logic      18 of 20    19 of 20    14 of 20
+=================================  ==========  ==========  ==============
+
+One mutant of the sector's sample over all modules was proved equivalent
+to the design. No surviving mutant lies in the change. The sector's
+survivors 13, 16 and 108 sit on the full-queue logic, which no run
+reaches. Of the top's, 20 sits on a pin of a clock gate, 96 on the
+bridge's flag ``core_low_seen`` and 109 on the FULL counter. Each survivor
+is of a kind listed in section 3.
+
+Sign-off's draw did not hit the veto expression itself. Seven variants of
+the patched RTL were therefore written, and each of them fails
+``veto_all``:
+
+* the outer station ignored in the empty-station detect,
+* EMPTY_VETO reset to 1 with the lanes (a reset value of 3'b111),
+* a read-back of two bits,
+* bit 2 never written,
+* the veto's polarity inverted,
+* a word dropped only when all three stations are empty,
+* the veto applied one edge late.
+
+On the working build, all twenty runs of the doubly patched bench pass in
+the simulator and in the four-state simulator (``make eco2-bench`` and
+``make eco2-bench-four-state``). There the eight register-port cuts of
+``veto_resets`` left six writes performed and two not performed, and the
+bench followed both outcomes.
+
+Sign-off's equivalence check proves the final sector netlist of release 1.3
+equal to the synthesis of the doubly patched RTL. Registers are left free
+to pair there, and the spare flop is paired with
+``u_control_port.lane_enable[2]`` by its behaviour. Sign-off's RTL check
+holds that synthesis to the patched RTL, and on the working build it
+compared 186 of its 9,393 compare points on random cycles. The scan shift
+check of the project expects chain 1 of each sector on release 1.3's
+netlist to hold 680 flops, one more than the other three, since the
+EMPTY_VETO flop stands in it.
+
 3 Known gaps
 ============
 
@@ -167,8 +311,11 @@ reason found for each. A mutant of the change that applies the enable at
 the queue input instead of the link register survives the new runs: it
 moves the switch three edges earlier, which still lies inside the window
 that the interface specification allows, so no port-level run can tell it
-from the design. The reasons are arguments from the specification
-and the design, not proofs, and no test was dropped or changed for them.
+from the design. In the same way, a write of EMPTY_VETO alone whose switch
+moves by one edge still switches inside the window of the Interface
+Specification, section 7.3, and would not be seen. The reasons are
+arguments from the specification and the design, not proofs, and no test
+was dropped or changed for them.
 
 * A full lane queue is not reached by any run. An arriving candidate would
   need eight live entries ahead of it, but an entry with k entries ahead
@@ -187,6 +334,19 @@ and the design, not proofs, and no test was dropped or changed for them.
   because the top clears the BIST enable one edge earlier.
 * The register file's fourth state code is never entered, so its
   ``default`` branch is not covered.
-* No metal-only change has used the spare cells yet, so their use
-  (Lenana-MTP Specification, section 12.4) is argued and not simulated. The
-  spare flop has not been shifted through a chain.
+* Change 2 uses 35 of the sector's spare cells. The equivalence check
+  covers them on release 1.3's netlist, and the scan shift check shifts
+  through the spare flop in chain 1. The cells left, and the groups of
+  the top, are not simulated in use, and their use in a later change
+  (Lenana-MTP Specification, section 12.4) is argued.
+* Sign-off's bench for the configurations of change 2 runs ``veto_all``
+  in place of ``random`` seed 2, so their coverage and mutant figures do
+  not count that run. ``make eco2-bench`` still runs it.
+* The frozen table of ``mtp_top_eco2`` and its goals on cells and
+  rerouted nets are open in the pending list as tool rows. Release 1.3's
+  top DEF equals release 1.2's byte for byte, and sign-off refuses a
+  start that equals the final layout. Release 1.2's top ahead of its
+  final stage is no start either, because the fill drawn again there
+  counts as changes of the base layers. The base digest check and the top
+  nets check on release 1.3's layouts stand in, with the layer comparison
+  for the frozen table.
