@@ -161,3 +161,36 @@ ECO2_PICTURE_INPUTS := flow/eco2_picture.py flow/drop_map.py flow/eco_picture.py
 doc/mtp_sector_eco2_layout.png: $(ECO2_SECTOR)/final.def $(SPARE_SECTOR)/final.def $(ECO2_MAP) $(ECO2_PICTURE_INPUTS)
 	$(PYTHON_EXE) flow/eco2_picture.py --def $(ECO2_SECTOR)/final.def --release-def $(SPARE_SECTOR)/final.def \
 	    --mapping $(ECO2_MAP) --lef $(CELL_LEF) --lef $(SRAM_LEF) --run "$(RUN)" --out $@
+
+# ------------------------------------------------------------- new paths
+# Change 2's new paths in every mode at every corner, on the sector's
+# final netlist and the parasitics of its sign-off run, for the run record
+ECO2_PATHS        := $(ECO2)/checks/paths
+ECO2_PATH_MODES   := func shift bist
+ECO2_PATH_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+ECO2_PATH_LIBS_slow_1p08V_125C := $(LIB_SLOW) $(SRAM_LIB_SLOW)
+ECO2_PATH_LIBS_typ_1p20V_25C   := $(LIB_TYP) $(SRAM_LIB_TYP)
+ECO2_PATH_LIBS_fast_1p32V_m40C := $(LIB_FAST) $(SRAM_LIB_FAST)
+ECO2_PATH_RUN     ?= $(ECO2)/signoff/mtp_sector
+
+eco2-paths:
+	@mkdir -p $(ECO2_PATHS)
+	@failed=0; \
+	for mode in $(ECO2_PATH_MODES); do \
+	    for corner in $(ECO2_PATH_CORNERS); do \
+	        case $$corner in \
+	            slow*) libs="$(ECO2_PATH_LIBS_slow_1p08V_125C)" ;; \
+	            typ*)  libs="$(ECO2_PATH_LIBS_typ_1p20V_25C)" ;; \
+	            fast*) libs="$(ECO2_PATH_LIBS_fast_1p32V_m40C)" ;; \
+	        esac; \
+	        MODE=$$mode CORNER=$$corner LIB_FILES="$$libs" NETLIST=$(ECO2_PATH_RUN)/layout/final.v \
+	        SDC_FILE=constraints/mtp_sector.$$mode.sdc SPEF_FILE=$(ECO2_PATH_RUN)/parasitics/$$corner.spef \
+	        MAPPING=$(ECO2_MAP) REPORT=$(ECO2_PATHS)/$$mode.$$corner.rpt \
+	        sta -no_init -no_splash -exit flow/eco2_paths.tcl > $(ECO2_PATHS)/$$mode.$$corner.log 2>&1 || \
+	            { failed=1; tail -3 $(ECO2_PATHS)/$$mode.$$corner.log; }; \
+	    done; \
+	done; \
+	[ $$failed -eq 0 ] && cat $(ECO2_PATHS)/*.rpt > $(ECO2_PATHS)/summary.rpt && \
+	    grep -h -v -E '^(path|clock|slew|$$)' $(ECO2_PATHS)/summary.rpt | sort -k4 -n | head -5
+
+.PHONY: eco2-paths
