@@ -60,6 +60,9 @@ eco2-bench-four-state: $(ECO2_SRC)/applied
 .PHONY: eco2-bench eco2-bench-four-state
 
 # ---------------------------------------------------------------- sector
+# The views come with the doubly patched synthesis, which the mapping
+# follows and sign-off proves the final netlist against.
+#
 # The stage starts from release 1.2's final sector, fill included, and
 # writes the final database, netlist and parasitics itself, since no cell
 # may be placed or moved: fill is not drawn again.
@@ -67,7 +70,7 @@ ECO2_MAP := eco/empty_veto.map
 
 eco2-sector:       $(ECO2_SECTOR)/final.def
 eco2-sector-views: $(ECO2_SECTOR)/final.gds $(ECO2_SECTOR)/mtp_sector.lef $(ECO2_SECTOR)/mtp_sector_slow.lib \
-                   $(ECO2_SECTOR)/mtp_sector_typ.lib $(ECO2_SECTOR)/mtp_sector_fast.lib
+                   $(ECO2_SECTOR)/mtp_sector_typ.lib $(ECO2_SECTOR)/mtp_sector_fast.lib $(ECO2_SECTOR)/synth.v
 eco2:              eco2-sector-views eco2-top
 .PHONY: eco2 eco2-sector eco2-sector-views
 
