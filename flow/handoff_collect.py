@@ -40,9 +40,38 @@ def read_report(signoff, level):
         return None
     with open(path) as handle:
         report = json.load(handle)
-    if report.get("verdict") != "PASS" or report.get("not_run"):
-        problem("%s sign-off verdict is %s, with %s not run" % (level, report.get("verdict"), report.get("not_run")))
+    verdict = report.get("verdict")
+    if verdict == "OPEN" and not report.get("not_run"):
+        # Open only where sign-off itself cannot judge: every open check
+        # must stand in the pending list under a row that starts 'tool:'
+        tool_rows = pending_tool_checks(report.get("name", level))
+        opened = sorted(name for name, check in report.get("checks", {}).items() if check.get("status") == "open")
+        missing = [name for name in opened if name not in tool_rows]
+        if missing or not opened:
+            problem("%s sign-off verdict is OPEN, with %s open on no 'tool:' row of %s"
+                    % (level, ", ".join(missing) or "nothing", PENDING))
+        report["tool_open"] = opened
+    elif verdict != "PASS" or report.get("not_run"):
+        problem("%s sign-off verdict is %s, with %s not run" % (level, verdict, report.get("not_run")))
     return report
+
+
+PENDING = "signoff/pending"
+
+
+def pending_tool_checks(name):
+    checks = set()
+    if not os.path.isfile(PENDING):
+        return checks
+    with open(PENDING) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if len(words) < 2 or not words[1].startswith("tool:"):
+                continue
+            key = words[0].split(":")
+            if len(key) >= 2 and key[0] == name:
+                checks.add(key[1])
+    return checks
 
 
 # A run names its inputs by their paths in the project: build/LEVEL/FILE
@@ -188,8 +217,10 @@ def main():
     with open(os.path.join(args.out, "MANIFEST"), "w") as handle:
         handle.write("# Hand-off views, collected by flow/handoff_collect.py from one build\n")
         for level, folder in (("mtp_sector", sector), ("mtp_top", top)):
-            handle.write("# %s sign-off (%s): %s, final DEF %s\n"
+            opened = reports[level].get("tool_open")
+            handle.write("# %s sign-off (%s): %s%s, final DEF %s\n"
                          % (level, reports[level]["name"], reports[level]["verdict"],
+                            " (open on 'tool:' rows of %s: %s)" % (PENDING, ", ".join(opened)) if opened else "",
                             reports[level]["inputs"][input_key(folder + "/final.def")]))
         handle.write("\n".join(lines) + "\n")
     print("handoff: PASS, %d files in %s" % (len(lines), args.out))
