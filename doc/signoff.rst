@@ -16,14 +16,20 @@ adds a frozen table against release 1.0's database and goals on the
 patch's size (Lenana-MTP Specification, section 11.3). Release 1.2 adds
 ``mtp_sector_spares`` and ``mtp_top_spares`` for the layouts with spare
 cells, with frozen tables against release 1.1's final layouts and goals
-on the cells and nets that the groups add (Specification, section 12). The
-project adds ten checks of its own for what that command does not judge:
+on the cells and nets that the groups add (Specification, section 12).
+Release 1.3 adds ``mtp_sector_eco2`` and ``mtp_top_eco2`` for the
+metal-only change 2, with frozen tables that keep the base layers of
+release 1.2's final layouts and goals of no cell added, removed, moved or
+resized (Specification, section 13.5). The project adds ten checks of its own for what that command does not judge:
 timing and clock arrival across the hierarchy, the scan chains, the state of
 the control outputs after reset, the memory BIST, supply current density,
 TopMetal2 spacing beside wide lines, the floorplan's outline, the antenna
 values of the sector's abstract and the hand-off constraints. Release 1.2
 adds two more for its own layouts: the spare check and the routed
-sector's utilization with its spares.
+sector's utilization with its spares. Release 1.3 adds three: the base
+digest of both levels against release 1.2's, the top's nets against
+release 1.2's, and the comparison of each level's GDS layers with release
+1.2's, and runs the spare check against change 2's mapping.
 
 ``make signoff`` runs every step from a clean checkout, in this order:
 
@@ -31,15 +37,20 @@ sector's utilization with its spares.
    views (``sector-gds``, ``sector-views`` and ``top-gds``), the ECO is
    applied to them (``eco-sector-views`` and ``eco-top``), and the spare
    stage to the ECO's layouts (``spares-sector-views`` and
-   ``spares-top``);
+   ``spares-top``), and change 2's metal-only stage to release 1.2's
+   (``eco2-sector-views`` and ``eco2-top``), each level's after its base
+   digest check;
 2. the sign-off command runs whole on ``mtp_sector`` and ``mtp_top`` into
    ``build/signoff``, on ``mtp_sector_eco1`` and ``mtp_top_eco1`` into
-   ``build/eco1/signoff``, then on ``mtp_sector_spares`` and
-   ``mtp_top_spares`` into ``build/spares/signoff``;
+   ``build/eco1/signoff``, on ``mtp_sector_spares`` and
+   ``mtp_top_spares`` into ``build/spares/signoff``, then on
+   ``mtp_sector_eco2`` and ``mtp_top_eco2`` into ``build/eco2/signoff``;
 3. each project check of section 2 runs on release 1.0's layouts, then on
-   release 1.1's and release 1.2's, the hand-off constraints of section
-   2.11 written first, with ``spare-check`` and ``spares-utilization`` on
-   release 1.2's alone;
+   release 1.1's, release 1.2's and release 1.3's, the hand-off
+   constraints of section 2.11 written first, with ``spare-check`` and
+   ``spares-utilization`` on release 1.2's, and ``spare-check`` with change
+   2's mapping, ``eco2-base``, ``eco2-top-nets`` and ``layer-diff`` on
+   release 1.3's;
 4. the drop and current reports for hand-off are written from each
    release's two runs (Lenana-MTP Integration Notes, section 4), named by
    the make variables ``RUN`` and ``COMMIT``.
@@ -122,6 +133,18 @@ The checks, their limits and the source of each limit are listed below.
    * - ``spares-utilization``
      - the routed sector with its spares at most 58.0 %
      - Lenana-MTP Specification, sections 7.1 and 12.3
+   * - ``eco2-base``
+     - every instance of both levels, fill included, with the master,
+       place and orientation that release 1.2's committed digest holds
+     - Lenana-MTP Specification, section 13.5
+   * - ``eco2-top-nets``
+     - no net of the top, clock nets too, with pins or wiring other than
+       release 1.2's
+     - Lenana-MTP Specification, section 13.5
+   * - ``layer-diff``
+     - no GDS layer below Metal1 differing from release 1.2's, at either
+       level
+     - Lenana-MTP Specification, section 13.5
 
 2.2 Flat timing
 ---------------
@@ -326,6 +349,48 @@ The routed sector's utilization with its spares is the check of
 Specification 7.1 (``flow/check_utilization.tcl``) on release 1.2's
 final DEF, whose bad cases are those of ``sector-utilization-bad``.
 
+With a mapping (``SPARE_MAPPING=eco/empty_veto.map``, as on release 1.3)
+every pin that the mapping names must lie on its net, a spare that it
+names is used and must have every signal pin in it, every other spare keeps
+the rules above, and the spares left in each group are printed. Its bad
+cases (``spare-check-mapping-bad``) wire two spares of group 01 by a
+mapping of their own on a copy of release 1.2's sector, which must pass,
+and then a used pin left on its tie, an unused spare on a logic net, a
+used spare with a pin missing from the mapping, an output that the mapping
+leaves open, an unparsed line and a missing mapping, each of which must
+fail alone.
+
+2.13 Base layers of a metal-only change
+---------------------------------------
+
+``checks/base_digest.py`` lists every component of a level's DEF, filler
+cells included, with its master, place and orientation, and compares the
+list's SHA-256 with ``eco/release1.2_base.digest``, which it wrote from
+release 1.2's final DEFs (78,046 sector and 64,717 top instances). The
+metal-only stage runs only when release 1.2's rebuilt sector passes, and
+the top's final stage of release 1.3 only when its top passes; on release
+1.3's layouts the same check holds both levels to release 1.2's base. The
+bad case moves the sector's first filler cell by one site, which must be
+named as the first difference.
+
+``eco2-top-nets`` counts with ``flow/rerouted_nets.py`` the nets of the
+top whose pins or wiring differ between release 1.2's and release 1.3's
+final DEF, and passes only on 0. Its bad case, release 1.1's top against
+release 1.2's, counts 184. It stands in for the top's frozen table, which
+the sign-off command cannot judge on a top equal to its start (section 4).
+
+``checks/layer_diff.py`` compares the GDS of a level in two releases. It
+hashes the shapes and instances of every cell to find the windows where
+the two cell trees differ, and takes the XOR of the flattened layers in
+those windows tile by tile, so that a moved or swapped cell reference
+shows on the base layers. Every layer that differs is listed with its
+area, and any layer but Metal1 to TopMetal2 (drawing, pin and text) and
+their vias fails. ``LAYER_DIFF_OPTIONS=--everywhere`` compares the whole
+area, which gave the same areas on every case tried. The bad cases are
+release 1.2's sector against itself, against a copy with one Metal2 box
+more, which must pass with Metal2 listed, and against that copy with a
+standard cell moved one site, which must fail on Activ and GatPoly.
+
 3 Results
 =========
 
@@ -499,3 +564,94 @@ clock tree, which counts each spare flop as an added sink
    * - ``spares-utilization``
      - pass
      - routed sector at 56.76 % with its spares, under 58.0 %
+
+Release 1.3 was taken through ``make signoff RUN=r63`` in a clean clone of
+commit f8fb6ae (run r63, 2 h 15 min), which rebuilt releases 1.0 to 1.2,
+ran their six configurations and checks again with the results above, then
+applied change 2 and ran ``mtp_sector_eco2``, ``mtp_top_eco2`` and every
+project check on release 1.3's layouts, 58 steps in all. Every project
+check passed on all four releases. ``mtp_sector_eco2`` failed size, equiv,
+gatesim and record because the clean build had not made the doubly patched
+synthesis, which the metal-only stage does not read, and ``mtp_top_eco2``
+failed levels on the sector's report. Commit 50ccd9b makes the synthesis
+part of the sector's views, and in the same clone at that commit both
+configurations were run again (run r64) and then with ``--release`` (run
+r65) (``runs/r63_release_1_3.rst``). The checks of release 1.3 gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - check
+     - result
+     - figures
+   * - ``flat-timing``
+     - pass
+     - setup +0.413 ns at slow and +3.214 ns at fast in ``func`` and
+       ``bist``, +14.129 ns in ``shift``; hold +0.321 ns at slow and
+       +0.104 ns at fast in every mode
+   * - ``clock-skew``
+     - pass
+     - 11,862 ``core_clk`` registers from 1.882 to 2.145 ns at slow (mean
+       1.958 ns, spread 0.263 ns, window 0.5 ns), spread 0.073 ns at fast;
+       worst register clock pin slew 0.131 ns, with no clock-path limit set
+   * - ``scan-shift``
+     - pass
+     - sector chains of 679, 680, 679 and 679 flops, the EMPTY_VETO flop in
+       chain 1, and 25 spare flops on none; the top's 20 chains as in
+       release 1.2
+   * - ``reset-outputs``
+     - pass
+     - no control output unknown in the 200 cycles checked
+   * - ``mbist``
+     - pass
+     - MBIST_STATUS 0x40000000 after 11,264 core cycles
+   * - ``current-density``
+     - pass
+     - worst 27.2 % of the DC limit in the sector and 22.8 % at the top,
+       both on Metal1
+   * - ``topmetal2-spacing``
+     - pass
+     - 48 of the 50 TopMetal2 shapes are wider than 5 um, none too close
+   * - ``outline``
+     - pass
+     - sector at 56.8 % and 3.82:1, channels of 26.46 um
+   * - ``abstract-antenna``
+     - pass
+     - 326 signal pins, 200 with gate area, no value missing or differing
+   * - ``handoff-sdc-check``
+     - pass
+     - 36 slacks of both levels within 1.0 ps of sign-off's
+   * - ``spare-check``
+     - pass
+     - sector held to change 2's mapping: 35 spares used as its 115 lines
+       say, 485 left, worst distance 226.97 um; top as in release 1.2
+   * - ``eco2-base``
+     - pass
+     - 78,046 sector and 64,717 top instances as in release 1.2's digest
+   * - ``eco2-top-nets``
+     - pass
+     - no net of the top changed from release 1.2's
+   * - ``layer-diff``
+     - pass
+     - Metal2 to Metal5 and Via1 to Via4 differ at both levels, no layer
+       below Metal1
+
+4 Open items
+============
+
+The pending list ``signoff/pending`` holds three rows, all of
+``mtp_top_eco2`` and all marked ``tool:``. Release 1.3's top DEF equals
+release 1.2's byte for byte, since change 2 changes only the sector inside
+the top, and the sign-off command stops its frozen check with
+``frozen.start is the final layout itself``. Release 1.2's top ahead of
+its final stage is no start either, because the base-layer comparison then
+counts the fill that the final stage draws again. The goals on cells added,
+removed, moved and resized and on nets rerouted are measured only by that
+check, so they are open with it. Two project checks stand in, and both
+pass on release 1.3: ``eco2-base`` holds every instance of the top, fill
+included, to release 1.2's committed digest, and ``eco2-top-nets`` finds
+no net of the top changed from release 1.2's. With these rows the top's
+whole run ends in SIGNOFF OPEN, which ``make signoff`` counts as a
+failure, and its release run, which allows nothing open, in SIGNOFF FAIL
+(run r65).

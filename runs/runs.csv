@@ -46,3 +46,9 @@ r61,c8df0f1,mtp_sector_spares,patched RTL of 3914331,routed (sign-off),0.993,0.0
 r61,c8df0f1,mtp_top_spares,patched RTL of 3914331,routed (sign-off),0.404,0.000,0.104,0,0,149445,10124,release 1.2: make signoff: SIGNOFF PASS (32 passed); 27 groups, 540 spare cells, worst distance 222.68 um; flat setup +0.413 ns; make handoff 26 files for each release
 r62,c8df0f1,mtp_sector_spares,patched RTL of 3914331,routed (sign-off),0.993,0.000,0.096,0,0,345616,20684,release 1.2: release run in the r61 clone: SIGNOFF PASS; 6 min 11 s; extra DRC rules left out above 10000 cells
 r62,c8df0f1,mtp_top_spares,patched RTL of 3914331,routed (sign-off),0.404,0.000,0.104,0,0,149445,10124,release 1.2: release run in the r61 clone: SIGNOFF PASS; 8 min 32 s; extra DRC rules left out above 10000 cells (10124 with the spares)
+r63,f8fb6ae,mtp_sector_eco2,doubly patched RTL of eco/empty_veto.patch,routed (sign-off),0.985,0.000,0.096,0,0,345616,20684,release 1.3: make signoff in a clean clone: SIGNOFF FAIL on size; equiv; gatesim; record (the build missed the doubly patched synthesis); 56 of 58 steps passed; every project check of four releases passed; 2 h 15 min
+r63,f8fb6ae,mtp_top_eco2,patched RTL (top unchanged),routed (sign-off),0.404,0.000,0.104,0,0,149445,10124,release 1.3: make signoff: SIGNOFF FAIL on levels (the sector's report); frozen and goals open on tool rows; flat setup +0.413 ns
+r64,50ccd9b,mtp_sector_eco2,doubly patched RTL of eco/empty_veto.patch,routed (sign-off),0.985,0.000,0.096,0,0,345616,20684,release 1.3: whole run again in the r63 clone at the release commit: SIGNOFF PASS (31 passed); frozen base layers and goals pass; 93 nets rerouted; 16 min 41 s
+r64,50ccd9b,mtp_top_eco2,patched RTL (top unchanged),routed (sign-off),0.404,0.000,0.104,0,0,149445,10124,release 1.3: whole run again: SIGNOFF OPEN (30 passed); frozen and goals open on tool rows (top DEF equal to release 1.2's); 13 min 13 s
+r65,50ccd9b,mtp_sector_eco2,doubly patched RTL of eco/empty_veto.patch,routed (sign-off),0.985,0.000,0.096,0,0,345616,20684,release 1.3: release run: SIGNOFF PASS; 8 min 13 s
+r65,50ccd9b,mtp_top_eco2,patched RTL (top unchanged),routed (sign-off),0.404,0.000,0.104,0,0,149445,10124,release 1.3: release run: SIGNOFF FAIL on frozen and goals (tool rows); 11 min 22 s
