@@ -218,21 +218,21 @@ passed, the lock and the record among them.
 r63's parasitics, in each mode at each corner. The worst of each path
 over the nine sessions:
 
-====================  ==================  ======================  ======================
-Path                  Through             Worst setup             Worst hold
-====================  ==================  ======================  ======================
-veto, lane 0          group 09 a21oi      +3.012 (bist, slow)     +0.305 (bist, fast)
-veto, lane 1          group 10 a21oi      +2.926 (bist, slow)     +0.326 (bist, fast)
-EMPTY_VETO west       group 11 buf_4      +6.214 (bist, slow)     +0.463 (bist, fast)
-empty station, lane 0 group 03 buf_4      +6.082 (bist, slow)     +0.466 (bist, fast)
-empty station, lane 1 group 02 buf_4      +5.956 (bist, slow)     +0.476 (bist, fast)
-read-back             group 12 buf_1      +1.743 (bist, slow)     +0.376 (bist, fast)
-write data            a22oi B2            +5.207 (bist, slow)     +0.813 (bist, fast)
-hold enable           a22oi A1            +1.856 (bist, slow)     +0.632 (bist, fast)
-reset into D          nor2 B              +3.467 (bist, slow)     +1.187 (shift, fast)
-scan link in          flop SCD            +7.133 (bist, slow)     +0.226 (bist, fast)
-scan link out         full_counter[1][11] +7.252 (bist, slow)     +0.177 (shift, fast)
-====================  ==================  ======================  ======================
+=====================  =======================  ===================  ====================
+Path                   Through                  Worst setup          Worst hold
+=====================  =======================  ===================  ====================
+veto, lane 0           group 09 a21oi           +3.012 (bist, slow)  +0.305 (bist, fast)
+veto, lane 1           group 10 a21oi           +2.926 (bist, slow)  +0.326 (bist, fast)
+EMPTY_VETO west        group 11 buf_4           +6.214 (bist, slow)  +0.463 (bist, fast)
+empty station, lane 0  group 03 buf_4           +6.082 (bist, slow)  +0.466 (bist, fast)
+empty station, lane 1  group 02 buf_4           +5.956 (bist, slow)  +0.476 (bist, fast)
+read-back              group 12 buf_1           +1.743 (bist, slow)  +0.376 (bist, fast)
+write data             a22oi B2                 +5.207 (bist, slow)  +0.813 (bist, fast)
+hold enable            a22oi A1                 +1.856 (bist, slow)  +0.632 (bist, fast)
+reset into D           nor2 B                   +3.467 (bist, slow)  +1.187 (shift, fast)
+scan link in           flop SCD                 +7.133 (bist, slow)  +0.226 (bist, fast)
+scan link out          full_counter[1][11] SCD  +7.252 (bist, slow)  +0.177 (shift, fast)
+=====================  =======================  ===================  ====================
 
 The ``func`` and ``bist`` figures are equal, since the two modes time the
 same paths at the same period; the shift mode's 50 ns period leaves setup
