@@ -270,6 +270,34 @@ handoff-bad:
 	@echo "handoff refuses the changed GDS and the missing report as it should"
 .PHONY: handoff handoff-bad
 
+# An OPEN verdict is taken only where every open check stands on a 'tool:'
+# row of signoff/pending. Release 1.3's runs with the top's slack set open,
+# a check that has no such row, must be refused for that check alone.
+HANDOFF_OPEN_BAD := build/checks/handoff_open_bad
+
+handoff-open-bad:
+	@rm -rf $(HANDOFF_OPEN_BAD)
+	@for level in mtp_sector mtp_top; do \
+	    mkdir -p $(HANDOFF_OPEN_BAD)/signoff/$$level; \
+	    for file in build/eco2/signoff/$$level/*; do ln -s $(abspath .)/$$file $(HANDOFF_OPEN_BAD)/signoff/$$level/; done; \
+	done
+	@rm $(HANDOFF_OPEN_BAD)/signoff/mtp_top/report.json
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    report["verdict"] = "OPEN"; report["checks"]["slack"]["status"] = "open"; \
+	    json.dump(report, open(sys.argv[2], "w"))' \
+	    build/eco2/signoff/mtp_top/report.json $(HANDOFF_OPEN_BAD)/signoff/mtp_top/report.json
+	@if python3 flow/handoff_collect.py --build build/eco2 --signoff $(HANDOFF_OPEN_BAD)/signoff \
+	    --reports build/eco2/handoff_reports --mask-layers build/eco2/checks/layer_diff \
+	    --out $(HANDOFF_OPEN_BAD)/out > $(HANDOFF_OPEN_BAD)/collect.log 2>&1; then \
+	    cat $(HANDOFF_OPEN_BAD)/collect.log; echo "handoff took an OPEN verdict with slack open"; exit 1; \
+	fi
+	@grep -q "mtp_top sign-off verdict is OPEN, with slack open on no 'tool:' row" $(HANDOFF_OPEN_BAD)/collect.log && \
+	 grep -q '^handoff: FAIL, 1 problems' $(HANDOFF_OPEN_BAD)/collect.log && [ ! -e $(HANDOFF_OPEN_BAD)/out ] || \
+	    { cat $(HANDOFF_OPEN_BAD)/collect.log; echo "handoff did not refuse the open slack alone"; exit 1; }
+	@grep '^handoff: ' $(HANDOFF_OPEN_BAD)/collect.log
+	@echo "handoff refuses an OPEN verdict whose open check has no 'tool:' row as it should"
+.PHONY: handoff-open-bad
+
 # ============================================================================
 # CI
 # ============================================================================

@@ -557,7 +557,7 @@ signoff:
 	[ $$failed -eq 0 ]
 
 # Every project check's bad case, and the reports' own
-CHECKS_BAD := $(addsuffix -bad,$(PROJECT_CHECKS) spare-check $(HANDOFF_STEPS)) handoff-bad \
+CHECKS_BAD := $(addsuffix -bad,$(PROJECT_CHECKS) spare-check $(HANDOFF_STEPS)) handoff-bad handoff-open-bad \
               spare-check-mapping-bad eco2-base-bad layer-diff-bad eco2-top-nets-bad
 
 checks-bad: $(CHECKS_BAD)
