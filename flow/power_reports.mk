@@ -96,3 +96,43 @@ power-reports-bad:
 	@echo "power reports fail on the cut and the short voltage file, the missing figure and a run that recorded other DEF files, as they should"
 
 .PHONY: power-reports-bad
+
+# ============================================================================
+# Breakdown
+# ============================================================================
+
+# Power of each level by group and unit, from the views, parasitics and
+# activity of its last whole sign-off run in BREAKDOWN_SIGNOFF. Release
+# 1.3's runs are the default; the tables sum to sign-off's figure or fail.
+BREAKDOWN_SIGNOFF ?= build/eco2/signoff
+BREAKDOWN_OUT     ?= build/power_breakdown/$(subst /,_,$(BREAKDOWN_SIGNOFF))
+
+power-breakdown: $(BREAKDOWN_OUT)/mtp_sector.rst $(BREAKDOWN_OUT)/mtp_top.rst
+.PHONY: power-breakdown
+
+$(BREAKDOWN_OUT)/%.rst: $(BREAKDOWN_SIGNOFF)/%/report.json flow/power_breakdown.tcl flow/power_breakdown.py
+	@[ -n "$(RUN)" ] || { echo "power breakdown: cannot run: give RUN, the run that the sign-off folder holds"; exit 1; }
+	@$(call require_files,power breakdown,$(addprefix $(BREAKDOWN_SIGNOFF)/$*/,layout/final.odb \
+	    parasitics/typ_1p20V_25C.spef activity/activity.tcl power/ports.sdc power/macro0.lib))
+	@mkdir -p $(BREAKDOWN_OUT)/$*
+	POWER_DIR=$(BREAKDOWN_SIGNOFF)/$*/power OUT_DIR=$(BREAKDOWN_OUT)/$* \
+	LIB_FILES="$(LIB_TYP) $(sort $(wildcard $(BREAKDOWN_SIGNOFF)/$*/power/macro*.lib))" \
+	ODB_FILE=$(BREAKDOWN_SIGNOFF)/$*/layout/final.odb SPEF_FILE=$(BREAKDOWN_SIGNOFF)/$*/parasitics/typ_1p20V_25C.spef \
+	ACTIVITY_FILE=$(BREAKDOWN_SIGNOFF)/$*/activity/activity.tcl \
+	openroad -no_init -no_splash -exit flow/power_breakdown.tcl > $(BREAKDOWN_OUT)/$*/breakdown.log 2>&1 || \
+	    { tail -5 $(BREAKDOWN_OUT)/$*/breakdown.log; exit 1; }
+	python3 flow/power_breakdown.py --level $* --tables $(BREAKDOWN_OUT)/$* \
+	    --report $< $(if $(filter mtp_top,$*),--inner $(BREAKDOWN_SIGNOFF)/mtp_sector/report.json) \
+	    --run "$(RUN)" --out $@
+
+# The breakdown must fail where its tables do not sum to sign-off's figure:
+# the top's tables against the top's whole figure, its sectors included.
+power-breakdown-bad: $(BREAKDOWN_OUT)/mtp_top.rst
+	@if python3 flow/power_breakdown.py --level mtp_top --tables $(BREAKDOWN_OUT)/mtp_top \
+	    --report $(BREAKDOWN_SIGNOFF)/mtp_top/report.json --run bad --out $(BREAKDOWN_OUT)/bad.rst \
+	    > $(BREAKDOWN_OUT)/bad.log 2>&1; then \
+	    echo "power breakdown took tables that miss the sectors"; exit 1; \
+	fi
+	@grep -h "the instances sum to" $(BREAKDOWN_OUT)/bad.log
+	@echo "power breakdown fails on tables short of sign-off's figure as it should"
+.PHONY: power-breakdown-bad
