@@ -10,7 +10,9 @@ first change after release 1.0, the lane enable of release 1.1, raised three
 more and its first placement one, and a reading of release 1.0 after its
 hand-off raised three. The plan of the spare cells of release 1.2 raised
 four more and a reading of release 1.1's records one, and the plan of the
-second change, the empty-segment veto of release 1.3, raised four. Each
+second change, the empty-segment veto of release 1.3, raised four. The
+plan of release 2.0, the power revision, raised five, and sorting release
+1.3's registers for it one more. Each
 fault that was shown is listed below with its failing case, its severity,
 the fix now in the Lenana-MTP Specification or the reason for none, and the
 bench run or flow run that covers it. Bench runs are named by their
@@ -317,3 +319,52 @@ LANE_ENABLE as a metal-only change on release 1.2's spare cells
      - low
      - A net between groups leaves from a nand2, an inverter or a buffer, and NOR-type and AOI outputs stay within their group. The one exception is each veto gate's a21oi, which drives only the stage A valid register beside it (Specification 13.3).
      - sign-off's electrical check of ``mtp_sector_eco2``; the stage report's slew of every new net at slow, run r63: 0.254 ns at most, and 0.227 ns on a NOR-type or AOI output
+
+8 Release 2.0: power revision
+=============================
+
+Findings 38 to 42 are faults 21 to 25 of the Lenana-MTP plan review,
+section Release 2.0, raised on the plan of the power revision, which adds
+clock gates to registers that hold and rebuilds the layout of both levels
+for power (Specification 14). Finding 43 was raised when the registers of
+release 1.3 were sorted by whether they hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 38
+     - Sector registers take their reset at a clock edge, so a reset is a load. A gate on a configuration register enabled by its write decode alone passes no edge during a core reset, because the port does not acknowledge then. LANE_ENABLE would keep its power-up or last value instead of 0x3, X in the four-state simulation. A gate on a bank read register enabled by the functional grant alone would miss BIST reads. An equivalence check against the triply patched synthesis has the same enable and passes.
+     - high
+     - A gate goes only on registers that hold when not loaded in release 1.3, and its enable is the OR of every condition under which they change in release 1.3 in every mode (load, synchronous reset, BIST loads, ``ttc_bc0`` realignment, register writes). Each final netlist is proved equal to release 1.3's synthesis with the gates taken as enables. Operand holds that change a next state are left out (Specification 14.2).
+     - sign-off's equiv check of ``mtp_sector_rev2`` and ``mtp_top_rev2`` against release 1.3's synthesis; the four-state reset simulation; bench runs ``resets``, ``lane_resets`` and ``veto_resets``; MBIST on the final netlist
+   * - 39
+     - Hold repair at the fast corner's need alone misses paths where slow is worse. The link input delay is 3.3 ns at both corners, while the clock latency to ``u_sector0``'s west-edge link registers, about 4.3 mm of trunk and strip from the east-edge entry, grows more from fast to slow than the short data path. The memories' input hold at slow (0.85 to 1.05 ns) exceeds the 0.8 ns clock lead.
+     - medium
+     - Hold buffers are inserted at each corner's and mode's need, with both corners loaded in every repair step (Specification 14.4).
+     - sign-off's hold check at slow and fast in every mode on both levels and flat timing; the release record lists the worst hold path at each corner
+   * - 40
+     - Logic that only saves power is invisible at the ports. A gate enable stuck at 1 on a register that reloads its own value changes no output, so its mutant survives the locked bench, and no better test can be added to a locked bench.
+     - medium
+     - A bench patch, written from this specification apart from the RTL patch, adds a monitor per new gate. It fails when the gate opens in a cycle without a load, reset, BIST or realignment event of the bench's model, or stays shut in a cycle where one is due. It only adds monitors and changes no run, stimulus, check or figure (Specification 14.3).
+     - mutants of the power patch with the monitors in place; one monitor seen to fail on a gate enable forced to 1
+   * - 41
+     - Power by measure cannot come from two runs, release 1.3's and release 2.0's, because sizing and gating both move the same groups. A split would need runs with a measure switched off.
+     - low
+     - The release record gives power before and after by group, from runs of one commit. A figure for one measure alone stands only where a run measured it, and otherwise the expected saving of Specification 14.5 is quoted as an estimate.
+     - the release record's power table by group
+   * - 42
+     - Leaf buffers loaded to the fanout limit leave no clock net with room near a spare group, so a later metal-only change cannot clock a spare flop without moving a flop behind the spare buffer, which changes that flop's latency with no resizing allowed.
+     - low
+     - The leaf net nearest each spare group keeps one free load (Specification 14.4).
+     - the spare check's report of the nearest clock net with room for each group and its distance
+   * - 43
+     - The plan counts on gates for the bank read registers, which load on half the cycles at peak, and for the top's merge stages, which change once a crossing. In release 1.3 both load at every edge (``bank_data <= bank_dout``, and each merge stage from the one before), so they do not hold when not loaded. A gate on them changes their next-state function, which the equivalence check against release 1.3's synthesis refuses, because it takes the macros' outputs and the sectors' result ports as free inputs.
+     - medium
+     - Neither gets a gate in release 2.0. Their clock pins, 1.05 mW a sector and 1.62 mW at the top, stay in the figure, and the saving that the plan counted on them is not taken (Specification 14.5).
+     - the power breakdown of release 1.3 (run r66); sign-off's equiv check of both rev2 levels

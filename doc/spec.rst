@@ -1145,3 +1145,395 @@ Liberty at three corners, netlist and SPEF are new. The top's merged GDS
 and timing take them. Since the RTL and the testbench are kept as
 released, releases 1.2, 1.1 and 1.0 can still be rebuilt and collected,
 and change 2 starts from the rebuild of release 1.2.
+
+14 Release 2.0: power revision
+==============================
+
+Release 2.0 is the next mask set, a full-layer revision of release 1.3
+whose aim is power. It has release 1.3's function, ports, registers,
+latency and throughput exactly, and the same floorplan and outline. The
+target is at least 10% less power at the peak workload at both levels: a
+sector at most 37.1 mW and the top at most 162.6 mW, measured as release
+1.3 is measured (sign-off's power figure at the typical corner, with the
+activity of the testbench's sustained run between its start and end
+figures). Every other limit of release 1.3 holds in every mode and at both
+corners, with the same uncertainty and OCV.
+
+14.1 Release 1.3's power
+------------------------
+
+Release 1.3 draws 41.27 mW a sector and 180.73 mW in all. The power of
+each instance of release 1.3's sign-off runs was split into six groups
+(``make power-breakdown``, run r66). The clock network is every buffer
+and clock gate reached from a clock port, with the wires that they drive.
+A register's clock pin share is its internal power with every pin but the
+clock held still, and the rest of its power is counted as register data.
+The groups of each level are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - group
+     - sector (mW)
+     - share
+     - top's own (mW)
+     - share
+   * - clock network
+     - 3.678
+     - 8.9%
+     - 1.847
+     - 11.8%
+   * - register clock pins
+     - 7.474
+     - 18.1%
+     - 3.396
+     - 21.7%
+   * - register data
+     - 6.965
+     - 16.9%
+     - 1.325
+     - 8.5%
+   * - combinational logic
+     - 6.478
+     - 15.7%
+     - 1.701
+     - 10.9%
+   * - memories
+     - 16.671
+     - 40.4%
+     - 7.365
+     - 47.1%
+   * - leakage
+     - 0.006
+     - 0.0%
+     - 0.003
+     - 0.0%
+   * - total
+     - 41.272
+     -
+     - 15.637
+     -
+
+The memories' power is set by the workload's reads, so the sector must
+find its 4.2 mW in the 24.6 mW outside them, 17%. A register clock pin
+costs 4.1 uW at the peak workload whether its register changes or not,
+and a leaf clock net with its buffer about 9 uW for eight registers. The
+units that hold most registers are listed below with their registers that
+load at every edge and those that hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 14 34
+
+   * - unit
+     - registers
+     - clock pins (mW)
+     - total (mW)
+     - loading
+   * - sector, read crossbar
+     - 290
+     - 1.187
+     - 3.315
+     - every edge
+   * - sector, sorter
+     - 301
+     - 1.202
+     - 3.109
+     - sets and outputs hold
+   * - sector, lane queues
+     - 774
+     - 0.685
+     - 2.892
+     - entries gated, pointers hold
+   * - sector, bank read registers
+     - 256
+     - 1.053
+     - 2.317
+     - every edge
+   * - sector, each interpolator
+     - 199
+     - 0.798
+     - 3.718
+     - every edge
+   * - sector, address generation
+     - 126
+     - 0.518
+     - 2.160
+     - every edge
+   * - sector, link input
+     - 158
+     - 0.622
+     - 1.884
+     - crossing registers hold
+   * - sector, control port
+     - 366
+     - 0.387
+     - 0.630
+     - counters hold, the rest gated
+   * - top, merge
+     - 402
+     - 1.615
+     - 4.531
+     - every edge
+   * - top, readout
+     - 200
+     - 0.496
+     - 1.079
+     - pointers and status hold
+   * - top, register file
+     - 121
+     - 0.370
+     - 0.531
+     - every register holds
+   * - top, MBIST controller
+     - 54
+     - 0.278
+     - 0.384
+     - state holds when idle
+
+14.2 Clock gates
+----------------
+
+A gate goes only on registers that hold their value in release 1.3 when
+they are not loaded. Its enable is the OR of every condition under which
+any of its registers can change in release 1.3, in every mode: the load,
+the synchronous reset (every sector register takes its reset at a clock
+edge), BIST loads, the realignment by ``ttc_bc0`` and register writes. The
+enable must hold from the RTL alone. When it is 0, every register behind
+the gate computes its own value for every state and input, so that no
+register's next-state function changes and each final netlist can be
+proved equal to release 1.3's synthesis with the gates taken as enables.
+A register that loads at every edge gets no gate, even where its input
+seldom changes, since a gate would change its next state. That leaves out
+the bank read registers and the merge stages (Lenana-MTP Design Review,
+finding 43), the pipelines of the read crossbar, the interpolators and
+address generation, and the link registers. A group is gated where its
+saving is at least 6 uW, three times a gate's own clock pin.
+
+Every gate is the wrapper ``mtp_clock_gate`` with ``scan_en`` on its test
+input, so that scan shift clocks every register. The RTL change is
+``eco/clock_gates.patch``, applied after change 2's patch, and each hunk
+names the line of the breakdown that gives its reason. The sector's gates
+are listed below. The fraction is that of the peak workload's cycles in
+which the enable is 0, counted over the bench's sustained run on the
+patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 34 6 8
+
+   * - gate
+     - registers
+     - enable
+     - fraction
+     - saving (mW)
+   * - ``u_sorter.g_set[s].u_data_gate``, one a set
+     - ``best_valid[s]``, ``second_valid[s]``, ``best_data[s]``, ``second_data[s]``, 60 a set
+     - reset, the close of set s, an insertion of either lane into set s, or set s not full (an empty slot lets a lane's word through the compare even without an insertion)
+     - 0.42
+     - 0.40
+   * - ``u_sorter.u_result_gate``
+     - ``result0_valid``, ``result1_valid``, ``result0_fields``, ``result1_fields``, 60
+     - reset or a close
+     - 0.67
+     - 0.16
+   * - ``u_link_input.u_crossing_gate``
+     - ``started``, ``crossing_tag``, ``crossing_last_grant``, 8
+     - reset or a crossing start
+     - 0.67
+     - 0.02
+   * - ``g_lane[l].u_queue.u_pointer_gate``, one a lane
+     - ``read_select``, ``write_select``, ``count``, 17 a lane
+     - reset, a store into the queue's storage, or an entry leaving the storage by pop or expiry
+     - 1.0
+     - 0.18
+   * - ``u_control_port.u_lane_enable_gate``
+     - ``lane_enable``, 3
+     - reset or a write to LANE_ENABLE
+     - 1.0
+     - 0.02
+   * - ``u_control_port.g_counter[l].u_stale_gate``, one a lane
+     - ``stale_counter[l]``, 16
+     - reset, a write to the lane's STALE counter, or a stale discard
+     - 1.0
+     - 0.16
+   * - ``u_control_port.g_counter[l].u_full_gate``, one a lane
+     - ``full_counter[l]``, 16
+     - reset, a write to the lane's FULL counter, or a full discard
+     - 1.0
+     - 0.16
+   * - ``u_bist_collar.u_fail_gate``
+     - ``bist_fail``, 4
+     - reset, or a BIST clear or read at the compare stage
+     - 1.0
+     - 0.02
+
+The top's gates are listed below. Every one of them is clocked by
+``core_clk`` except the TAP's, which are clocked by ``tck`` and whose
+registers take an asynchronous reset, so their enables carry no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 34 6 8
+
+   * - gate
+     - registers
+     - enable
+     - fraction
+     - saving (mW)
+   * - ``u_crossing.u_crossing_gate``
+     - ``crossing``, 12
+     - reset, an orbit start (``ttc_bc0`` realignment or the orbit's end) or the last phase of a crossing
+     - 0.67
+     - 0.03
+   * - ``u_crossing.u_close_gate``
+     - ``close_crossing``, 12
+     - reset or the close of a crossing
+     - 0.67
+     - 0.03
+   * - ``u_readout.u_pointer_gate``
+     - ``write_pointer``, 9
+     - reset or a buffer write
+     - 0.67
+     - 0.02
+   * - ``u_readout.u_fill_gate``
+     - ``fill_count``, 10
+     - reset, BIST active, or a buffer write while the buffer is not full
+     - 1.0
+     - 0.05
+   * - ``u_readout.u_bcid_gate``
+     - ``ro_bcid``, ``ro_filled``, 13
+     - reset or an accept served
+     - 0.67
+     - 0.04
+   * - ``u_readout.u_fail_gate``
+     - ``bist_fail``, 2
+     - reset, a BIST clear or a BIST compare
+     - 1.0
+     - 0.01
+   * - ``u_reg_file.u_sequence_gate``
+     - ``state``, ``ctl_req``, ``access_done``, 7
+     - reset, an access start, an access in progress, or a done to clear
+     - 1.0
+     - 0.04
+   * - ``u_reg_file.u_rdata_gate``
+     - ``access_rdata``, 32
+     - a read of a top register, or a sector's acknowledge
+     - 1.0
+     - 0.16
+   * - ``u_reg_file.u_latency_gate``
+     - ``accept_latency``, 9
+     - reset or a write to ACCEPT_LATENCY
+     - 1.0
+     - 0.05
+   * - ``u_reg_file.u_discard_gate``
+     - ``discard_status``, 8
+     - reset, a write to DISCARD_STATUS, or any stale or full discard
+     - 1.0
+     - 0.04
+   * - ``u_reg_file.u_overrun_gate``
+     - ``accept_overrun``, 16
+     - reset, a write to ACCEPT_OVERRUN, or a lost accept
+     - 1.0
+     - 0.08
+   * - ``u_mbist.u_sequence_gate``
+     - ``state``, ``background``, ``element``, ``address``, ``second``, ``drain_count``, 19
+     - reset, a start, or a run in progress
+     - 1.0
+     - 0.10
+   * - ``u_mbist.u_status_gate``
+     - ``running``, ``done``, ``fail_flags``, 20
+     - reset, a start, or the last drain cycle of a run
+     - 1.0
+     - 0.10
+   * - ``u_bridge.u_core_gate``
+     - ``core_low_seen``, ``core_busy``, ``core_ack``, 3
+     - either reset, an access start, the done of a busy access, or a change of the request seen
+     - 1.0
+     - 0.02
+   * - ``u_tap.u_dr_gate``
+     - ``dr_shift``, 32
+     - Capture-DR or Shift-DR
+     - 1.0
+     - 0.03
+   * - ``u_tap.u_ir_gate``
+     - ``instruction``, ``ir_shift``, 8
+     - Test-Logic-Reset, Capture-IR, Shift-IR or Update-IR
+     - 1.0
+     - 0.01
+
+14.3 Gate monitors
+------------------
+
+A gate that opens too often saves less and changes no port, so the bench
+cannot see it. The bench patch ``eco/gate_monitors.patch`` adds one
+monitor for each gate of section 14.2. A monitor fails when the gate's
+enable is 1 in a cycle in which none of the conditions of its row holds,
+and when the enable is 0 in a cycle in which one does. The conditions are
+taken from the bench's model and from the signals that the bench already
+observes. The patch only adds monitors, and changes no run, stimulus,
+check or figure.
+
+14.4 Layout
+-----------
+
+Floorplan, macro places and orientations, pins and their order, the power
+grid, the taps and the outline are release 1.3's. Placement, the clock
+tree and routing are new, and so are the spare groups, which the spare
+stage places again with the rules and inventory of section 12.
+
+The clock tree is built for power at the skew that the port budgets need.
+Each gate is placed beside its registers and copied once for every
+cluster of up to eight of them, so that a gated net stays short. Leaf
+buffers drive close to the fanout limit of 8, and the tree has the fewest
+levels that meet the clock slew limit at slow. The memories keep their
+clock lead of about 0.8 ns. The leaf net nearest each spare group keeps
+one free load (Lenana-MTP Design Review, finding 42). The top's trunk to
+the four sector pins is sized for slew.
+
+Cells on paths with setup slack above the recovery margin are downsized
+after the clock tree and after routing, and timing is then repaired. No
+step may leave a negative slack or a slew, capacitance or fanout
+violation. Hold is repaired at both corners in every step, so each
+corner's own need is met (Lenana-MTP Design Review, finding 39).
+
+14.5 Expected savings
+---------------------
+
+The expected saving of each measure is derived from the breakdown of
+section 14.1 and is an estimate until a run measures it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - measure
+     - sector (mW)
+     - top's own (mW)
+     - derivation
+   * - clock gates of section 14.2
+     - 1.1
+     - 0.8
+     - registers times their fraction times 4.1 uW
+   * - gated leaf nets and buffers
+     - 0.3
+     - 0.2
+     - about 1.1 uW a register behind a gate, at the same fraction
+   * - clock tree for power
+     - 0.4
+     - 0.2
+     - a tenth of the clock network's buffers and wires
+   * - sizing recovery
+     - 0.3
+     - 0.1
+     - 5% of the combinational group
+   * - total
+     - 2.1
+     - 1.3
+     -
+
+The estimate falls short of the sector's goal by about 2 mW and leaves
+the top at about 171 mW, because the registers that load at every edge
+(section 14.2) hold 60% of the sector's clock pins and may not be gated
+in this revision.
