@@ -5,6 +5,7 @@
 # Usage: equiv.sh NETLIST WORK_DIR
 # Environment: DESIGN RTL_FILES LIB_SLOW SRAM_LIB_SLOW BLACKBOXES CLOCKS
 #              REMOVE_PORTS HELD_INPUTS STAGES_DIR THREADS
+#              CLONED_GATES=1 for a netlist with copied clock gates
 #              EXPECT_DIFFERENCE=1 passes only on a difference found
 set -euo pipefail
 
@@ -63,6 +64,14 @@ report_json: 'report.json'
 JOB
 if [ -d "$work/in/stages" ]; then
     echo "hints: ['in/stages']" >> "$work/job.yaml"
+fi
+
+# A layout that copies clock gates per cluster is proved register by
+# register, with each gate's copies taken as the gate: the free mode finds
+# no relation between the copies and the one gate of the reference.
+if [ "${CLONED_GATES:-0}" = 1 ]; then
+    sed -i 's/^mode: replace$/mode: strict/' "$work/job.yaml"
+    printf 'registers: paired\ncloned_gates: allow\n' >> "$work/job.yaml"
 fi
 
 # ------------------------------------------------------------------ run
