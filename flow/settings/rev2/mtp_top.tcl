@@ -1,0 +1,42 @@
+# ============================================================================
+# mtp_top.tcl   release 2.0 top clock trees and power recovery
+# ============================================================================
+
+# ------------------------------------------------------------- constraints
+set flow_free_ports       $held_ports
+set case_ports            $held_ports
+
+# ------------------------------------------------------------- clock gates
+set gate_master           sg13g2_slgcp_1
+set gate_inputs           {CLK GATE SCE}
+set gate_output           GCLK
+set gate_cluster_size     8
+set gate_cluster_span     200.0
+
+# -------------------------------------------------------------- clock tree
+# Root cells and slew aim as in the sector's tree, whose settings give the
+# reasons. The trunk along the east column to the four sector pins keeps
+# sg13g2_buf_16, which on release 1.3's netlists took the core clock's
+# tree from 170 cells to 168 and its power at global route from 1.41 to
+# 1.31 mW (default activity).
+set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_max_slew          0.15
+
+# ------------------------------------------------------------ spare leaves
+# As in the sector. The port-buffer strip holds no register, so its
+# points' leaves lie in the east column, and a register may move further.
+set spare_leaf_loads      7
+set spare_leaf_sink       sg13g2_sdfrbpq_1
+set spare_leaf_reach      300.0
+set spare_leaf_skew       0.05
+
+# --------------------------------------------------------- power recovery
+# The margin of the top's repair on extracted wires (mtp_top.route.tcl),
+# so that recovery gives back nothing that the last repair must add
+# again. Release 1.0's top lost 0.28 ns of setup from global route to
+# extraction (+0.635 to +0.354 ns), release 1.3's netlists 0.86 ns
+# (+0.688 to -0.174 ns).
+set recover_percent       100
+set recover_margin        $eco_setup_margin
+set recover_design_args   [list -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin]

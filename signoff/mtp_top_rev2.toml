@@ -1,0 +1,35 @@
+# ============================================================================
+# mtp_top_rev2.toml   sign-off of the release 2.0 top
+# ============================================================================
+
+include = ["signoff/mtp_top_rev2.limits.toml", "signoff/mtp_top.common.toml"]
+design  = "designs/mtp_top_rev2.json"
+
+# The top's netlist is proved against its synthesis from release 1.3's
+# sources, as release 1.3's own top was.
+[files]
+synth = "build/eco2/mtp_top/synth.v"
+def   = "build/rev2/mtp_top/final.def"
+gds   = "build/rev2/mtp_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Sector views
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name        = "mtp_sector"
+lef         = "build/rev2/mtp_sector/mtp_sector.lef"
+gds         = "build/rev2/mtp_sector/final.gds"
+lib.slow    = "build/rev2/mtp_sector/mtp_sector_slow.lib"
+lib.typical = "build/rev2/mtp_sector/mtp_sector_typ.lib"
+lib.fast    = "build/rev2/mtp_sector/mtp_sector_fast.lib"
+report      = "build/rev2/signoff/mtp_sector/report.json"
+
+# ----------------------------------------------------------------------------
+# Release 1.3's floorplan kept
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/eco2/mtp_top/final.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "a full-layer revision of release 1.3 on the same floorplan: the top's cells, clock trees and wires are placed and routed anew around release 2.0's sectors, and the pins are copied from release 1.3's final DEF"
