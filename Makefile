@@ -220,6 +220,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/spares.mk
 include flow/eco2.mk
+include flow/rev2.mk
 include checks/spares.mk
 include checks/eco2.mk
 
@@ -231,10 +232,13 @@ include checks/eco2.mk
 # sign-off runs. Nothing is rebuilt: make signoff writes the hand-off
 # constraints and the drop and current reports, and the collection fails
 # when a view is missing or comes from another build than the runs read.
-# Release 1.3 is the default, with the mask layers that changed from
-# release 1.2; RELEASE=1.2, 1.1 or 1.0 collects an earlier release's views.
+# Release 2.0 is the default. Release 1.3 comes with the mask layers that
+# changed from release 1.2, and RELEASE=1.3, 1.2, 1.1 or 1.0 collects an
+# earlier release's views.
 HANDOFF := build/handoff
-RELEASE ?= 1.3
+RELEASE ?= 2.0
+
+HANDOFF_FOLDERS_2.0 := --build build/rev2 --signoff build/rev2/signoff --reports build/rev2/handoff_reports
 
 HANDOFF_FOLDERS_1.0 := --build build --signoff build/signoff --reports build/handoff_reports
 HANDOFF_FOLDERS_1.1 := --build build/eco1 --signoff build/eco1/signoff --reports build/eco1/handoff_reports
@@ -243,7 +247,7 @@ HANDOFF_FOLDERS_1.3 := --build build/eco2 --signoff build/eco2/signoff --reports
                        --mask-layers build/eco2/checks/layer_diff
 
 handoff:
-	@test -n "$(HANDOFF_FOLDERS_$(RELEASE))" || { echo "handoff: no release $(RELEASE); 1.0, 1.1, 1.2 and 1.3 exist"; exit 1; }
+	@test -n "$(HANDOFF_FOLDERS_$(RELEASE))" || { echo "handoff: no release $(RELEASE); 1.0, 1.1, 1.2, 1.3 and 2.0 exist"; exit 1; }
 	python3 flow/handoff_collect.py $(HANDOFF_FOLDERS_$(RELEASE)) --out $(HANDOFF)/release$(RELEASE)
 
 # The collection must refuse a top GDS that differs from the one that the
@@ -304,43 +308,49 @@ handoff-open-bad:
 
 # Levels whose sign-off configuration CI runs. Their order is the order of
 # the runs, one at a time.
-SIGNOFF_LEVELS := mtp_top mtp_sector mtp_top_eco1 mtp_sector_eco1 mtp_top_eco2 mtp_sector_eco2
+SIGNOFF_LEVELS := mtp_top_rev2 mtp_sector_rev2 mtp_top_eco2 mtp_sector_eco2
 
 ci: ci-signoff ci-flow ci-early
 	@echo "ci: every step passed"
 
-# Sign-off's lock, design, bench, coverage and mutant checks on every
-# level, release 1.0's and each change's on its patched sources
-ci-signoff: eco-src eco2-src
+# Sign-off's lock, design, bench, coverage and mutant checks on release
+# 2.0's triply patched sources with the gate monitors, and on release
+# 1.3's. Releases 1.0 and 1.1 have them in make signoff-release1.
+ci-signoff: eco2-src rev2-src
 	@for level in $(SIGNOFF_LEVELS); do \
 	    echo "== signoff $$level: lock, design, bench, coverage, mutants"; \
 	    signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
 	        --out build/signoff/ci_$$level || exit 1; \
 	done
 
-# The sector through global placement, proved equal to its RTL and held to
-# its floorplan and scan targets, and its utilization at synthesis. The
-# routing stages' own stops and the utilization ceiling are shown on their
-# bad cases too, since the sector routes in under a minute. The ECO of
-# change 1 runs on the routed sector, and a changed patch is refused. The
-# spare stage runs on the ECO's sector, whose groups are held to the
-# specification, with the check's bad cases, and to the utilization
-# ceiling. Change 2's metal-only stage runs on that sector after its base
-# digest check; its spares are held to the mapping and its GDS layers to
-# release 1.2's below Metal1, each check with its bad cases.
-ci-flow: sector-place sector-timing sector-equiv sector-equiv-bad sector-check sector-check-bad \
-         sector-utilization sector-utilization-bad \
-         sector-place-bad sector-groute-bad sector-route-bad \
-         eco-sector-views eco-src-bad \
-         spares-sector spare-check-sector spare-check-bad spares-utilization \
-         spares-sector-views eco2-sector-views eco2-base-bad spare-check-eco2-sector spare-check-mapping-bad \
-         layer-diff-sector layer-diff-bad
+# Release 2.0's sector through global placement and its clock gate
+# copies, proved equal to its RTL and held to its floorplan and scan
+# targets. The placement stage's stops, the floorplan check, the
+# equivalence check and the utilization ceiling are shown on their bad
+# cases on release 1.0's placed sector, since release 2.0 runs the same
+# stage scripts. The routing stages, the ECOs and the spare stage of
+# release 1 run in make signoff-release1.
+ci-flow: rev2-sector-place rev2-sector-equiv rev2-sector-equiv-bad rev2-sector-floorplan-check \
+         sector-place sector-equiv-bad sector-check-bad sector-utilization sector-utilization-bad \
+         sector-place-bad
 
-# Constraints and taps before routing: the placed sector and the
+# Release 2.0's placed sector against the floorplan and scan targets,
+# which it shares with release 1.0
+rev2-sector-floorplan-check: $(REV2_SECTOR)/floorplan_check.pass
+.PHONY: rev2-sector-floorplan-check
+
+$(REV2_SECTOR)/floorplan_check.pass: $(REV2_SECTOR)/4_place.odb flow/check_floorplan.tcl $(wildcard flow/settings/mtp_sector.*.tcl)
+	rm -f $@
+	$(CHECK_ENV) DEF_FILE=$(REV2_SECTOR)/4_place.def \
+	openroad -no_init -no_splash -exit flow/check_floorplan.tcl 2>&1 | tee $(REV2_SECTOR)/logs/floorplan_check.log
+	grep -q '^floorplan check: PASS' $(REV2_SECTOR)/logs/floorplan_check.log
+	touch $@
+
+# Constraints and taps before routing: release 2.0's placed sector and
 # synthesized top
-ci-early: sector-place top-synth
-	signoff run signoff/mtp_sector.toml --early $(SECTOR)/4_place.def
-	signoff run signoff/mtp_top.toml --early $(TOP)/synth.v
+ci-early: rev2-sector-place rev2-synth
+	signoff run signoff/mtp_sector_rev2.toml --early $(REV2_SECTOR)/4_place.def
+	signoff run signoff/mtp_top_rev2.toml --early $(REV2_TOP)/synth.v
 
 .PHONY: ci ci-signoff ci-flow ci-early
 

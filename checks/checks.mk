@@ -456,8 +456,11 @@ mbist-bad:
 # Whole sign-off
 # ============================================================================
 
-SIGNOFF_BUILD  := sector-gds sector-views top-gds eco-sector-views eco-top spares-sector-views spares-top \
-                  eco2-sector-views eco2-top
+SIGNOFF_BUILD_RELEASE1 := sector-gds sector-views top-gds eco-sector-views eco-top spares-sector-views spares-top \
+                          eco2-sector-views eco2-top
+# Release 2.0 takes its pins from release 1.3's final layouts, and its
+# equivalence reference is release 1.3's synthesis of each level.
+SIGNOFF_BUILD_RELEASE2 := eco2-sector-views eco2-top rev2-sector rev2-top
 PROJECT_CHECKS := flat-timing clock-skew scan-shift reset-outputs mbist \
                   current-density topmetal2-spacing outline abstract-antenna \
                   handoff-sdc-check
@@ -465,11 +468,17 @@ HANDOFF_STEPS  := power-reports
 
 # Each release's configurations, with the folder of each run, and the
 # variables that point the project checks at its layouts
-RELEASES          := release1.0 release1.1 release1.2 release1.3
+RELEASES_RELEASE1 := release1.0 release1.1 release1.2 release1.3
+RELEASES_RELEASE2 := release2.0
+RUNS_release2.0   := mtp_sector_rev2:build/rev2/signoff/mtp_sector mtp_top_rev2:build/rev2/signoff/mtp_top
 RUNS_release1.0   := mtp_sector:build/signoff/mtp_sector mtp_top:build/signoff/mtp_top
 RUNS_release1.1   := mtp_sector_eco1:build/eco1/signoff/mtp_sector mtp_top_eco1:build/eco1/signoff/mtp_top
 RUNS_release1.2   := mtp_sector_spares:build/spares/signoff/mtp_sector mtp_top_spares:build/spares/signoff/mtp_top
 RUNS_release1.3   := mtp_sector_eco2:build/eco2/signoff/mtp_sector mtp_top_eco2:build/eco2/signoff/mtp_top
+CHECK_VARS_release2.0 := CHECK_SECTOR=build/rev2/mtp_sector CHECK_TOP=build/rev2/mtp_top \
+                         SIGNOFF_OUT=build/rev2/signoff CHECKS=build/rev2/checks \
+                         POWER_REPORTS=build/rev2/handoff_reports \
+                         BREAKDOWN_SIGNOFF=build/rev2/signoff BREAKDOWN_OUT=build/rev2/power_breakdown
 CHECK_VARS_release1.0 :=
 CHECK_VARS_release1.1 := CHECK_SECTOR=build/eco1/mtp_sector CHECK_TOP=build/eco1/mtp_top \
                          SIGNOFF_OUT=build/eco1/signoff CHECKS=build/eco1/checks \
@@ -482,6 +491,7 @@ CHECK_VARS_release1.3 := CHECK_SECTOR=build/eco2/mtp_sector CHECK_TOP=build/eco2
                          POWER_REPORTS=build/eco2/handoff_reports SPARE_MAPPING=eco/empty_veto.map
 
 # Checks of one release's layouts only
+RELEASE_CHECKS_release2.0 := spare-check power-breakdown
 RELEASE_CHECKS_release1.0 :=
 RELEASE_CHECKS_release1.1 :=
 RELEASE_CHECKS_release1.2 := spare-check spares-utilization
@@ -491,21 +501,28 @@ RELEASE_CHECKS_release1.3 := spare-check eco2-base eco2-top-nets layer-diff
 COMMIT ?= $(shell git rev-parse --short=7 HEAD 2> /dev/null)$(shell git status --porcelain 2> /dev/null | grep -q . && echo -modified)
 RUN    ?= local
 
-SUMMARY := build/checks/summary
-
-# Releases 1.0 to 1.3 to GDS, sign-off's whole run of all eight
-# configurations, then every project check and the drop and current
-# reports of each release. Each step runs even when one before it
+# Release 2.0 to GDS, sign-off's whole run of both its configurations,
+# then every project check, the drop and current reports and the power
+# breakdown. signoff-release1 does the same for releases 1.0 to 1.3 and
+# their eight configurations. Each step runs even when one before it
 # failed, and the summary gives one line a step. A configuration passes
 # only on SIGNOFF PASS, since an open item still leaves the exit status
 # at 0.
-signoff:
+signoff:          RELEASES      = $(RELEASES_RELEASE2)
+signoff:          SIGNOFF_BUILD = $(SIGNOFF_BUILD_RELEASE2)
+signoff:          SUMMARY       = build/checks/summary_release2
+signoff-release1: RELEASES      = $(RELEASES_RELEASE1)
+signoff-release1: SIGNOFF_BUILD = $(SIGNOFF_BUILD_RELEASE1)
+signoff-release1: SUMMARY       = build/checks/summary
+
+signoff signoff-release1:
 	@rm -rf $(SUMMARY)
 	@mkdir -p $(SUMMARY)
 	@$(MAKE) --no-print-directory $(SIGNOFF_BUILD) > $(SUMMARY)/build.log 2>&1 || \
 	    { tail -20 $(SUMMARY)/build.log; echo "signoff: FAIL (the build stopped, $(SUMMARY)/build.log)"; exit 1; }
 	@for release in $(RELEASES); do \
 	    case $$release in \
+	        release2.0) runs="$(RUNS_release2.0)" ;; \
 	        release1.0) runs="$(RUNS_release1.0)" ;; \
 	        release1.1) runs="$(RUNS_release1.1)" ;; \
 	        release1.2) runs="$(RUNS_release1.2)" ;; \
@@ -519,6 +536,7 @@ signoff:
 	done
 	@for release in $(RELEASES); do \
 	    case $$release in \
+	        release2.0) vars="$(CHECK_VARS_release2.0)"; extra="$(RELEASE_CHECKS_release2.0)" ;; \
 	        release1.0) vars="$(CHECK_VARS_release1.0)"; extra="$(RELEASE_CHECKS_release1.0)" ;; \
 	        release1.1) vars="$(CHECK_VARS_release1.1)"; extra="$(RELEASE_CHECKS_release1.1)" ;; \
 	        release1.2) vars="$(CHECK_VARS_release1.2)"; extra="$(RELEASE_CHECKS_release1.2)" ;; \
@@ -541,6 +559,7 @@ signoff:
 	done; \
 	for release in $(RELEASES); do \
 	    case $$release in \
+	        release2.0) extra="$(RELEASE_CHECKS_release2.0)" ;; \
 	        release1.0) extra="$(RELEASE_CHECKS_release1.0)" ;; \
 	        release1.1) extra="$(RELEASE_CHECKS_release1.1)" ;; \
 	        release1.2) extra="$(RELEASE_CHECKS_release1.2)" ;; \
@@ -558,9 +577,10 @@ signoff:
 
 # Every project check's bad case, and the reports' own
 CHECKS_BAD := $(addsuffix -bad,$(PROJECT_CHECKS) spare-check $(HANDOFF_STEPS)) handoff-bad handoff-open-bad \
-              spare-check-mapping-bad eco2-base-bad layer-diff-bad eco2-top-nets-bad
+              spare-check-mapping-bad eco2-base-bad layer-diff-bad eco2-top-nets-bad \
+              sector-groute-bad sector-route-bad eco-src-bad power-breakdown-bad
 
 checks-bad: $(CHECKS_BAD)
 	@echo "every project check fails on its bad case"
 
-.PHONY: signoff checks-bad
+.PHONY: signoff signoff-release1 checks-bad
