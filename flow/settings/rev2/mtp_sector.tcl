@@ -4,12 +4,16 @@
 
 # ------------------------------------------------------------- clock gates
 # Copies of a gate each drive a cluster of at most this many registers
-# within this span (um, half perimeter).
+# within this span (um, half perimeter). Every gate keeps its registers
+# whole and stands at their centre. Copies per cluster of eight raised the
+# clock network from 2.82 to 3.97 mW (runs r70 and r69): sg13g2_slgcp_1
+# drives no cluster within the slew aim, so the tree put a buffer behind
+# each of the 197 copies and drove their clock pins from the ungated tree.
 set gate_master           sg13g2_slgcp_1
 set gate_inputs           {CLK GATE SCE}
 set gate_output           GCLK
-set gate_cluster_size     8
-set gate_cluster_span     200.0
+set gate_cluster_size     64
+set gate_cluster_span     1.0e6
 
 # -------------------------------------------------------------- clock tree
 # Sign-off holds register clock pins to 150 ps at typical. On release
@@ -39,12 +43,17 @@ set spare_leaf_reach      250.0
 set spare_leaf_skew       0.05
 
 # --------------------------------------------------------- power recovery
+# Recovery is off. At margins of 0.40 and 0.80 ns it left the sector at
+# 39.31 and 39.22 mW and +0.08 ns of setup after routing, against 39.17 mW
+# and +0.36 ns without it (runs r70 to r72): the cells are already the
+# smallest that synthesis has, and the downsized paths come back from
+# global route about 1 ns worse whatever the margin.
 # Slack that recovery leaves on every path, at the tree and after global
 # route. With a margin of 0.20 ns, release 1.3's synthesis came to
 # +0.266 ns at global route and +0.070 ns once routed and extracted, since
 # most paths then lie near the margin; release 1.0 lost another 0.024 ns
 # from the flow's final figure to sign-off (+1.080 to +1.056 ns, run r54).
 # A margin of 0.40 ns leaves about 0.18 ns at sign-off.
-set recover_percent       100
+set recover_percent       0
 set recover_margin        0.40
 set recover_design_args   [list -slew_margin $slew_margin -cap_margin $cap_margin]

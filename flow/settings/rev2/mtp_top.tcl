@@ -10,8 +10,9 @@ set case_ports            $held_ports
 set gate_master           sg13g2_slgcp_1
 set gate_inputs           {CLK GATE SCE}
 set gate_output           GCLK
-set gate_cluster_size     8
-set gate_cluster_span     200.0
+# Every gate keeps its registers whole, as in the sector.
+set gate_cluster_size     64
+set gate_cluster_span     1.0e6
 
 # -------------------------------------------------------------- clock tree
 # Root cells and slew aim as in the sector's tree, whose settings give the
@@ -36,7 +37,8 @@ set spare_leaf_skew       0.05
 # so that recovery gives back nothing that the last repair must add
 # again. Release 1.0's top lost 0.28 ns of setup from global route to
 # extraction (+0.635 to +0.354 ns), release 1.3's netlists 0.86 ns
-# (+0.688 to -0.174 ns).
-set recover_percent       100
+# (+0.688 to -0.174 ns). Recovery is off, as in the sector, whose
+# settings give the runs that measured it.
+set recover_percent       0
 set recover_margin        $eco_setup_margin
 set recover_design_args   [list -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin]
