@@ -91,6 +91,39 @@ rev2-bench-four-state: $(REV2_SRC)/applied
 	    POPPY_DIR=$(abspath $(REV2))/bench/four_state BENCH_RUNS="$(REV2_BENCH_RUNS)"
 .PHONY: rev2-bench rev2-bench-four-state
 
+# ------------------------------------------------------------ gate monitors
+# A gate held open must fail its monitor. The bench is built a second time
+# with sector 0's lane-0 stale counter gate forced open; its bc0 run must
+# end BENCH FAIL with that gate's messages and no other error, and the
+# plain bench's bc0 run must pass.
+REV2_GATE_BAD      := $(REV2)/gate_monitor_bad
+REV2_GATE_BAD_CASE := tests/cases/gate_enable_forced.sv
+REV2_GATE_BAD_RUN  := bc0
+REV2_GATE_BAD_GATE := u_sector0.u_control_port.g_counter[0].u_stale_gate
+
+rev2-gate-monitors-bad: $(REV2_SRC)/applied $(REV2_GATE_BAD_CASE)
+	@mkdir -p $(REV2_GATE_BAD)
+	$(MAKE) --no-print-directory -C $(REV2_SRC) -f tb/bench.mk bench \
+	    BENCH_DIR=$(abspath $(REV2))/bench BENCH_RUNS="$(REV2_GATE_BAD_RUN)"
+	@if $(MAKE) --no-print-directory -C $(REV2_SRC) -f tb/bench.mk bench \
+	        BENCH_DIR=$(abspath $(REV2_GATE_BAD)) BENCH_RUNS="$(REV2_GATE_BAD_RUN)" \
+	        BENCH_TB="tb/mtp_model_pkg.sv tb/mtp_tb.sv $(abspath $(REV2_GATE_BAD_CASE))" \
+	        > $(REV2_GATE_BAD)/bench.log 2>&1; then \
+	    cat $(REV2_GATE_BAD)/bench.log; \
+	    echo "rev2: the bench passed with $(REV2_GATE_BAD_GATE) forced open"; exit 1; \
+	fi
+	@log=$(REV2_GATE_BAD)/$(REV2_GATE_BAD_RUN).log; \
+	if grep -q '^BENCH FAIL' $$log && \
+	   grep -F -q 'ERROR gate $(REV2_GATE_BAD_GATE): enable 1 with no event due' $$log && \
+	   ! grep 'ERROR' $$log | grep -F -v -q '$(REV2_GATE_BAD_GATE)'; then \
+	    grep -F -m 1 'ERROR gate' $$log; \
+	    echo "rev2: $(REV2_GATE_BAD_GATE) forced open fails its monitor"; \
+	else \
+	    cat $(REV2_GATE_BAD)/bench.log; \
+	    echo "rev2: the forced run did not fail on $(REV2_GATE_BAD_GATE)'s monitor alone"; exit 1; \
+	fi
+.PHONY: rev2-gate-monitors-bad
+
 # ============================================================================
 # Sector layout
 # ============================================================================
