@@ -367,4 +367,4 @@ release 1.3 were sorted by whether they hold.
      - The plan counts on gates for the bank read registers, which load on half the cycles at peak, and for the top's merge stages, which change once a crossing. In release 1.3 both load at every edge (``bank_data <= bank_dout``, and each merge stage from the one before), so they do not hold when not loaded. A gate on them changes their next-state function, which the equivalence check against release 1.3's synthesis refuses, because it takes the macros' outputs and the sectors' result ports as free inputs.
      - medium
      - Neither gets a gate in release 2.0. Their clock pins, 1.05 mW a sector and 1.62 mW at the top, stay in the figure, and the saving that the plan counted on them is not taken (Specification 14.5).
-     - the power breakdown of release 1.3 (run r66); sign-off's equiv check of both rev2 levels
+     - the power breakdown of release 1.3 (run r67); sign-off's equiv check of both rev2 levels

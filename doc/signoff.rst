@@ -20,7 +20,12 @@ on the cells and nets that the groups add (Specification, section 12).
 Release 1.3 adds ``mtp_sector_eco2`` and ``mtp_top_eco2`` for the
 metal-only change 2, with frozen tables that keep the base layers of
 release 1.2's final layouts and goals of no cell added, removed, moved or
-resized (Specification, section 13.5). The project adds ten checks of its own for what that command does not judge:
+resized (Specification, section 13.5). Release 2.0 adds
+``mtp_sector_rev2`` and ``mtp_top_rev2`` for the power revision, with
+release 2.0's locked limits and their power goals, equivalence against
+release 1.3's synthesis of each level, and frozen tables that keep the
+pins, their order and the outline of release 1.3's final layouts
+(Specification, section 14). The project adds ten checks of its own for what that command does not judge:
 timing and clock arrival across the hierarchy, the scan chains, the state of
 the control outputs after reset, the memory BIST, supply current density,
 TopMetal2 spacing beside wide lines, the floorplan's outline, the antenna
@@ -31,7 +36,14 @@ digest of both levels against release 1.2's, the top's nets against
 release 1.2's, and the comparison of each level's GDS layers with release
 1.2's, and runs the spare check against change 2's mapping.
 
-``make signoff`` runs every step from a clean checkout, in this order:
+``make signoff`` builds and signs off release 2.0 from a clean checkout:
+release 1.3's layouts and synthesis first, since release 2.0 takes their
+pins and is proved against their synthesis, then both levels of release
+2.0 to GDS, the whole sign-off of ``mtp_sector_rev2`` and ``mtp_top_rev2``
+into ``build/rev2/signoff``, every project check of section 2 and the spare
+check on release 2.0's layouts, the drop and current reports and the power
+breakdown by group and unit. ``make signoff-release1`` rebuilds and signs
+off releases 1.0 to 1.3, every step from a clean checkout, in this order:
 
 1. both levels of release 1.0 are built to GDS, with the sector's timing
    views (``sector-gds``, ``sector-views`` and ``top-gds``), the ECO is
@@ -655,3 +667,20 @@ no net of the top changed from release 1.2's. With these rows the top's
 whole run ends in SIGNOFF OPEN, which ``make signoff`` counts as a
 failure, and its release run, which allows nothing open, in SIGNOFF FAIL
 (run r65).
+
+Release 2.0 adds four rows. The sector's power goal is missed: 39.17 mW
+against 37.1 mW (run r73), the best of three layouts measured in runs r69
+to r72, because the memories' reads and the clock pins of registers that
+load at every edge, which this revision may not gate, hold 23 mW of it
+(Specification, section 14.5). The top's power goal is missed with it. Two
+rows of ``mtp_sector_rev2`` are marked ``tool:``. Sign-off's RTL check
+reads the control port's counter arrays, each written under the gated
+clocks of both lanes, as a memory that it cannot map (``$mem_v2``), and
+stops. The proof of the placed sector with its gates against the triply
+patched RTL (``rev2-sector-equiv``, in CI with its bad case) stands in,
+beside sign-off's own proof of the final netlist against release 1.3's
+synthesis. Sign-off's bench may not reach inside the design, so the gate
+monitors cannot run in its mutant check, and five mutants of the gates'
+enables survive there (25 of 30 caught, against a bar of 85%). The
+monitors' own mutant check, ``make rev2-gate-mutants``, stands in: it
+forces every gate open and shut and needs its monitor to fail the run.

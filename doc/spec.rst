@@ -1164,7 +1164,7 @@ corners, with the same uncertainty and OCV.
 
 Release 1.3 draws 41.27 mW a sector and 180.73 mW in all. The power of
 each instance of release 1.3's sign-off runs was split into six groups
-(``make power-breakdown``, run r66). The clock network is every buffer
+(``make power-breakdown``, run r67). The clock network is every buffer
 and clock gate reached from a clock port, with the wires that they drive.
 A register's clock pin share is its internal power with every pin but the
 clock held still, and the rest of its power is counted as register data.
@@ -1484,17 +1484,30 @@ tree and routing are new, and so are the spare groups, which the spare
 stage places again with the rules and inventory of section 12.
 
 The clock tree is built for power at the skew that the port budgets need.
-Each gate is placed beside its registers and copied once for every
-cluster of up to eight of them, so that a gated net stays short. Leaf
-buffers drive close to the fanout limit of 8, and the tree has the fewest
-levels that meet the clock slew limit at slow. The memories keep their
-clock lead of about 0.8 ns. The leaf net nearest each spare group keeps
-one free load (Lenana-MTP Design Review, finding 42). The top's trunk to
-the four sector pins is sized for slew.
+Each gate is placed at the centre of its registers, and the tree builds
+the gated branch below it. Leaf buffers drive close to the fanout limit
+of 8, and the tree has the fewest levels that meet a slew of 0.15 ns at
+slow. The memories keep their clock lead of about 0.8 ns. The leaf net
+nearest each spare group keeps one free load (Lenana-MTP Design Review,
+finding 42). The top's trunk to the four sector pins keeps
+``sg13g2_buf_16``.
 
-Cells on paths with setup slack above the recovery margin are downsized
-after the clock tree and after routing, and timing is then repaired. No
-step may leave a negative slack or a slew, capacitance or fanout
+The plan copied each gate once for every cluster of up to eight
+registers. ``sg13g2_slgcp_1`` is the kit's only gate with a test input,
+and it drives no such cluster within the slew aim, so the tree put a
+buffer behind each of the sector's 197 copies and drove their clock pins
+from the free part of the tree. The sector's clock network then drew
+3.97 mW, against 2.82 mW with every gate whole (runs r69 and r70), and
+release 2.0 keeps the gates whole.
+
+The plan also downsized cells on paths with setup slack above a recovery
+margin, after the clock tree and after global route. At margins of 0.40
+and 0.80 ns the sector drew 39.31 and 39.22 mW and kept +0.08 ns of
+setup after routing, against 39.17 mW and +0.36 ns without recovery
+(runs r70 to r72). Synthesis already gives the smallest cells on most
+paths, and the downsized paths read about 1 ns worse once globally
+routed, whatever the margin. Recovery is therefore off in release 2.0.
+No step may leave a negative slack or a slew, capacitance or fanout
 violation. Hold is repaired at both corners in every step, so each
 corner's own need is met (Lenana-MTP Design Review, finding 39).
 

@@ -350,3 +350,38 @@ was dropped or changed for them.
   counts as changes of the base layers. The base digest check and the top
   nets check on release 1.3's layouts stand in, with the layer comparison
   for the frozen table.
+
+4 Release 2.0
+=============
+
+Release 2.0's bench is release 1.3's with ``eco/gate_monitors.patch``,
+which adds one monitor for each clock gate of Lenana-MTP Specification,
+section 14.2. A monitor compares its gate's enable at every edge of the
+gate's clock with the conditions of its row, read from the bench's view
+of release 1.3's signals, and fails the run when the enable is 1 with no
+condition true or 0 with one true. ``make rev2-bench`` and ``make
+rev2-bench-four-state`` run release 1.3's 20 runs with the monitors on the
+triply patched RTL, in each simulator, and every run passes. ``make
+rev2-gate-monitors-bad`` holds one gate open and sees its monitor, and no
+other, fail the run.
+
+Sign-off's bench may not reach inside the design, so sign-off runs the
+bench without the monitors. Its mutant check of release 2.0 then finds the
+gates' enables invisible: a gate held open changes no port, and a gate
+held shut on a register that holds changes none either. The monitors'
+own mutant check (``make rev2-gate-mutants``) forces every gate open and
+shut, one at a time, under the bench with the monitors. The items below
+are known gaps of release 2.0.
+
+* The monitors read the same release 1.3 signals as the gates' enables,
+  so they check each enable against the specification's row, not the
+  registers' behaviour. A separate run with the gates replaced by plain
+  clocks found every gated register group changing only in cycles where
+  its monitor's event was due, in all 21 four-state runs.
+* No run uses scan shift, so the monitors' independence of ``scan_en`` is
+  argued from their reading of ``enable`` alone.
+* Sign-off's RTL check cannot read the control port's counter arrays,
+  each written under two gated clocks, and the proof of the placed
+  netlist against the triply patched RTL stands in (Lenana-MTP Sign-off,
+  section 4).
+* Release 1.3's known gaps stand for release 2.0 unchanged.

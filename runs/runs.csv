@@ -52,3 +52,8 @@ r64,50ccd9b,mtp_sector_eco2,doubly patched RTL of eco/empty_veto.patch,routed (s
 r64,50ccd9b,mtp_top_eco2,patched RTL (top unchanged),routed (sign-off),0.404,0.000,0.104,0,0,149445,10124,release 1.3: whole run again: SIGNOFF OPEN (30 passed); frozen and goals open on tool rows (top DEF equal to release 1.2's); 13 min 13 s
 r65,50ccd9b,mtp_sector_eco2,doubly patched RTL of eco/empty_veto.patch,routed (sign-off),0.985,0.000,0.096,0,0,345616,20684,release 1.3: release run: SIGNOFF PASS; 8 min 13 s
 r65,50ccd9b,mtp_top_eco2,patched RTL (top unchanged),routed (sign-off),0.404,0.000,0.104,0,0,149445,10124,release 1.3: release run: SIGNOFF FAIL on frozen and goals (tool rows); 11 min 22 s
+r66,8a2ba7a,all release 1 levels,as released,routed (sign-off),,,,,,,,release 1.3 whole run stopped: lock failed on every configuration (release 2.0's limits were not yet copied into signoff/)
+r69,facb875,mtp_sector_rev2,triply patched RTL,routed (power only),0.300,0.000,0.098,4,0,339211,20040,release 2.0 attempt 1: gates copied per cluster of eight and recovery at 0.40 ns: 40.41 mW; clock network 3.97 mW; flow figures for timing
+r70,facb875,mtp_sector_rev2,triply patched RTL,routed (power only),0.081,0.000,0.103,,0,342105,20584,release 2.0 attempt 2: gates whole at their registers' centre: 39.31 mW; clock network 2.82 mW; flow figures for timing
+r71,facb875,mtp_sector_rev2,triply patched RTL,routed (power only),0.077,0.000,0.139,,0,342085,,release 2.0 attempt 3: gates whole and recovery at 0.80 ns: 39.22 mW; a margin of 1.20 ns also left +0.083 ns (flow only)
+r72,facb875,mtp_sector_rev2,triply patched RTL,routed (power only),0.362,0.000,0.102,,0,339848,,release 2.0: gates whole and no recovery: 39.17 mW; chosen (commit 2e12b0b)

@@ -88,6 +88,44 @@ mtp_sector_eco2,setup_slack_ns,0.984584
 mtp_sector_eco2,synth_cells,16275
 mtp_sector_eco2,timed_endpoints,18441
 mtp_sector_eco2,wire_length_um,1.403e+06
+mtp_sector_rev2,bench_candidates_per_crossing,24
+mtp_sector_rev2,bench_collision_candidates_per_cycle,1.01
+mtp_sector_rev2,bench_collision_recovery_crossings,0
+mtp_sector_rev2,bench_cycles,23301
+mtp_sector_rev2,bench_lane_model_copies_max,51
+mtp_sector_rev2,bench_lane_ranked_switch_edge_after_req,9
+mtp_sector_rev2,bench_lane_switch_edges_after_req_max,9
+mtp_sector_rev2,bench_lane_switch_edges_after_req_min,8
+mtp_sector_rev2,bench_lane_window_edges_max,24
+mtp_sector_rev2,bench_lane_window_edges_min,17
+mtp_sector_rev2,bench_lane_window_words,3406
+mtp_sector_rev2,bench_lane_write_positions,12
+mtp_sector_rev2,bench_lane_writes,204
+mtp_sector_rev2,bench_lane_writes_cut,0
+mtp_sector_rev2,bench_lane_writes_resolved,45
+mtp_sector_rev2,bench_lane_writes_with_window,201
+mtp_sector_rev2,bench_latency_cycles,22
+mtp_sector_rev2,bench_max_latency_cycles,22
+mtp_sector_rev2,bench_veto_dropped_words,18639
+mtp_sector_rev2,bench_veto_ranked_switch_edge_after_req,8
+mtp_sector_rev2,bench_veto_reg_reset_writes_dropped,2
+mtp_sector_rev2,bench_veto_reg_reset_writes_performed,6
+mtp_sector_rev2,bench_veto_window_words,3218
+mtp_sector_rev2,bench_veto_writes,0
+mtp_sector_rev2,bench_workload_end_ns,183484
+mtp_sector_rev2,bench_workload_start_ns,58495
+mtp_sector_rev2,cell_area_um2,339848
+mtp_sector_rev2,core_area_um2,1.6668e+06
+mtp_sector_rev2,die_area_um2,1.76719e+06
+mtp_sector_rev2,excepted_endpoints,0
+mtp_sector_rev2,exceptions,6
+mtp_sector_rev2,hold_slack_ns,0.100648
+mtp_sector_rev2,period_ns,8.3167
+mtp_sector_rev2,power_mw,39.1667
+mtp_sector_rev2,setup_slack_ns,0.28191
+mtp_sector_rev2,synth_cells,16275
+mtp_sector_rev2,timed_endpoints,18483
+mtp_sector_rev2,wire_length_um,1.36103e+06
 mtp_sector_spares,bench_candidates_per_crossing,24
 mtp_sector_spares,bench_collision_candidates_per_cycle,1.01
 mtp_sector_spares,bench_collision_recovery_crossings,0
@@ -211,6 +249,45 @@ mtp_top_eco2,setup_slack_ns,0.403869
 mtp_top_eco2,synth_cells,4784
 mtp_top_eco2,timed_endpoints,11047
 mtp_top_eco2,wire_length_um,1.10425e+06
+mtp_top_rev2,bench_candidates_per_crossing,24
+mtp_top_rev2,bench_collision_candidates_per_cycle,1.01
+mtp_top_rev2,bench_collision_recovery_crossings,0
+mtp_top_rev2,bench_cycles,23301
+mtp_top_rev2,bench_lane_model_copies_max,51
+mtp_top_rev2,bench_lane_ranked_switch_edge_after_req,9
+mtp_top_rev2,bench_lane_switch_edges_after_req_max,9
+mtp_top_rev2,bench_lane_switch_edges_after_req_min,8
+mtp_top_rev2,bench_lane_window_edges_max,24
+mtp_top_rev2,bench_lane_window_edges_min,17
+mtp_top_rev2,bench_lane_window_words,3406
+mtp_top_rev2,bench_lane_write_positions,12
+mtp_top_rev2,bench_lane_writes,204
+mtp_top_rev2,bench_lane_writes_cut,0
+mtp_top_rev2,bench_lane_writes_resolved,45
+mtp_top_rev2,bench_lane_writes_with_window,201
+mtp_top_rev2,bench_latency_cycles,22
+mtp_top_rev2,bench_max_latency_cycles,22
+mtp_top_rev2,bench_veto_dropped_words,18639
+mtp_top_rev2,bench_veto_ranked_switch_edge_after_req,8
+mtp_top_rev2,bench_veto_reg_reset_writes_dropped,2
+mtp_top_rev2,bench_veto_reg_reset_writes_performed,6
+mtp_top_rev2,bench_veto_window_words,3218
+mtp_top_rev2,bench_veto_writes,0
+mtp_top_rev2,bench_workload_end_ns,183484
+mtp_top_rev2,bench_workload_start_ns,58495
+mtp_top_rev2,cell_area_um2,148774
+mtp_top_rev2,core_area_um2,8.50512e+06
+mtp_top_rev2,die_area_um2,8.9158e+06
+mtp_top_rev2,excepted_endpoints,1254
+mtp_top_rev2,exceptions,14
+mtp_top_rev2,hold_slack_ns,0.10066
+mtp_top_rev2,max_delays_ns,58.3167
+mtp_top_rev2,period_ns,8.3167
+mtp_top_rev2,power_mw,171.159
+mtp_top_rev2,setup_slack_ns,0.513119
+mtp_top_rev2,synth_cells,4784
+mtp_top_rev2,timed_endpoints,11104
+mtp_top_rev2,wire_length_um,1.11117e+06
 mtp_top_spares,bench_candidates_per_crossing,24
 mtp_top_spares,bench_collision_candidates_per_cycle,1.01
 mtp_top_spares,bench_collision_recovery_crossings,0
