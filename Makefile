@@ -221,6 +221,7 @@ include flow/eco.mk
 include flow/spares.mk
 include flow/eco2.mk
 include flow/rev2.mk
+include flow/rev2_mutants.mk
 include checks/spares.mk
 include checks/eco2.mk
 
