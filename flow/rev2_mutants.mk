@@ -2,7 +2,7 @@
 # rev2_mutants.mk   clock gate enables stuck, caught by the bench
 # ============================================================================
 
-# Every gate of spec section 14.2 with its enable stuck at 1 and at 0, one
+# Every gate of the Lenana-MTP Specification, section 14.2, with its enable stuck at 1 and at 0, one
 # mutant a run, must fail the bench with the gate monitors. One build of
 # the bench with tests/cases/gate_enable_mutants.sv serves every mutant and
 # the control runs, which force nothing and must pass. A mutant that no

@@ -3,7 +3,7 @@
 // ============================================================================
 
 // +mutant_gate=NAME +mutant_value=0|1 holds that gate's enable at the value
-// from time 0. NAME is a gate of spec section 14.2 as the monitors name it,
+// from time 0. NAME is a gate of the Lenana-MTP Specification, section 14.2, as the monitors name it,
 // a sector's gate in u_sector0 only. Without +mutant_gate nothing is forced.
 module gate_enable_mutants;
 
