@@ -3,6 +3,9 @@
 # ============================================================================
 
 source flow/views.tcl
+if {[info exists ::env(SCAN_SETTINGS)]} {
+    source $::env(SCAN_SETTINGS)
+}
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
 
@@ -106,20 +109,32 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     # A chain must not end on a synchronizer's first stage, so the last
-    # flop that is none goes to the end.
+    # flop that is none goes to the end. Where the settings list the
+    # registers that a reset sets, the last of those goes to the end, so
+    # that the scan output is known after reset.
     for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+        set name [[lindex $order $last] getName]
         set first_stage 0
         foreach pattern $sync_first_stage {
-            if {[string match $pattern [[lindex $order $last] getName]]} {
+            if {[string match $pattern $name]} {
                 set first_stage 1
             }
         }
-        if {!$first_stage} {
+        set known 1
+        if {[info exists scan_end_known]} {
+            set known 0
+            foreach pattern $scan_end_known {
+                if {[string match $pattern $name]} {
+                    set known 1
+                }
+            }
+        }
+        if {!$first_stage && $known} {
             break
         }
     }
     if {$last < 0} {
-        error "scan chain $chain holds only synchronizer first stages"
+        error "scan chain $chain holds no flop to end on"
     }
     set moved [lindex $order $last]
     set order [concat [lreplace $order $last $last] [list $moved]]

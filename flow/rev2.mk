@@ -213,10 +213,10 @@ $(R2S)/3_pdn.odb: $(R2S)/3_pdn.md5
 # ---------------------------------------------------------------- placement
 $(R2S)/4_place.md5: $(R2S)/3_pdn.odb FORCE
 	$(call stamp,$^ flow/views.tcl flow/settings/mtp_sector.place.tcl flow/settings/mtp_sector.timing.tcl \
-	        flow/place.tcl $(SECTOR_SDCS))
+	        flow/place.tcl flow/settings/rev2/mtp_sector.scan.tcl $(SECTOR_SDCS))
 
 $(R2S)/4_place.odb: $(R2S)/4_place.md5
-	$(REV2_SECTOR_ENV) INPUT_DB=$(R2S)/3_pdn.odb \
+	$(REV2_SECTOR_ENV) INPUT_DB=$(R2S)/3_pdn.odb SCAN_SETTINGS=flow/settings/rev2/mtp_sector.scan.tcl \
 	$(call pnr,flow/place.tcl,$(R2S)/logs/4_place.log)
 
 $(R2S)/4_place_timing.rpt: $(R2S)/4_place.odb flow/timing.tcl flow/settings/mtp_sector.timing.tcl $(SECTOR_SDCS)

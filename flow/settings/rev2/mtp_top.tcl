@@ -15,13 +15,18 @@ set gate_cluster_size     64
 set gate_cluster_span     1.0e6
 
 # -------------------------------------------------------------- clock tree
-# Root cells and slew aim as in the sector's tree, whose settings give the
+# The slew aim is the sector's, whose settings give the
 # reasons. The trunk along the east column to the four sector pins keeps
 # sg13g2_buf_16, which on release 1.3's netlists took the core clock's
 # tree from 170 cells to 168 and its power at global route from 1.41 to
 # 1.31 mW (default activity).
-set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+#
+# The top's own registers take no sg13g2_buf_2 and the root is
+# sg13g2_buf_16. With the sector's list the tree clocked them 0.6 ns after
+# the sectors' registers at slow, and flat timing found the ttc_accept
+# input to u_readout.pending 0.082 ns short of hold (run r73).
+set cts_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer       sg13g2_buf_16
 set cts_max_slew          0.15
 
 # ------------------------------------------------------------ spare leaves
