@@ -114,18 +114,18 @@ mtp_sector_rev2,bench_veto_window_words,3218
 mtp_sector_rev2,bench_veto_writes,0
 mtp_sector_rev2,bench_workload_end_ns,183484
 mtp_sector_rev2,bench_workload_start_ns,58495
-mtp_sector_rev2,cell_area_um2,339848
+mtp_sector_rev2,cell_area_um2,342408
 mtp_sector_rev2,core_area_um2,1.6668e+06
 mtp_sector_rev2,die_area_um2,1.76719e+06
 mtp_sector_rev2,excepted_endpoints,0
 mtp_sector_rev2,exceptions,6
-mtp_sector_rev2,hold_slack_ns,0.100648
+mtp_sector_rev2,hold_slack_ns,0.099899
 mtp_sector_rev2,period_ns,8.3167
-mtp_sector_rev2,power_mw,39.1667
-mtp_sector_rev2,setup_slack_ns,0.28191
+mtp_sector_rev2,power_mw,39.2269
+mtp_sector_rev2,setup_slack_ns,1.04675
 mtp_sector_rev2,synth_cells,16275
 mtp_sector_rev2,timed_endpoints,18483
-mtp_sector_rev2,wire_length_um,1.36103e+06
+mtp_sector_rev2,wire_length_um,1.3596e+06
 mtp_sector_spares,bench_candidates_per_crossing,24
 mtp_sector_spares,bench_collision_candidates_per_cycle,1.01
 mtp_sector_spares,bench_collision_recovery_crossings,0
@@ -275,19 +275,19 @@ mtp_top_rev2,bench_veto_window_words,3218
 mtp_top_rev2,bench_veto_writes,0
 mtp_top_rev2,bench_workload_end_ns,183484
 mtp_top_rev2,bench_workload_start_ns,58495
-mtp_top_rev2,cell_area_um2,148774
+mtp_top_rev2,cell_area_um2,150817
 mtp_top_rev2,core_area_um2,8.50512e+06
 mtp_top_rev2,die_area_um2,8.9158e+06
 mtp_top_rev2,excepted_endpoints,1254
 mtp_top_rev2,exceptions,14
-mtp_top_rev2,hold_slack_ns,0.10066
+mtp_top_rev2,hold_slack_ns,0.109871
 mtp_top_rev2,max_delays_ns,58.3167
 mtp_top_rev2,period_ns,8.3167
-mtp_top_rev2,power_mw,171.159
-mtp_top_rev2,setup_slack_ns,0.513119
+mtp_top_rev2,power_mw,171.64
+mtp_top_rev2,setup_slack_ns,0.599245
 mtp_top_rev2,synth_cells,4784
 mtp_top_rev2,timed_endpoints,11104
-mtp_top_rev2,wire_length_um,1.11117e+06
+mtp_top_rev2,wire_length_um,1.11848e+06
 mtp_top_spares,bench_candidates_per_crossing,24
 mtp_top_spares,bench_collision_candidates_per_cycle,1.01
 mtp_top_spares,bench_collision_recovery_crossings,0
