@@ -57,3 +57,12 @@ r69,facb875,mtp_sector_rev2,triply patched RTL,routed (power only),0.300,0.000,0
 r70,facb875,mtp_sector_rev2,triply patched RTL,routed (power only),0.081,0.000,0.103,,0,342105,20584,release 2.0 attempt 2: gates whole at their registers' centre: 39.31 mW; clock network 2.82 mW; flow figures for timing
 r71,facb875,mtp_sector_rev2,triply patched RTL,routed (power only),0.077,0.000,0.139,,0,342085,,release 2.0 attempt 3: gates whole and recovery at 0.80 ns: 39.22 mW; a margin of 1.20 ns also left +0.083 ns (flow only)
 r72,facb875,mtp_sector_rev2,triply patched RTL,routed (power only),0.362,0.000,0.102,,0,339848,,release 2.0: gates whole and no recovery: 39.17 mW; chosen (commit 2e12b0b)
+r67,0233466,mtp_sector_eco2,doubly patched RTL of eco/empty_veto.patch,routed (sign-off),0.985,0.000,0.096,0,0,345616,20684,release 1.3 whole run in a clean clone with the lock beside it: 57 of 58 steps; all release 1.0 to 1.2 configurations and mtp_sector_eco2 SIGNOFF PASS; 2 h 26 min
+r67,0233466,mtp_top_eco2,patched RTL (top unchanged),routed (sign-off),0.404,0.000,0.104,0,0,149445,10124,release 1.3 whole run: SIGNOFF OPEN on its two tool rows (frozen and goals, tried again); flat setup +0.413 ns; power 180.73 mW
+r68,0233466,mtp_sector_eco2,doubly patched RTL of eco/empty_veto.patch,routed (sign-off),0.985,0.000,0.096,0,0,345616,20684,release 1.3 release run: SIGNOFF PASS
+r68,0233466,mtp_top_eco2,patched RTL (top unchanged),routed (sign-off),0.404,0.000,0.104,0,0,149445,10124,release 1.3 release run: SIGNOFF FAIL on frozen and goals (tool rows)
+r73,4f914d0,mtp_sector_rev2,triply patched RTL,routed (sign-off),0.282,0.000,0.101,,0,339848,20474,release 2.0 first sign-off: SIGNOFF FAIL on rtl (tool) mutants (tool) and goals; 39.17 mW; project checks: reset-outputs and flat timing (hold -0.082 ns at slow) failed
+r73,4f914d0,mtp_top_rev2,triply patched RTL,routed (sign-off),0.513,0.000,0.101,,0,,9985,release 2.0 first sign-off: SIGNOFF FAIL on levels and goals; 171.16 mW
+r74,4f914d0,all release 2.0 levels,triply patched RTL,sign-off (stopped),,,,,,,,clean-clone make signoff stopped during the sector's DRC once r73's checks had failed
+r76,316bb9c,mtp_sector_rev2,triply patched RTL,routed (sign-off),1.047,0.000,0.100,,0,342408,20563,release 2.0 after the chain-end fix: SIGNOFF OPEN (mutants and rtl on tool rows, power goal); 39.23 mW
+r76,316bb9c,mtp_top_rev2,triply patched RTL,routed (sign-off),0.599,0.000,0.110,,0,,,release 2.0 after the top tree fix: SIGNOFF OPEN (levels, power goal); 171.64 mW; flat setup +0.599 ns and hold +0.178 ns at slow
