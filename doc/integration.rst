@@ -874,3 +874,29 @@ levels are recorded with the release's runs. A chip that wired release 1.2
 needs no change at the sector's or the top's pins. Its timing takes the new
 Liberty views, its layout the new GDS of both levels, and its host the rule
 on LANE_ENABLE above.
+
+13 Release 2.0
+==============
+
+Release 2.0 keeps release 1.3's function, ports, pins, pin order and
+outline at both levels, so a chip that wired release 1.3 needs no change
+at the sector's or the top's pins, and the abstracts keep their shapes.
+Every layer of both levels is new, so the chip takes release 2.0's GDS of
+both levels, the sector's LEF and its three Liberty views, the netlists,
+the SPEF and the hand-off constraints (``make handoff``, which collects
+release 2.0 by default). The register map and the reset values are
+release 1.3's.
+
+The clock gates stop only registers that hold, and each gate's test input
+is ``scan_en``, so scan shift clocks every register as before. The chains
+keep their count and lengths of 677 to 680 flops in the sector, and each
+sector chain ends on a register that every reset sets. The top's own
+registers are clocked about 0.25 ns after the sectors' at slow, against
+0.05 ns in release 1.3, and the flat timing of both levels together meets
+hold with +0.178 ns at slow and +0.104 ns at fast.
+
+Release 2.0 is 5.0% under release 1.3's power at both levels and misses
+its power goals (Lenana-MTP Specification, section 14.6). The spare groups
+of both levels are placed again by the rules of section 12 of the
+specification, and release 1.3's use of groups 01 to 04 and 09 to 12 does
+not carry over: every group of release 2.0 is whole.

@@ -668,11 +668,13 @@ whole run ends in SIGNOFF OPEN, which ``make signoff`` counts as a
 failure, and its release run, which allows nothing open, in SIGNOFF FAIL
 (run r65).
 
-Release 2.0 adds four rows. The sector's power goal is missed: 39.17 mW
-against 37.1 mW (run r73), the best of three layouts measured in runs r69
-to r72, because the memories' reads and the clock pins of registers that
+Release 2.0 adds five rows. The sector's power goal is missed: 39.23 mW
+against 37.1 mW (run r76), after three layouts measured in runs r69 to
+r72, because the memories' reads and the clock pins of registers that
 load at every edge, which this revision may not gate, hold 23 mW of it
-(Specification, section 14.5). The top's power goal is missed with it. Two
+(Specification, section 14.5). The top's power goal is missed with it,
+at 171.64 mW against 162.6 mW, and its levels check stays open on the
+sector's verdict. Two
 rows of ``mtp_sector_rev2`` are marked ``tool:``. Sign-off's RTL check
 reads the control port's counter arrays, each written under the gated
 clocks of both lanes, as a memory that it cannot map (``$mem_v2``), and

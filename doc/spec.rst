@@ -1550,3 +1550,17 @@ The estimate falls short of the sector's goal by about 2 mW and leaves
 the top at about 171 mW, because the registers that load at every edge
 (section 14.2) hold 60% of the sector's clock pins and may not be gated
 in this revision.
+
+14.6 Release 2.0
+----------------
+
+Release 2.0 draws 39.23 mW a sector and 171.64 mW in all at the peak
+workload (run r76), 5.0% under release 1.3 at both levels, and misses the
+goals of 37.1 and 162.6 mW. The clock network fell from 3.68 to 2.82 mW
+in the sector and from 1.85 to 1.74 mW at the top, and the register clock
+pins from 7.47 to 6.28 mW and from 3.40 to 2.59 mW, as section 14.5
+expects of the gates. The memories, the register data and the
+combinational logic stayed within 0.2 mW of release 1.3. Both levels
+keep release 1.3's pins, pin order and outline, and meet timing at both
+corners in every mode, with setup slack of +1.047 ns in the sector and
++0.599 ns at the top and flat, and hold slack of at least +0.100 ns.
