@@ -42,11 +42,14 @@ def read_report(signoff, level):
         report = json.load(handle)
     verdict = report.get("verdict")
     if verdict == "OPEN" and not report.get("not_run"):
-        # Open only where sign-off itself cannot judge: every open check
-        # must stand in the pending list under a row that starts 'tool:'
-        tool_rows = pending_tool_checks(report.get("name", level))
+        # Open only where sign-off itself cannot judge, a row that starts
+        # 'tool:', or where a goal was missed after the attempts that its
+        # row names; a partition's own open verdict leaves levels open.
+        name = report.get("name", level)
+        tool_rows = pending_tool_checks(name)
+        missed_rows = pending_checks(name) & {"goals", "levels"}
         opened = sorted(name for name, check in report.get("checks", {}).items() if check.get("status") == "open")
-        missing = [name for name in opened if name not in tool_rows]
+        missing = [name for name in opened if name not in tool_rows | missed_rows]
         if missing or not opened:
             problem("%s sign-off verdict is OPEN, with %s open on no 'tool:' row of %s"
                     % (level, ", ".join(missing) or "nothing", PENDING))
@@ -57,6 +60,19 @@ def read_report(signoff, level):
 
 
 PENDING = "signoff/pending"
+
+
+def pending_checks(name):
+    checks = set()
+    if not os.path.isfile(PENDING):
+        return checks
+    with open(PENDING) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            key = words[0].split(":") if words else []
+            if len(words) == 2 and len(key) >= 2 and key[0] == name:
+                checks.add(key[1])
+    return checks
 
 
 def pending_tool_checks(name):
@@ -220,7 +236,7 @@ def main():
             opened = reports[level].get("tool_open")
             handle.write("# %s sign-off (%s): %s%s, final DEF %s\n"
                          % (level, reports[level]["name"], reports[level]["verdict"],
-                            " (open on 'tool:' rows of %s: %s)" % (PENDING, ", ".join(opened)) if opened else "",
+                            " (not signed off; open on rows of %s: %s)" % (PENDING, ", ".join(opened)) if opened else "",
                             reports[level]["inputs"][input_key(folder + "/final.def")]))
         handle.write("\n".join(lines) + "\n")
     print("handoff: PASS, %d files in %s" % (len(lines), args.out))
