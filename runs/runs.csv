@@ -66,3 +66,7 @@ r73,4f914d0,mtp_top_rev2,triply patched RTL,routed (sign-off),0.513,0.000,0.101,
 r74,4f914d0,all release 2.0 levels,triply patched RTL,sign-off (stopped),,,,,,,,clean-clone make signoff stopped during the sector's DRC once r73's checks had failed
 r76,316bb9c,mtp_sector_rev2,triply patched RTL,routed (sign-off),1.047,0.000,0.100,,0,342408,20563,release 2.0 after the chain-end fix: SIGNOFF OPEN (mutants and rtl on tool rows, power goal); 39.23 mW
 r76,316bb9c,mtp_top_rev2,triply patched RTL,routed (sign-off),0.599,0.000,0.110,,0,,,release 2.0 after the top tree fix: SIGNOFF OPEN (levels, power goal); 171.64 mW; flat setup +0.599 ns and hold +0.178 ns at slow
+r77,fbf6d3f,mtp_sector_rev2,triply patched RTL,routed (sign-off),1.047,0.000,0.100,,0,342408,20563,release 2.0 make signoff in a clean clone with the lock beside it: SIGNOFF OPEN (mutants and rtl on tool rows; power goal 39.23 mW); 13 project checks pass; 43 min 29 s
+r77,fbf6d3f,mtp_top_rev2,triply patched RTL,routed (sign-off),0.599,0.000,0.110,,0,,,release 2.0 make signoff: SIGNOFF OPEN (levels and power goal 171.64 mW); figures equal r76's
+r78,316bb9c,mtp_sector_rev2,triply patched RTL,routed (sign-off),1.047,0.000,0.100,,0,342408,20563,release 2.0 release run on the working build: SIGNOFF FAIL on mutants rtl and goals (pending rows)
+r78,316bb9c,mtp_top_rev2,triply patched RTL,routed (sign-off),0.599,0.000,0.110,,0,,,release 2.0 release run on the working build: SIGNOFF FAIL on levels and goals (pending rows)
