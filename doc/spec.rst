@@ -1470,10 +1470,13 @@ A gate that opens too often saves less and changes no port, so the bench
 cannot see it. The bench patch ``eco/gate_monitors.patch`` adds one
 monitor for each gate of section 14.2. A monitor fails when the gate's
 enable is 1 in a cycle in which none of the conditions of its row holds,
-and when the enable is 0 in a cycle in which one does. The conditions are
-taken from the bench's model and from the signals that the bench already
-observes. The patch only adds monitors, and changes no run, stimulus,
-check or figure.
+and when the enable is 0 in a cycle in which one does. Each condition is
+read from the signal of release 1.3's design that carries it (a sorter
+insertion's valid and tag, a register write's decode, the TAP's state),
+never from the gate's own enable logic. The patch only adds monitors, and
+changes no run, stimulus, check or figure. Sign-off's bench may not read
+inside the design, so the monitors run in ``make rev2-bench`` and ``make
+rev2-gate-mutants`` and not in sign-off's own bench.
 
 14.4 Layout
 -----------
