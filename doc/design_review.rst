@@ -352,7 +352,7 @@ release 1.3 were sorted by whether they hold.
      - Logic that only saves power is invisible at the ports. A gate enable stuck at 1 on a register that reloads its own value changes no output, so its mutant survives the locked bench, and no better test can be added to a locked bench.
      - medium
      - A bench patch, written from this specification apart from the RTL patch, adds a monitor per new gate. It fails when the gate opens in a cycle without a load, reset, BIST or realignment event of the bench's model, or stays shut in a cycle where one is due. It only adds monitors and changes no run, stimulus, check or figure (Specification 14.3).
-     - mutants of the power patch with the monitors in place; one monitor seen to fail on a gate enable forced to 1
+     - ``make rev2-gate-mutants``: every gate's enable held at 1 and at 0 under the bench with the monitors, 60 of 60 caught; ``make rev2-gate-monitors-bad``
    * - 41
      - Power by measure cannot come from two runs, release 1.3's and release 2.0's, because sizing and gating both move the same groups. A split would need runs with a measure switched off.
      - low
@@ -362,7 +362,7 @@ release 1.3 were sorted by whether they hold.
      - Leaf buffers loaded to the fanout limit leave no clock net with room near a spare group, so a later metal-only change cannot clock a spare flop without moving a flop behind the spare buffer, which changes that flop's latency with no resizing allowed.
      - low
      - The leaf net nearest each spare group keeps one free load (Specification 14.4).
-     - the spare check's report of the nearest clock net with room for each group and its distance
+     - the release 2.0 layout check (``rev2-sector-check``, ``rev2-top-check``), which reports the leaf nearest each spare grid point with its free loads and fails on a full one; the spare check itself does not report it
    * - 43
      - The plan counts on gates for the bank read registers, which load on half the cycles at peak, and for the top's merge stages, which change once a crossing. In release 1.3 both load at every edge (``bank_data <= bank_dout``, and each merge stage from the one before), so they do not hold when not loaded. A gate on them changes their next-state function, which the equivalence check against release 1.3's synthesis refuses, because it takes the macros' outputs and the sectors' result ports as free inputs.
      - medium
