@@ -225,6 +225,7 @@ include flow/rev2_mutants.mk
 include flow/deep_src.mk
 include flow/deep.mk
 include flow/deep_bench.mk
+include flow/speed.mk
 include checks/spares.mk
 include checks/eco2.mk
 include checks/buffer_current.mk
