@@ -102,7 +102,8 @@ $(SPS)/3_pdn.odb: $(SPS)/3_pdn.md5
 # ---------------------------------------------------------------- placement
 $(SPS)/4_place.md5: $(SPS)/3_pdn.odb FORCE
 	$(call stamp,$^ flow/views.tcl flow/settings/mtp_sector.place.tcl flow/settings/mtp_sector.timing.tcl \
-	        flow/speed_place.tcl $(SPEED_SCAN_SECTOR) $(SPEED_REGIONS_SECTOR) $(SPEED_SECTOR_SDCS))
+	        flow/speed_place.tcl flow/place_regions.tcl $(SPEED_SCAN_SECTOR) $(SPEED_REGIONS_SECTOR) \
+	        $(SPEED_SECTOR_SDCS))
 
 $(SPS)/4_place.odb: $(SPS)/4_place.md5
 	$(SPEED_SECTOR_ENV) INPUT_DB=$(SPS)/3_pdn.odb SCAN_SETTINGS=$(SPEED_SCAN_SECTOR) \
@@ -124,11 +125,13 @@ $(SPS)/5_cts.odb: $(SPS)/5_cts.md5
 
 # ------------------------------------------------------------- global route
 $(SPS)/6_groute.md5: $(SPS)/5_cts.odb FORCE
-	$(call stamp,$^ flow/global_route.tcl flow/rev2_global_route.tcl $(SPEED_SECTOR_INPUTS))
+	$(call stamp,$^ flow/global_route.tcl flow/speed_global_route.tcl flow/rev2_spare_points.tcl \
+	        flow/settings/spares.tcl flow/settings/spares_sector.tcl $(SPEED_SECTOR_INPUTS))
 
 $(SPS)/6_groute.odb: $(SPS)/6_groute.md5
 	$(SPEED_SECTOR_BACK_ENV) INPUT_DB=$(SPS)/5_cts.odb BASE_STAGE=flow/global_route.tcl \
-	$(call pnr,flow/rev2_global_route.tcl,$(SPS)/logs/6_groute.log)
+	SPARE_SETTINGS=flow/settings/spares_sector.tcl \
+	$(call pnr,flow/speed_global_route.tcl,$(SPS)/logs/6_groute.log)
 
 # ----------------------------------------------------------- detailed route
 $(SPS)/7_route.md5: $(SPS)/6_groute.odb FORCE
