@@ -229,6 +229,8 @@ include flow/speed.mk
 include checks/spares.mk
 include checks/eco2.mk
 include checks/buffer_current.mk
+include checks/lane_fill.mk
+include checks/antenna_strict.mk
 
 # ============================================================================
 # Hand-off

@@ -477,13 +477,21 @@ of 20 in control logic with one more hung, which counts as caught
 controller twice, and each was caught. The survivors are 20 on a
 threshold gate's clock pin and 96 on the bridge's ``core_low_seen``,
 of release 1.3's kinds (section 3), and 109, which stops lane 0's FULL
-counter in sector 2. Lane 0's queue is full at an edge only where the
-control port has held that bank for the seven edges before it, since
-lane 0's oldest entry wins ties and cannot lose to an older lane-1
-entry, while table accesses through the register port are 25 edges or
-more apart. A cycle simulation written from the specification over
-6,000 random mixes of traffic, banks, ``ttc_bc0`` and access spacing
-never filled lane 0, so no port of the top can show mutant 109.
+counter in sector 2. No run of the ports has filled lane 0's queue. The
+lane-fill run (``make lane-fill``, run r108) drives release 1.3's top
+with 6,000 random mixes of candidate traffic, banks, ``ttc_bc0`` and
+table accesses through the register port at random spacing, and reads
+the full state of both queues of each sector at every one of its
+1,795,565 core edges. Lane 0 was never full, while lane 1 was full at
+191 edges and in each sector. Lane 0's head does lose its bank, over
+the four sectors 1,096,796 times to an older lane-1 head and 9,409 times
+to a table access, and its queue reached eight entries, but its head was
+granted at each such edge. Table accesses were 36 edges or more apart and took their
+bank for one edge. Seeds 2 to 10 give the same result. With each table
+access holding its bank for twelve edges, lane 0 fills in all four
+sectors and the run fails (``make lane-fill-bad``). The run is a random
+search, not a proof, and on its evidence mutant 109 is taken as
+invisible at the ports.
 Release 2.1's bench has no ``full_queue`` run: its patch for release
 2.1's bench copies was written, but the gate monitors' patch moves its
 context, and it is not applied.

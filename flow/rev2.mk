@@ -2,11 +2,13 @@
 # rev2.mk   release 2.0 sources, synthesis and bench
 # ============================================================================
 
-REV2          := build/rev2
-REV2_PATCH    := eco/clock_gates.patch
-REV2_MONITORS := eco/gate_monitors.patch
-REV2_SRC      := $(REV2)/src
-REV2_RTL_SRC  := $(REV2)/rtl_src
+REV2             := build/rev2
+REV2_PATCH       := eco/clock_gates.patch
+REV2_MONITORS    := eco/gate_monitors.patch
+REV2_BENCH_PATCH := eco/rev21_bench.patch
+REV2_SRC         := $(REV2)/src
+REV2_RTL_SRC     := $(REV2)/rtl_src
+REV2_BENCH       := $(REV2)/bench
 
 rev2-src: $(REV2_SRC)/applied $(REV2_RTL_SRC)/applied
 .PHONY: rev2-src
@@ -14,15 +16,16 @@ rev2-src: $(REV2_SRC)/applied $(REV2_RTL_SRC)/applied
 # ------------------------------------------------------------ patched source
 # Change 1's and change 2's patches, then the clock gates, each applied
 # exactly to a copy of rtl/ and tb/, which synthesis reads. The bench's
-# copy takes the gate monitors on top, so that a change of the monitors
-# leaves the layout alone.
+# copy takes the gate monitors and release 2.1's bench patch on top, so
+# that a change of either leaves the layout alone. The bench patch may
+# change files under tb/ only.
 $(REV2)/rtl_src.md5: STAMP_WORDS = $(ECO_PATCH) $(ECO2_PATCH) $(REV2_PATCH)
 $(REV2)/rtl_src.md5: $(sort $(wildcard rtl/*.sv tb/*.sv tb/cells/*)) $(ECO_PATCH) $(ECO2_PATCH) $(REV2_PATCH) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(REV2)/src.md5: STAMP_WORDS = $(ECO_PATCH) $(ECO2_PATCH) $(REV2_PATCH) $(REV2_MONITORS)
+$(REV2)/src.md5: STAMP_WORDS = $(ECO_PATCH) $(ECO2_PATCH) $(REV2_PATCH) $(REV2_MONITORS) $(REV2_BENCH_PATCH)
 $(REV2)/src.md5: $(sort $(wildcard rtl/*.sv tb/*.sv tb/cells/*)) $(ECO_PATCH) $(ECO2_PATCH) \
-                 $(REV2_PATCH) $(REV2_MONITORS) FORCE
+                 $(REV2_PATCH) $(REV2_MONITORS) $(REV2_BENCH_PATCH) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 # $(call apply_next,PATCH,FOLDER,LOG)
@@ -32,6 +35,18 @@ apply_next = patch -d $(2) -p1 -F 0 --no-backup-if-mismatch -i $(abspath $(1)) >
         echo "rev2: $(1) does not apply cleanly"; rm -rf $(2); false; \
     fi
 
+# $(call rev2_bench_files,PATCH) fails when PATCH names no file or a file
+# outside tb/
+rev2_bench_files = files=$$(awk '/^\+\+\+ / && previous ~ /^--- / { print previous; print } { previous = $$0 }' $(1) | \
+                            sed -E 's/^(---|\+\+\+) //; s/\t.*//; s|^[ab]/||' | grep -v -x '/dev/null' | sort -u); \
+    if [ -z "$$files" ]; then echo "rev2: $(1) names no file"; exit 1; fi; \
+    for file in $$files; do \
+        case $$file in \
+            tb/*) ;; \
+            *) echo "rev2: $(1) changes $$file, which is not a bench file"; exit 1 ;; \
+        esac; \
+    done
+
 $(REV2_RTL_SRC)/applied: $(REV2)/rtl_src.md5
 	@$(call apply_patch,$(ECO_PATCH),$(REV2_RTL_SRC),$(REV2)/rtl_patch1.log)
 	@$(call apply_next,$(ECO2_PATCH),$(REV2_RTL_SRC),$(REV2)/rtl_patch2.log)
@@ -39,11 +54,51 @@ $(REV2_RTL_SRC)/applied: $(REV2)/rtl_src.md5
 	@touch $@
 
 $(REV2_SRC)/applied: $(REV2)/src.md5
+	@$(call rev2_bench_files,$(REV2_BENCH_PATCH))
 	@$(call apply_patch,$(ECO_PATCH),$(REV2_SRC),$(REV2)/patch1.log)
 	@$(call apply_next,$(ECO2_PATCH),$(REV2_SRC),$(REV2)/patch2.log)
 	@$(call apply_next,$(REV2_PATCH),$(REV2_SRC),$(REV2)/patch3.log)
 	@$(call apply_next,$(REV2_MONITORS),$(REV2_SRC),$(REV2)/patch4.log)
+	@mkdir -p $(REV2_BENCH)
+	@$(call apply_next,$(REV2_BENCH_PATCH),$(REV2_SRC),$(REV2_BENCH)/patch5.log)
 	@touch $@
+
+# The bench patch must be refused with its last hunk 263 lines early, as it
+# was drafted before the monitors, when it names an RTL file and when it
+# names no file
+REV2_PATCH_BAD := $(REV2_BENCH)/tests/patch_bad
+
+rev2-bench-patch-bad:
+	@rm -rf $(REV2_PATCH_BAD)
+	@mkdir -p $(REV2_PATCH_BAD)
+	@sed 's/^@@ -3915,6 +4137,7 @@$$/@@ -3652,6 +3874,7 @@/' $(REV2_BENCH_PATCH) > $(REV2_PATCH_BAD)/moved.patch
+	@sed -E 's#^(---|\+\+\+) ([ab])/tb/mtp_tb.sv#\1 \2/rtl/mtp_control_port.sv#' $(REV2_BENCH_PATCH) > $(REV2_PATCH_BAD)/rtl.patch
+	@: > $(REV2_PATCH_BAD)/empty.patch
+	@for case in moved rtl; do \
+	    ! cmp -s $(REV2_BENCH_PATCH) $(REV2_PATCH_BAD)/$$case.patch || { echo "rev2: the $$case patch equals the bench patch"; exit 1; }; \
+	done
+	@( $(call apply_patch,$(ECO_PATCH),$(REV2_PATCH_BAD)/src,$(REV2_PATCH_BAD)/patch1.log) ) > $(REV2_PATCH_BAD)/base.log 2>&1 && \
+	 ( $(call apply_next,$(ECO2_PATCH),$(REV2_PATCH_BAD)/src,$(REV2_PATCH_BAD)/patch2.log) ) >> $(REV2_PATCH_BAD)/base.log 2>&1 && \
+	 ( $(call apply_next,$(REV2_PATCH),$(REV2_PATCH_BAD)/src,$(REV2_PATCH_BAD)/patch3.log) ) >> $(REV2_PATCH_BAD)/base.log 2>&1 && \
+	 ( $(call apply_next,$(REV2_MONITORS),$(REV2_PATCH_BAD)/src,$(REV2_PATCH_BAD)/patch4.log) ) >> $(REV2_PATCH_BAD)/base.log 2>&1 || \
+	    { cat $(REV2_PATCH_BAD)/base.log; exit 1; }
+	@if ( $(call apply_next,$(REV2_PATCH_BAD)/moved.patch,$(REV2_PATCH_BAD)/src,$(REV2_PATCH_BAD)/patch5.log) ) \
+	      > $(REV2_PATCH_BAD)/moved.log 2>&1; then \
+	    cat $(REV2_PATCH_BAD)/moved.log; echo "rev2: the bench patch with its hunk moved was applied"; exit 1; \
+	fi
+	@grep -h -F 'moved.patch does not apply cleanly' $(REV2_PATCH_BAD)/moved.log && grep -h 'offset' $(REV2_PATCH_BAD)/moved.log || \
+	    { cat $(REV2_PATCH_BAD)/moved.log; echo "rev2: the moved hunk failed for another reason"; exit 1; }
+	@for case in rtl empty; do \
+	    if ( $(call rev2_bench_files,$(REV2_PATCH_BAD)/$$case.patch) ) > $(REV2_PATCH_BAD)/$$case.log 2>&1; then \
+	        echo "rev2: the $$case patch was taken"; exit 1; \
+	    fi; \
+	done
+	@grep -h -F 'changes rtl/mtp_control_port.sv, which is not a bench file' $(REV2_PATCH_BAD)/rtl.log || \
+	    { cat $(REV2_PATCH_BAD)/rtl.log; echo "rev2: the RTL patch failed without naming its file"; exit 1; }
+	@grep -h -F 'empty.patch names no file' $(REV2_PATCH_BAD)/empty.log || \
+	    { cat $(REV2_PATCH_BAD)/empty.log; echo "rev2: the empty patch failed without its message"; exit 1; }
+	@echo "rev2: the three broken bench patches are refused as they should"
+.PHONY: rev2-bench-patch-bad
 
 # ---------------------------------------------------------------- synthesis
 # The triply patched RTL of both levels, synthesized as the releases were
@@ -78,18 +133,56 @@ $(REV2_TOP)/synth.v: $(REV2_TOP)/synth.md5
 	$(call synthesize,$(REV2_TOP)/logs/synth.log)
 
 # ------------------------------------------------------------------ bench
-# The triply patched bench in its own copy: release 1.3's runs with the
-# gate monitors in place
-REV2_BENCH_RUNS := $(ECO2_BENCH_RUNS)
+# The triply patched bench in its own copy: release 1.3's runs and a lane
+# queue filled from the ports, with the gate monitors in place
+REV2_BENCH_RUNS := $(ECO2_BENCH_RUNS) full_queue
 
 rev2-bench: $(REV2_SRC)/applied
 	$(MAKE) --no-print-directory -C $(REV2_SRC) -f tb/bench.mk bench \
-	    BENCH_DIR=$(abspath $(REV2))/bench BENCH_RUNS="$(REV2_BENCH_RUNS)"
+	    BENCH_DIR=$(abspath $(REV2_BENCH)) BENCH_RUNS="$(REV2_BENCH_RUNS)"
 
 rev2-bench-four-state: $(REV2_SRC)/applied
 	$(MAKE) --no-print-directory -C $(REV2_SRC) -f tb/bench.mk -f $(abspath tools/four_state_sim.mk) bench-four-state \
-	    FOUR_STATE_DIR=$(abspath $(REV2))/bench/four_state BENCH_RUNS="$(REV2_BENCH_RUNS)"
+	    FOUR_STATE_DIR=$(abspath $(REV2_BENCH))/four_state BENCH_RUNS="$(REV2_BENCH_RUNS)"
 .PHONY: rev2-bench rev2-bench-four-state
+
+# --------------------------------------------------------------- full queue
+# A FULL counter that never counts must fail full_queue. The bench is built
+# a second time with sector 2's FULL1 held at 0. Its full_queue run must
+# end BENCH FAIL on that counter alone (its reads at register 5013 and the
+# missing discard), with no monitor error, and the plain bench's
+# full_queue run must pass.
+REV2_FULL_BAD          := $(REV2)/full_queue_bad
+REV2_FULL_BAD_CASE     := tests/cases/full_counter_stuck.sv
+REV2_FULL_BAD_REGISTER := 5013
+
+rev2-full-queue-bad: $(REV2_SRC)/applied $(REV2_FULL_BAD_CASE)
+	@mkdir -p $(REV2_FULL_BAD)
+	$(MAKE) --no-print-directory -C $(REV2_SRC) -f tb/bench.mk bench \
+	    BENCH_DIR=$(abspath $(REV2_BENCH)) BENCH_RUNS=full_queue
+	@rm -f $(REV2_FULL_BAD)/full_queue.log
+	@if $(MAKE) --no-print-directory -C $(REV2_SRC) -f tb/bench.mk bench \
+	        BENCH_DIR=$(abspath $(REV2_FULL_BAD)) BENCH_RUNS=full_queue \
+	        BENCH_TB="tb/mtp_model_pkg.sv tb/mtp_tb.sv $(abspath $(REV2_FULL_BAD_CASE))" \
+	        > $(REV2_FULL_BAD)/bench.log 2>&1; then \
+	    cat $(REV2_FULL_BAD)/bench.log; \
+	    echo "rev2: full_queue passed with sector 2's FULL1 held at 0"; exit 1; \
+	fi
+	@test -s $(REV2_FULL_BAD)/full_queue.log || \
+	    { tail -20 $(REV2_FULL_BAD)/bench.log; echo "rev2: the bench with FULL1 held at 0 did not run"; exit 1; }
+	@log=$(REV2_FULL_BAD)/full_queue.log; \
+	if grep -q '^BENCH FAIL' $$log && \
+	   grep -F -q 'ERROR no full-queue discard in sector 2 lane 1' $$log && \
+	   grep -q 'ERROR register $(REV2_FULL_BAD_REGISTER) read 00000000, model' $$log && \
+	   ! grep 'ERROR' $$log | grep -v -q -e 'no full-queue discard in sector 2 lane 1' \
+	                                  -e 'register $(REV2_FULL_BAD_REGISTER) read 00000000, model'; then \
+	    grep -h -m 2 'ERROR' $$log; grep -h '^full_queue: sector 2' $$log; \
+	    echo "rev2: full_queue fails with sector 2's FULL1 held at 0"; \
+	else \
+	    grep -h 'ERROR' $$log | head -10; \
+	    echo "rev2: full_queue with FULL1 held at 0 did not fail on that counter alone"; exit 1; \
+	fi
+.PHONY: rev2-full-queue-bad
 
 # ------------------------------------------------------------ gate monitors
 # A gate held open must fail its monitor. The bench is built a second time
