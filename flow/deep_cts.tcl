@@ -3,7 +3,12 @@
 # ============================================================================
 
 source flow/top_views.tcl
-source flow/settings/deep/mtp_top.tcl
+# Release 3.0's settings, or those of the level that TOP_SETTINGS names
+if {[info exists ::env(TOP_SETTINGS)]} {
+    source $::env(TOP_SETTINGS)
+} else {
+    source flow/settings/deep/mtp_top.tcl
+}
 source flow/rev2_stage_report.tcl
 read_db $::env(INPUT_DB)
 flow_constraints

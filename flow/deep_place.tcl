@@ -3,7 +3,12 @@
 # ============================================================================
 
 source $::env(BASE_STAGE)
-source flow/settings/deep/mtp_top.tcl
+# Release 3.0's settings, or those of the level that TOP_SETTINGS names
+if {[info exists ::env(TOP_SETTINGS)]} {
+    source $::env(TOP_SETTINGS)
+} else {
+    source flow/settings/deep/mtp_top.tcl
+}
 source flow/rev2_stage_report.tcl
 
 set block [ord::get_db_block]

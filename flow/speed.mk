@@ -6,10 +6,45 @@ SPEED         := build/speed
 SPEED_SECTOR  := $(SPEED)/mtp_sector
 SPEED_TOP     := $(SPEED)/mtp_top
 
-# Release 1.3's RTL and bench, as make patches them for release 1.3
-SPEED_SRC          := $(ECO2_SRC)
-SPEED_SECTOR_FILES  = $(ECO2_SECTOR_FILES)
+# Release 1.3's RTL and bench: change 1's and change 2's patches, then
+# the bench patch of the speed grade, each applied exactly to a copy of
+# rtl/ and tb/. The bench patch touches tb/ alone, which speed-src checks.
+SPEED_BENCH_PATCH  := eco/speed_bench.patch
+SPEED_SRC          := $(SPEED)/src
+SPEED_SECTOR_FILES  = $(patsubst rtl/%,$(SPEED_SRC)/rtl/%,$(SECTOR_FILES))
 SPEED_TOP_FILES     = $(patsubst rtl/%,$(SPEED_SRC)/rtl/%,$(TOP_FILES))
+
+speed-src: $(SPEED_SRC)/applied
+.PHONY: speed-src
+
+$(SPEED)/src.md5: STAMP_WORDS = $(ECO_PATCH) $(ECO2_PATCH) $(SPEED_BENCH_PATCH)
+$(SPEED)/src.md5: $(sort $(wildcard rtl/*.sv tb/*.sv tb/cells/*)) $(ECO_PATCH) $(ECO2_PATCH) $(SPEED_BENCH_PATCH) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(SPEED_SRC)/applied: $(SPEED)/src.md5
+	@files=$$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(SPEED_BENCH_PATCH)); \
+	test -n "$$files" || { echo "speed: $(SPEED_BENCH_PATCH) names no file"; exit 1; }; \
+	for file in $$files; do \
+	    case $$file in tb/*) ;; *) echo "speed: $(SPEED_BENCH_PATCH) changes $$file outside tb/"; exit 1;; esac; \
+	done
+	@$(call apply_patch,$(ECO_PATCH),$(SPEED_SRC),$(SPEED)/patch1.log)
+	@$(call apply_next,$(ECO2_PATCH),$(SPEED_SRC),$(SPEED)/patch2.log)
+	@$(call apply_next,$(SPEED_BENCH_PATCH),$(SPEED_SRC),$(SPEED)/patch3.log)
+	@touch $@
+
+# ------------------------------------------------------------------ bench
+# Release 1.3's runs at the speed grade's period
+SPEED_BENCH_RUNS := $(ECO2_BENCH_RUNS)
+SPEED_PERIOD     := 7.5606
+
+speed-bench: $(SPEED_SRC)/applied
+	$(MAKE) --no-print-directory -C $(SPEED_SRC) -f tb/bench.mk bench CORE_PERIOD=$(SPEED_PERIOD) \
+	    BENCH_DIR=$(abspath $(SPEED))/bench BENCH_RUNS="$(SPEED_BENCH_RUNS)"
+
+speed-bench-four-state: $(SPEED_SRC)/applied
+	$(MAKE) --no-print-directory -C $(SPEED_SRC) -f tb/bench.mk -f $(abspath tools/four_state_sim.mk) bench-four-state \
+	    CORE_PERIOD=$(SPEED_PERIOD) FOUR_STATE_DIR=$(abspath $(SPEED))/bench/four_state BENCH_RUNS="$(SPEED_BENCH_RUNS)"
+.PHONY: speed-bench speed-bench-four-state
 
 SPEED_SECTOR_SDC   := constraints/mtp_sector_speed.func.sdc
 SPEED_TOP_SDC      := constraints/mtp_top_speed.func.sdc
@@ -157,12 +192,20 @@ $(SPS)/9_spares.odb: $(SPS)/9_spares.md5
 	$(SPEED_SECTOR_BACK_ENV) INPUT_DB=$(SPS)/8_eco.odb SPARE_SETTINGS=flow/settings/spares_sector.tcl \
 	$(call pnr,flow/spares.tcl,$(SPS)/logs/9_spares.log)
 
+# ------------------------------------------------------------- reroute ECO
+$(SPS)/9_reroute.md5: $(SPS)/9_spares.odb FORCE
+	$(call stamp,$^ flow/speed_reroute.tcl $(SPEED_SECTOR_INPUTS))
+
+$(SPS)/9_reroute.odb: $(SPS)/9_reroute.md5
+	$(SPEED_SECTOR_BACK_ENV) INPUT_DB=$(SPS)/9_spares.odb \
+	$(call pnr,flow/speed_reroute.tcl,$(SPS)/logs/9_reroute.log)
+
 # ---------------------------------------------------- fill and final views
-$(SPS)/final.md5: $(SPS)/9_spares.odb FORCE
+$(SPS)/final.md5: $(SPS)/9_reroute.odb FORCE
 	$(call stamp,$^ flow/fill.tcl $(SPEED_SECTOR_INPUTS))
 
 $(SPS)/final.def: $(SPS)/final.md5
-	$(SPEED_SECTOR_BACK_ENV) INPUT_DB=$(SPS)/9_spares.odb \
+	$(SPEED_SECTOR_BACK_ENV) INPUT_DB=$(SPS)/9_reroute.odb \
 	$(call pnr,flow/fill.tcl,$(SPS)/logs/10_final.log)
 
 $(SPS)/final.odb $(SPS)/final.v $(SPS)/final.spef: $(SPS)/final.def
@@ -210,3 +253,164 @@ SPEED_PATH_ENV = LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" LIB_FILES="$(VI
 speed-sector-paths-%: $(SPS)/%.odb flow/speed_paths.tcl flow/speed_paths.py
 	@mkdir -p $(SPS)/paths
 	$(call speed_paths,$(SPEED_PATH_ENV) SDC_FILE=$(SPEED_SECTOR_SDC),$<,$(if $(filter 4_place,$*),placement,global_routing),,$(SPS)/paths/$*,release 4.0 sector $*)
+
+# ============================================================================
+# Top layout
+# ============================================================================
+
+# Release 1.3's floorplan, pins, column and grid on the new synthesis and
+# the release 4.0 sector's views. From placement on, the stages of release
+# 3.0 run with this level's settings: DESIGN=speed/mtp_top gives the shared
+# stage scripts the settings in flow/settings/speed/.
+SPT               := $(SPEED_TOP)
+SPEED_TOP_PINS    := $(ECO2_TOP)/final.def
+SPEED_TOP_LEFS     = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SPS)/mtp_sector.lef
+SPEED_SECTOR_VIEWS = $(SPS)/mtp_sector.lef $(SPS)/mtp_sector_slow.lib $(SPS)/mtp_sector_fast.lib \
+                     $(SPS)/clock_insertion.txt
+SPEED_TOP_SETTINGS := $(wildcard flow/settings/speed/mtp_top.*.tcl) $(wildcard flow/settings/mtp_top.*.tcl)
+
+SPEED_TOP_ENV      = $(TOP_ENV) OUT_DIR=$(SPT) SDC_FILE=$(SPEED_TOP_SDC) LEF_FILES="$(SPEED_TOP_LEFS)"
+SPEED_TOP_PNR_ENV  = $(SPEED_TOP_ENV) DESIGN=speed/mtp_top DESIGN_TOP=mtp_top PLATFORM_DIR=$(PLATFORM) \
+                     LIB_FILES="$(LIB_SLOW) $(SRAM_LIB_SLOW) $(SPS)/mtp_sector_slow.lib" \
+                     FAST_LIB_FILES="$(LIB_FAST) $(SRAM_LIB_FAST) $(SPS)/mtp_sector_fast.lib" \
+                     TOP_SETTINGS=flow/settings/speed/mtp_top.tcl SECTOR_INSERTION=$(SPS)/clock_insertion.txt
+SPEED_TOP_INPUTS   = flow/views.tcl flow/top_views.tcl flow/rev2_stage_report.tcl $(SPEED_TOP_SETTINGS) \
+                     $(SPEED_TOP_SDCS) $(SPEED_SECTOR_VIEWS)
+
+speed-top-floorplan: $(SPT)/1_floorplan.odb
+speed-top-place:     $(SPT)/4_place.odb
+speed-top-cts:       $(SPT)/5_cts.odb
+speed-top-groute:    $(SPT)/6_groute.odb
+speed-top-route:     $(SPT)/7_route.odb
+speed-top-eco:       $(SPT)/8_eco.odb
+speed-top-spares:    $(SPT)/9_spares.odb
+speed-top-final:     $(SPT)/final.def
+speed-top:           $(SPT)/final.gds $(SPT)/check.pass
+.PHONY: speed-top-floorplan speed-top-place speed-top-cts speed-top-groute speed-top-route \
+        speed-top-eco speed-top-spares speed-top-final speed-top
+
+# --------------------------------------------------- floorplan, scan, grid
+$(SPT)/1_floorplan.md5: $(SPT)/synth.v $(SPS)/mtp_sector.lef FORCE
+	$(call stamp,$(SPT)/synth.v $(SPEED_TOP_PINS) $(SPS)/mtp_sector.lef flow/views.tcl \
+	        flow/settings/mtp_top.floorplan.tcl flow/top_floorplan.tcl flow/rev2_floorplan.tcl $(SPEED_TOP_SDCS))
+
+$(SPT)/1_floorplan.odb: $(SPT)/1_floorplan.md5
+	@mkdir -p $(SPT)/logs
+	$(SPEED_TOP_ENV) NETLIST=$(SPT)/synth.v BASE_STAGE=flow/top_floorplan.tcl PIN_DEF=$(SPEED_TOP_PINS) \
+	$(call pnr,flow/rev2_floorplan.tcl,$(SPT)/logs/1_floorplan.log)
+
+$(SPT)/2_scan.md5: $(SPT)/1_floorplan.odb FORCE
+	$(call stamp,$^ flow/views.tcl flow/settings/mtp_top.scan.tcl flow/top_scan.tcl flow/top_clock_root.tcl)
+
+$(SPT)/2_scan.odb: $(SPT)/2_scan.md5
+	$(SPEED_TOP_ENV) INPUT_DB=$(SPT)/1_floorplan.odb \
+	$(call pnr,flow/top_scan.tcl,$(SPT)/logs/2_scan.log)
+
+$(SPT)/3_pdn.md5: $(SPT)/2_scan.odb FORCE
+	$(call stamp,$^ flow/views.tcl flow/settings/mtp_top.pdn.tcl flow/top_pdn.tcl)
+
+$(SPT)/3_pdn.odb: $(SPT)/3_pdn.md5
+	$(SPEED_TOP_ENV) INPUT_DB=$(SPT)/2_scan.odb \
+	$(call pnr,flow/top_pdn.tcl,$(SPT)/logs/3_pdn.log)
+
+# ---------------------------------------------------------------- placement
+# Regions for the merge's first stage and the control path, the top's core
+# chains ending on reset registers, then the read registers at the
+# readout buffers' pins as in release 3.0
+SPEED_REGIONS_TOP := flow/settings/speed/mtp_top.regions.tcl
+
+$(SPT)/4_place.md5: $(SPT)/3_pdn.odb FORCE
+	$(call stamp,$^ flow/deep_place.tcl flow/speed_top_place.tcl flow/place_regions.tcl flow/top_clock_root.tcl \
+	        $(SPEED_REGIONS_TOP) $(SPEED_TOP_INPUTS))
+
+$(SPT)/4_place.odb: $(SPT)/4_place.md5
+	$(SPEED_TOP_PNR_ENV) INPUT_DB=$(SPT)/3_pdn.odb BASE_STAGE=flow/speed_top_place.tcl \
+	REGION_SETTINGS=$(SPEED_REGIONS_TOP) \
+	$(call pnr,flow/deep_place.tcl,$(SPT)/logs/4_place.log)
+
+# -------------------------------------------------------------- clock tree
+$(SPT)/5_cts.md5: $(SPT)/4_place.odb FORCE
+	$(call stamp,$^ flow/deep_cts.tcl $(SPEED_TOP_INPUTS))
+
+$(SPT)/5_cts.odb: $(SPT)/5_cts.md5
+	$(SPEED_TOP_PNR_ENV) INPUT_DB=$(SPT)/4_place.odb \
+	$(call pnr,flow/deep_cts.tcl,$(SPT)/logs/5_cts.log)
+
+# ------------------------------------------------------------------ routes
+$(SPT)/6_groute.md5: $(SPT)/5_cts.odb FORCE
+	$(call stamp,$^ flow/deep_global_route.tcl flow/top_global_route.tcl $(SPEED_TOP_INPUTS))
+
+$(SPT)/6_groute.odb: $(SPT)/6_groute.md5
+	$(SPEED_TOP_PNR_ENV) INPUT_DB=$(SPT)/5_cts.odb BASE_STAGE=flow/top_global_route.tcl \
+	$(call pnr,flow/deep_global_route.tcl,$(SPT)/logs/6_groute.log)
+
+$(SPT)/7_route.md5: $(SPT)/6_groute.odb FORCE
+	$(call stamp,$^ flow/top_detail_route.tcl $(SPEED_TOP_INPUTS))
+
+$(SPT)/7_route.odb: $(SPT)/7_route.md5
+	$(SPEED_TOP_PNR_ENV) INPUT_DB=$(SPT)/6_groute.odb GUIDE_FILE=$(SPT)/6_groute.guide \
+	$(call pnr,flow/top_detail_route.tcl,$(SPT)/logs/7_route.log)
+
+# The repair on extracted wires, then the buffers' lead and each sector pin
+# trimmed to their offsets, as in release 3.0
+$(SPT)/8_eco.md5: $(SPT)/7_route.odb FORCE
+	$(call stamp,$^ flow/deep_eco.tcl flow/top_eco.tcl $(SPEED_TOP_INPUTS))
+
+$(SPT)/8_eco.odb: $(SPT)/8_eco.md5
+	$(SPEED_TOP_PNR_ENV) INPUT_DB=$(SPT)/7_route.odb BASE_STAGE=flow/top_eco.tcl \
+	$(call pnr,flow/deep_eco.tcl,$(SPT)/logs/8_eco.log)
+
+# ---------------------------------------------------------- spares, final
+$(SPT)/9_spares.md5: $(SPT)/8_eco.odb FORCE
+	$(call stamp,$^ $(SPARE_INPUTS) flow/settings/spares_top.tcl $(SPEED_TOP_INPUTS))
+
+$(SPT)/9_spares.odb: $(SPT)/9_spares.md5
+	$(SPEED_TOP_PNR_ENV) INPUT_DB=$(SPT)/8_eco.odb \
+	VIEWS_TCL=flow/top_views.tcl SPARE_SETTINGS=flow/settings/spares_top.tcl \
+	$(call pnr,flow/spares.tcl,$(SPT)/logs/9_spares.log)
+
+$(SPT)/final.md5: $(SPT)/9_spares.odb FORCE
+	$(call stamp,$^ flow/top_final.tcl $(SPEED_TOP_INPUTS))
+
+$(SPT)/final.def: $(SPT)/final.md5
+	$(SPEED_TOP_PNR_ENV) INPUT_DB=$(SPT)/9_spares.odb \
+	$(call pnr,flow/top_final.tcl,$(SPT)/logs/final.log)
+
+$(SPT)/final.v $(SPT)/final.odb $(SPT)/final.spef: $(SPT)/final.def
+
+# The sector's cell in the top's stream is replaced by the sector's own GDS.
+$(SPT)/final.gds: $(SPT)/final.def $(SPS)/final.gds $(SPS)/mtp_sector.lef flow/top_merge_gds.py
+	klayout -zz -r flow/top_merge_gds.py -rd def_file=$(SPT)/final.def -rd gds_file=$@ \
+	    -rd lef_files="$(SPEED_TOP_LEFS)" -rd cell_gds="$(CELL_GDS) $(SRAM_GDS)" -rd sector_gds=$(SPS)/final.gds \
+	    -rd layer_map=$(PLATFORM)/sg13g2.map > $(SPT)/logs/merge_gds.log 2>&1 || \
+	    { tail -5 $(SPT)/logs/merge_gds.log; rm -f $@; exit 1; }
+
+# -------------------------------------------------------------------- check
+# The final top on its own parasitics: slack at both corners, slew,
+# capacitance, fanout and the scan_en tree, the buffers' lead and paths at
+# both corners, and release 1.3's pins
+SPEED_LEAD_SETTINGS := flow/settings/speed/mtp_top.floorplan.tcl flow/settings/speed/mtp_top.cts.tcl
+
+# $(call speed_lead,CORNER,NETLIST,SPEF[,SETTINGS]) as release 3.0's lead report
+speed_lead = CORNER=$(1) NETLIST=$(2) SPEF_FILE=$(3) LIB_FILES="$(SPEED_LIBS_$(1))" SDC_FILE=$(SPEED_TOP_SDC) \
+             DESIGN_TOP=mtp_top SECTOR_INSERTION=$(SPS)/clock_insertion.txt \
+             LEAD_SETTINGS="$(SPEED_LEAD_SETTINGS) $(4)" sta -no_init -no_splash -exit flow/deep_clock_lead.tcl
+SPEED_LIBS_slow = $(LIB_SLOW) $(SRAM_LIB_SLOW) $(SPS)/mtp_sector_slow.lib
+SPEED_LIBS_fast = $(LIB_FAST) $(SRAM_LIB_FAST) $(SPS)/mtp_sector_fast.lib
+
+$(SPT)/check.pass: $(SPT)/final.def $(DEEP_CHECK_INPUTS) $(SPEED_TOP_SETTINGS)
+	@rm -f $@
+	$(SPEED_TOP_PNR_ENV) INPUT_DB=$(SPT)/final.odb SPEF_FILE=$(SPT)/final.spef VIEWS_TCL=flow/top_views.tcl \
+	REV2_SETTINGS=flow/settings/speed/mtp_top.tcl SPARE_SETTINGS=flow/settings/spares_top.tcl \
+	CHECK_LABEL=final CHECK_PARTS=guard $(call pnr,flow/rev2_check.tcl,$(SPT)/logs/check.log)
+	@grep -h 'final: guard passed' $(SPT)/logs/check.log
+	@$(foreach corner,slow fast,$(call speed_lead,$(corner),$(SPT)/final.v,$(SPT)/final.spef) \
+	    > $(SPT)/logs/check_lead_$(corner).log 2>&1 || { cat $(SPT)/logs/check_lead_$(corner).log; exit 1; }; \
+	    grep -h '^clock lead: PASS' $(SPT)/logs/check_lead_$(corner).log;)
+	python3 flow/rev2_frozen.py --level mtp_top --start $(SPEED_TOP_PINS) --def $(SPT)/final.def
+	@touch $@
+
+speed-top-paths-%: $(SPT)/%.odb flow/speed_paths.tcl flow/speed_paths.py
+	@mkdir -p $(SPT)/paths
+	$(call speed_paths,$(SPEED_PATH_ENV) LEF_FILES="$(SPEED_TOP_LEFS)" LIB_FILES="$(SPEED_LIBS_slow)" \
+	    SDC_FILE=$(SPEED_TOP_SDC),$<,$(if $(filter 4_place,$*),placement,global_routing),,$(SPT)/paths/$*,release 4.0 top $*)

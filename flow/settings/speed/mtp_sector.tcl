@@ -29,3 +29,10 @@ set spare_leaf_skew       0.05
 set recover_percent       0
 set recover_margin        0.40
 set recover_design_args   [list -slew_margin $slew_margin -cap_margin $cap_margin]
+
+# ------------------------------------------------------------ reroute ECO
+# Sign-off's extraction of run r112 found two inputs of spare group 11
+# open on their tie net (no parasitics at spare_g11_aoi0/A1 and
+# spare_g11_aoi220/A1), which the router's own check and extraction
+# take as joined. That net is routed again after the spare stage.
+set reroute_nets          {spare_g11_tie2}
