@@ -320,7 +320,7 @@ handoff-open-bad:
 # the runs, one at a time.
 SIGNOFF_LEVELS := mtp_top_deep mtp_top_rev2 mtp_sector_rev2 mtp_top_eco2 mtp_sector_eco2
 
-ci: ci-signoff ci-flow ci-early
+ci: ci-signoff ci-flow ci-early ci-speed
 	@echo "ci: every step passed"
 
 # Sign-off's lock, design, bench, coverage and mutant checks on release
@@ -364,7 +364,17 @@ ci-early: rev2-sector-place rev2-synth deep-synth
 	signoff run signoff/mtp_top_rev2.toml --early $(REV2_TOP)/synth.v
 	signoff run signoff/mtp_top_deep.toml --early $(DEEP_TOP)/synth.v
 
-.PHONY: ci ci-signoff ci-flow ci-early
+# Release 4.0: sign-off's lock, design and bench checks at 7.5606 ns on
+# both speed levels, and the early check of both synthesized netlists
+ci-speed: speed-src speed-synth
+	@for level in mtp_sector_speed mtp_top_speed; do \
+	    echo "== signoff $$level: lock, design, bench"; \
+	    signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/ci_$$level || exit 1; \
+	done
+	signoff run signoff/mtp_sector_speed.toml --early $(SPEED_SECTOR)/synth.v --out build/signoff/ci_early_mtp_sector_speed
+	signoff run signoff/mtp_top_speed.toml --early $(SPEED_TOP)/synth.v --out build/signoff/ci_early_mtp_top_speed
+
+.PHONY: ci ci-signoff ci-flow ci-early ci-speed
 
 # The placement stage must stop on an overlapping or off-grid macro, an
 # open supply pin, a constraint that matches nothing and an unconstrained
