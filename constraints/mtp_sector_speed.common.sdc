@@ -73,9 +73,14 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 
 # West edge: candidate links
+# The links come straight from the top's ports, and each sector clock pin
+# is trimmed to within 0.15 ns of the sector's insertion, so the earliest
+# data can reach these pins 0.2 ns before the mean arrival. The sector pads
+# these paths itself in the west end, which keeps the top's port strip
+# free for its spare cells.
 set link_inputs [get_ports {cand0_data* cand0_valid cand1_data* cand1_valid}]
-set_input_delay {*}$core_edge -max 3.6 $link_inputs
-set_input_delay {*}$core_edge -min 0.0 $link_inputs
+set_input_delay {*}$core_edge -max 3.6  $link_inputs
+set_input_delay {*}$core_edge -min -0.2 $link_inputs
 
 # East edge: crossing start, control, BIST and reset
 set east_inputs [get_ports {bx_first ctl_req ctl_we ctl_addr* ctl_wdata* bist_en bist_op* bist_addr* bist_bg* core_rst_n}]
