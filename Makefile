@@ -246,6 +246,7 @@ include checks/antenna_strict.mk
 HANDOFF := build/handoff
 RELEASE ?= 3.0
 
+HANDOFF_FOLDERS_4.0 := --build build/speed --signoff build/speed/signoff --reports build/speed/handoff_reports
 HANDOFF_FOLDERS_3.0 := --build build/deep --signoff build/deep/signoff --reports build/deep/handoff_reports \
                        --sector-build build/eco2 --sector-signoff build/eco2/signoff
 HANDOFF_FOLDERS_2.1 := --build build/rev2 --signoff build/rev2/signoff --reports build/rev2/handoff_reports
@@ -257,7 +258,7 @@ HANDOFF_FOLDERS_1.3 := --build build/eco2 --signoff build/eco2/signoff --reports
                        --mask-layers build/eco2/checks/layer_diff
 
 handoff:
-	@test -n "$(HANDOFF_FOLDERS_$(RELEASE))" || { echo "handoff: no release $(RELEASE); 1.0, 1.1, 1.2, 1.3, 2.1 and 3.0 exist"; exit 1; }
+	@test -n "$(HANDOFF_FOLDERS_$(RELEASE))" || { echo "handoff: no release $(RELEASE); 1.0, 1.1, 1.2, 1.3, 2.1, 3.0 and 4.0 exist"; exit 1; }
 	python3 flow/handoff_collect.py $(HANDOFF_FOLDERS_$(RELEASE)) --out $(HANDOFF)/release$(RELEASE)
 
 # The collection must refuse a top GDS that differs from the one that the
@@ -364,13 +365,13 @@ ci-early: rev2-sector-place rev2-synth deep-synth
 	signoff run signoff/mtp_top_rev2.toml --early $(REV2_TOP)/synth.v
 	signoff run signoff/mtp_top_deep.toml --early $(DEEP_TOP)/synth.v
 
-# Release 4.0: sign-off's lock, design and bench checks at 7.5606 ns on
-# both speed levels, and the early check of both synthesized netlists
+# Release 4.0: sign-off's lock and design checks of both speed levels,
+# the bench at 7.5606 ns, and the early check of both synthesized
+# netlists. Both levels' design files run the same bench on the same RTL,
+# the whole chip with the same runs, so the bench runs once, on the top.
 ci-speed: speed-src speed-synth
-	@for level in mtp_sector_speed mtp_top_speed; do \
-	    echo "== signoff $$level: lock, design, bench"; \
-	    signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/ci_$$level || exit 1; \
-	done
+	signoff run signoff/mtp_sector_speed.toml --only lock,design --out build/signoff/ci_mtp_sector_speed
+	signoff run signoff/mtp_top_speed.toml --only lock,design,bench --out build/signoff/ci_mtp_top_speed
 	signoff run signoff/mtp_sector_speed.toml --early $(SPEED_SECTOR)/synth.v --out build/signoff/ci_early_mtp_sector_speed
 	signoff run signoff/mtp_top_speed.toml --early $(SPEED_TOP)/synth.v --out build/signoff/ci_early_mtp_top_speed
 

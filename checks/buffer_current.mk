@@ -24,6 +24,7 @@ BUFFER_BENCH_build/spares/mtp_top := build/eco1/src
 BUFFER_BENCH_build/eco2/mtp_top   := build/eco2/src
 BUFFER_BENCH_build/rev2/mtp_top   := build/rev2/src
 BUFFER_BENCH_build/deep/mtp_top   := build/deep/src
+BUFFER_BENCH_build/speed/mtp_top  := build/speed/src
 BUFFER_BENCH                      ?= $(BUFFER_BENCH_$(CHECK_TOP))
 
 buffer_bench_files = $(BUFFER_BENCH)/rtl/mtp_pkg.sv \

@@ -29,6 +29,9 @@ TOP_SRAM_MODEL    := $(SRAM_MODELS)/$(TOP_SRAM_NAME).v
 TOP_BIST_CYCLES   := 10240
 TOP_CHIP_ID       := 4D545031
 TOP_DIE_UM        := 3067.20x2906.82
+TOP_CORE_PERIOD   := 8.3167
+CHECK_SDC_mtp_sector := constraints/mtp_sector
+CHECK_SDC_mtp_top    := constraints/mtp_top
 
 # $(call both_memories,SECTOR_FILE,TOP_FILE) names the top's file only
 # where it is not the sector's
@@ -211,7 +214,7 @@ FLAT_SPEF_fast          := fast_1p32V_m40C.spef
 # $(call flat_session,MODE,CORNER,LOG) times one mode at one corner
 flat_session = CORNER=$(2) MODE=$(1) THREADS=$(CHECK_THREADS) LIB_FILES="$(FLAT_LIBS_$(2))" \
     NETLISTS="$(FLAT_NETLIST_mtp_sector) $(FLAT_NETLIST_mtp_top)" TOP_MODULE=mtp_top \
-    SDC_FILE=constraints/mtp_top.$(1).sdc REPORT=$(CHECKS)/flat/$(1).$(2).rpt \
+    SDC_FILE=$(CHECK_SDC_mtp_top).$(1).sdc REPORT=$(CHECKS)/flat/$(1).$(2).rpt \
     SPEF_FILES="top=$(PARASITICS_mtp_top)/$(FLAT_SPEF_$(2)) $(foreach instance,$(SECTOR_INSTANCES),$(instance)=$(PARASITICS_mtp_sector)/$(FLAT_SPEF_$(2)))" \
     sta -no_init -no_splash -exit checks/flat_timing.tcl > $(3) 2>&1
 
@@ -229,7 +232,7 @@ FLAT_LOGS   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(C
 FLAT_INPUTS  = $(FLAT_NETLIST_mtp_sector) $(FLAT_NETLIST_mtp_top) \
                $(foreach corner,$(FLAT_CORNERS),$(PARASITICS_mtp_sector)/$(FLAT_SPEF_$(corner)) $(PARASITICS_mtp_top)/$(FLAT_SPEF_$(corner))) \
                $(foreach corner,$(FLAT_CORNERS),$(FLAT_LIBS_$(corner))) \
-               $(wildcard constraints/mtp_top.*.sdc) checks/flat_load.tcl checks/flat_timing.tcl
+               $(wildcard $(CHECK_SDC_mtp_top).*.sdc constraints/mtp_top.common.sdc) checks/flat_load.tcl checks/flat_timing.tcl
 
 # The sessions rerun when an input's content or path changes, or one that
 # was missing appears.
@@ -448,7 +451,7 @@ RESET_DIR := $(CHECKS)/reset_outputs
 reset_outputs = mkdir -p $(2); \
     { $(call require_files,reset outputs,$(1)); } && \
     { $(call gate_files,$(2)/files.f,$(1) checks/sim/top_gate_tb.sv,); \
-      $(call gate_run,reset outputs,$(2)/files.f,top_gate_tb,$(2)/reset.log,+check=reset +chip_id=$(3)); }
+      $(call gate_run,reset outputs,$(2)/files.f,top_gate_tb,$(2)/reset.log,+check=reset +chip_id=$(3) +core_period_ns=$(TOP_CORE_PERIOD)); }
 
 reset-outputs:
 	@$(call reset_outputs,$(call level_netlists,mtp_top),$(RESET_DIR),$(TOP_CHIP_ID))
@@ -489,7 +492,7 @@ mbist = mkdir -p $(1); \
           --sector-netlist $(call final_netlist,mtp_sector) --include $(1)/macros.svh $(4) > $(1)/macros.log 2>&1; \
       status=$$?; cat $(1)/macros.log; [ $$status -eq 0 ]; } && \
     { $(call gate_files,$(1)/files.f,$(call level_netlists,mtp_top) checks/sim/top_gate_tb.sv,BIST_PORTS $(2)); \
-      $(call gate_run,mbist,$(1)/files.f,top_gate_tb,$(1)/bist.log,+check=bist +bist_cycles=$(3)); }
+      $(call gate_run,mbist,$(1)/files.f,top_gate_tb,$(1)/bist.log,+check=bist +bist_cycles=$(3) +core_period_ns=$(TOP_CORE_PERIOD)); }
 
 mbist:
 	@$(call mbist,$(MBIST_DIR),,$(TOP_BIST_CYCLES))
@@ -537,8 +540,10 @@ SIGNOFF_BUILD_RELEASE1 := sector-gds sector-views top-gds eco-sector-views eco-t
                           eco2-sector-views eco2-top
 # Release 2.1 takes its pins from release 1.3's final layouts, and its
 # equivalence reference is release 1.3's synthesis of each level. Release
-# 3.0's top takes release 1.3's sector views and pin order.
-SIGNOFF_BUILD_LATEST := eco2-sector-views eco2-top deep-src deep-bench-src deep rev2-sector rev2-top
+# 3.0's top takes release 1.3's sector views and pin order, and release
+# 4.0 both levels' pins.
+SIGNOFF_BUILD_LATEST := eco2-sector-views eco2-top speed-src speed-sector speed-top deep-src deep-bench-src deep \
+                        rev2-sector rev2-top
 PROJECT_CHECKS := flat-timing clock-skew scan-shift reset-outputs mbist \
                   current-density topmetal2-spacing outline abstract-antenna \
                   handoff-sdc-check
@@ -547,7 +552,8 @@ HANDOFF_STEPS  := power-reports
 # Each release's configurations, with the folder of each run, and the
 # variables that point the project checks at its layouts
 RELEASES_RELEASE1 := release1.0 release1.1 release1.2 release1.3
-RELEASES_LATEST   := release3.0 release2.1
+RELEASES_LATEST   := release4.0 release3.0 release2.1
+RUNS_release4.0   := mtp_sector_speed:build/speed/signoff/mtp_sector mtp_top_speed:build/speed/signoff/mtp_top
 RUNS_release3.0   := mtp_sector_eco2:build/eco2/signoff/mtp_sector mtp_top_deep:build/deep/signoff/mtp_top
 RUNS_release2.1   := mtp_sector_rev2:build/rev2/signoff/mtp_sector mtp_top_rev2:build/rev2/signoff/mtp_top
 RUNS_release1.0   := mtp_sector:build/signoff/mtp_sector mtp_top:build/signoff/mtp_top
@@ -578,7 +584,16 @@ CHECK_VARS_release3.0 := CHECK_SECTOR=build/eco2/mtp_sector CHECK_TOP=build/deep
                          TOP_SRAM_NAME=RM_IHPSG13_1P_1024x64_c2_bm_bist TOP_BIST_CYCLES=20480 \
                          TOP_CHIP_ID=4D545044 TOP_DIE_UM=3212.64x2906.82
 
+# Release 4.0 is release 1.3's function at 7.5606 ns, both levels laid
+# out anew, with the speed grade's constraints
+CHECK_VARS_release4.0 := CHECK_SECTOR=build/speed/mtp_sector CHECK_TOP=build/speed/mtp_top \
+                         SIGNOFF_OUT=build/speed/signoff CHECKS=build/speed/checks \
+                         POWER_REPORTS=build/speed/handoff_reports TOP_CORE_PERIOD=7.5606 CORE_PERIOD=7.5606 \
+                         CHECK_SDC_mtp_sector=constraints/mtp_sector_speed CHECK_SDC_mtp_top=constraints/mtp_top_speed
+
 # Checks of one release's layouts only
+RELEASE_CHECKS_release4.0 := spare-check speed-lead-report buffer-current speed-bench speed-bench-four-state \
+                             speed-antenna-strict
 RELEASE_CHECKS_release3.0 := spare-check deep-lead-report buffer-current deep-bench deep-bench-four-state
 RELEASE_CHECKS_release2.1 := spare-check power-breakdown buffer-current
 RELEASE_CHECKS_release1.0 :=
@@ -590,9 +605,9 @@ RELEASE_CHECKS_release1.3 := spare-check eco2-base eco2-top-nets layer-diff
 COMMIT ?= $(shell git rev-parse --short=7 HEAD 2> /dev/null)$(shell git status --porcelain 2> /dev/null | grep -q . && echo -modified)
 RUN    ?= local
 
-# Releases 3.0 and 2.1 to GDS, sign-off's whole run of their
-# configurations (release 1.3's sector first, whose run release 3.0's top
-# needs), then every project check, the drop and current reports and each
+# Releases 4.0, 3.0 and 2.1 to GDS, sign-off's whole run of their
+# configurations (each sector first, whose run its top needs; release
+# 1.3's sector for release 3.0's top), then every project check, the drop and current reports and each
 # release's own checks. signoff-release1 does the same for releases 1.0
 # to 1.3 and their eight configurations. Each step runs even when one before it
 # failed, and the summary gives one line a step. A configuration passes
@@ -612,6 +627,7 @@ signoff signoff-release1:
 	    { tail -20 $(SUMMARY)/build.log; echo "signoff: FAIL (the build stopped, $(SUMMARY)/build.log)"; exit 1; }
 	@for release in $(RELEASES); do \
 	    case $$release in \
+	        release4.0) runs="$(RUNS_release4.0)" ;; \
 	        release3.0) runs="$(RUNS_release3.0)" ;; \
 	        release2.1) runs="$(RUNS_release2.1)" ;; \
 	        release1.0) runs="$(RUNS_release1.0)" ;; \
@@ -627,6 +643,7 @@ signoff signoff-release1:
 	done
 	@for release in $(RELEASES); do \
 	    case $$release in \
+	        release4.0) vars="$(CHECK_VARS_release4.0)"; extra="$(RELEASE_CHECKS_release4.0)" ;; \
 	        release3.0) vars="$(CHECK_VARS_release3.0)"; extra="$(RELEASE_CHECKS_release3.0)" ;; \
 	        release2.1) vars="$(CHECK_VARS_release2.1)"; extra="$(RELEASE_CHECKS_release2.1)" ;; \
 	        release1.0) vars="$(CHECK_VARS_release1.0)"; extra="$(RELEASE_CHECKS_release1.0)" ;; \
@@ -651,6 +668,7 @@ signoff signoff-release1:
 	done; \
 	for release in $(RELEASES); do \
 	    case $$release in \
+	        release4.0) extra="$(RELEASE_CHECKS_release4.0)" ;; \
 	        release3.0) extra="$(RELEASE_CHECKS_release3.0)" ;; \
 	        release2.1) extra="$(RELEASE_CHECKS_release2.1)" ;; \
 	        release1.0) extra="$(RELEASE_CHECKS_release1.0)" ;; \

@@ -36,7 +36,7 @@ handoff_inputs     = $(call handoff_def,$(1)) $(call handoff_lefs,$(1)) \
 # ------------------------------------------------------------ hand-off SDC
 # $(call handoff_sdc,LEVEL,MODE) writes $@ from the level's final layout
 handoff_sdc = { $(call require_files,handoff sdc $(1),$(call handoff_inputs,$(1))); } && \
-    { DESIGN=$(1) MODE=$(2) SDC_FILE=constraints/$(1).$(2).sdc OUT_FILE=$@ \
+    { DESIGN=$(1) MODE=$(2) SDC_FILE=$(CHECK_SDC_$(1)).$(2).sdc OUT_FILE=$@ \
       DEF_FILE=$(call handoff_def,$(1)) LEF_FILES="$(call handoff_lefs,$(1))" \
       SLOW_LIB_FILES="$(call handoff_libs_slow,$(1))" \
       TYP_LIB_FILES="$(call handoff_libs_typ,$(1))" \
@@ -58,11 +58,11 @@ $(CHECK_TOP)/handoff/inputs.md5: STAMP_WORDS = $(call handoff_inputs,mtp_top)
 $(CHECK_TOP)/handoff/inputs.md5: FORCE
 	$(call stamp,$(wildcard $(call handoff_inputs,mtp_top)))
 
-$(CHECK_SECTOR)/handoff/mtp_sector.%.sdc: $(CHECK_SECTOR)/handoff/inputs.md5 constraints/mtp_sector.%.sdc \
-                                    constraints/mtp_sector.common.sdc flow/handoff_sdc.tcl
+$(CHECK_SECTOR)/handoff/mtp_sector.%.sdc: $(CHECK_SECTOR)/handoff/inputs.md5 $(CHECK_SDC_mtp_sector).%.sdc \
+                                    $(CHECK_SDC_mtp_sector).common.sdc flow/handoff_sdc.tcl
 	@$(call handoff_sdc,mtp_sector,$*)
 
-$(CHECK_TOP)/handoff/mtp_top.%.sdc: $(CHECK_TOP)/handoff/inputs.md5 constraints/mtp_top.%.sdc \
+$(CHECK_TOP)/handoff/mtp_top.%.sdc: $(CHECK_TOP)/handoff/inputs.md5 $(CHECK_SDC_mtp_top).%.sdc \
                               constraints/mtp_top.common.sdc flow/handoff_sdc.tcl
 	@$(call handoff_sdc,mtp_top,$*)
 

@@ -414,3 +414,25 @@ speed-top-paths-%: $(SPT)/%.odb flow/speed_paths.tcl flow/speed_paths.py
 	@mkdir -p $(SPT)/paths
 	$(call speed_paths,$(SPEED_PATH_ENV) LEF_FILES="$(SPEED_TOP_LEFS)" LIB_FILES="$(SPEED_LIBS_slow)" \
 	    SDC_FILE=$(SPEED_TOP_SDC),$<,$(if $(filter 4_place,$*),placement,global_routing),,$(SPT)/paths/$*,release 4.0 top $*)
+
+# ============================================================================
+# Lead report and strict antenna deck
+# ============================================================================
+
+# The readout buffers' lead and the worst setup and hold slack of their
+# read and input paths, and the sector clock pins, on the top's sign-off
+# netlist and parasitics, one corner a session
+SPEED_LEAD_RUN ?= $(SPEED)/signoff/mtp_top
+SPEED_LEAD_OUT := $(SPT)/lead_report
+
+speed-lead-report:
+	@mkdir -p $(SPEED_LEAD_OUT)
+	@$(foreach corner,slow fast,$(call speed_lead,$(corner),$(SPEED_LEAD_RUN)/layout/final.v,$(SPEED_LEAD_RUN)/parasitics/$(DEEP_SPEF_$(corner))) \
+	    > $(SPEED_LEAD_OUT)/$(corner).log 2>&1; status=$$?; grep -v '^Warning 1010' $(SPEED_LEAD_OUT)/$(corner).log; \
+	    [ $$status -eq 0 ] || exit $$status;)
+.PHONY: speed-lead-report
+
+# The kit's antenna deck with its driver rule made strict, on the top's GDS
+speed-antenna-strict: $(SPT)/final.gds
+	$(MAKE) --no-print-directory antenna-strict GDS=$(SPT)/final.gds TOP=mtp_top OUT=$(SPEED)/antenna_strict
+.PHONY: speed-antenna-strict

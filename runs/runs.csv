@@ -102,3 +102,6 @@ r105,f73c0fd,mtp_sector_rev2,release 2.1 RTL,routed (sign-off),0.147,0.000,0.101
 r105,f73c0fd,mtp_top_rev2,release 2.1 RTL,routed (sign-off),0.594,0.000,0.074,,0,156673,10798,make signoff: SIGNOFF OPEN (levels and power goal) with r99's figures; 14 project steps pass on release 2.1
 r105,f73c0fd,mtp_top_deep,release 3.0 RTL,routed (sign-off --release),0.348,0.000,0.081,0,0,150684,10187,release run in the same clean clone: SIGNOFF PASS (32 passed; 553 s); make handoff PASS with 26 files
 r107,fa2d40c,all,clean clone,CI (make ci),,,,,,,,.ci/run in a clean clone with an empty HOME on the final documents: ci: every step passed; 1066 s
+r108,d5578d2,mtp_top (release 1.3 RTL),release 1.3 RTL,simulation (lane fill),,,,,,,,make lane-fill seed 1: 6000 mixes in 1795565 core edges; lane 0 full 0 edges; lane 1 full 191 edges; lane-fill-bad: bank held 12 edges fills lane 0 in every sector
+r109,d5578d2,mtp_sector_rev2,release 2.1 RTL,simulation (bench),,,,,,,,release 2.1 bench with full_queue after the gate monitors: 21 runs pass in both simulators; rev2-full-queue-bad fails on a stuck FULL1 counter
+r110,d5578d2,mtp_top_deep,release 3.0 RTL,GDS (strict antenna deck),,,,,,,,strict antenna deck on release 3.0's top GDS: 0 markers over 200 (638 s); worst metal ratio 199.96 from the half-limit run

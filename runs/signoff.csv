@@ -157,6 +157,44 @@ mtp_sector_spares,setup_slack_ns,0.993143
 mtp_sector_spares,synth_cells,16390
 mtp_sector_spares,timed_endpoints,18435
 mtp_sector_spares,wire_length_um,1.39606e+06
+mtp_sector_speed,bench_candidates_per_crossing,24
+mtp_sector_speed,bench_collision_candidates_per_cycle,1.01
+mtp_sector_speed,bench_collision_recovery_crossings,0
+mtp_sector_speed,bench_cycles,24122
+mtp_sector_speed,bench_lane_model_copies_max,48
+mtp_sector_speed,bench_lane_ranked_switch_edge_after_req,9
+mtp_sector_speed,bench_lane_switch_edges_after_req_max,9
+mtp_sector_speed,bench_lane_switch_edges_after_req_min,8
+mtp_sector_speed,bench_lane_window_edges_max,22
+mtp_sector_speed,bench_lane_window_edges_min,19
+mtp_sector_speed,bench_lane_window_words,3724
+mtp_sector_speed,bench_lane_write_positions,12
+mtp_sector_speed,bench_lane_writes,204
+mtp_sector_speed,bench_lane_writes_cut,0
+mtp_sector_speed,bench_lane_writes_resolved,42
+mtp_sector_speed,bench_lane_writes_with_window,201
+mtp_sector_speed,bench_latency_cycles,22
+mtp_sector_speed,bench_max_latency_cycles,22
+mtp_sector_speed,bench_veto_dropped_words,19707
+mtp_sector_speed,bench_veto_ranked_switch_edge_after_req,9
+mtp_sector_speed,bench_veto_reg_reset_writes_dropped,1
+mtp_sector_speed,bench_veto_reg_reset_writes_performed,7
+mtp_sector_speed,bench_veto_window_words,3503
+mtp_sector_speed,bench_veto_writes,0
+mtp_sector_speed,bench_workload_end_ns,172111
+mtp_sector_speed,bench_workload_start_ns,58484
+mtp_sector_speed,cell_area_um2,346892
+mtp_sector_speed,core_area_um2,1.6668e+06
+mtp_sector_speed,die_area_um2,1.76719e+06
+mtp_sector_speed,excepted_endpoints,0
+mtp_sector_speed,exceptions,6
+mtp_sector_speed,hold_slack_ns,0.109096
+mtp_sector_speed,period_ns,7.5606
+mtp_sector_speed,power_mw,46.2997
+mtp_sector_speed,setup_slack_ns,0.373533
+mtp_sector_speed,synth_cells,16384
+mtp_sector_speed,timed_endpoints,18441
+mtp_sector_speed,wire_length_um,1.60014e+06
 mtp_top,bench_candidates_per_crossing,24
 mtp_top,bench_collision_candidates_per_cycle,1.01
 mtp_top,bench_collision_recovery_crossings,0

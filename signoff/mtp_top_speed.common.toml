@@ -31,7 +31,7 @@ sdc  = ["constraints/mtp_top_speed.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/mtp_top.shift.sdc"]
+sdc  = ["constraints/mtp_top_speed.shift.sdc"]
 
 [[mode]]
 name = "bist"

@@ -6,7 +6,14 @@
 
 module top_gate_tb;
 
-    localparam real CORE_PERIOD = 8.3167;
+    // The core clock's period in ns, which a speed grade gives by plusarg
+    function automatic real core_period_ns();
+        real period = 8.3167;
+        void'($value$plusargs("core_period_ns=%f", period));
+        return period;
+    endfunction
+
+    real            core_period = core_period_ns();
     localparam real REG_PERIOD  = 25.0;
     localparam real TCK_PERIOD  = 50.0;
 
@@ -44,7 +51,7 @@ module top_gate_tb;
     wire          tdo;
     wire  [19:0]  scan_out;
 
-    always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+    always #(core_period / 2) core_clk = ~core_clk;
     always #(REG_PERIOD / 2)  reg_clk  = ~reg_clk;
     always #(TCK_PERIOD / 2)  tck      = ~tck;
 

@@ -1,0 +1,53 @@
+# ============================================================================
+# mtp_top_speed.shift.sdc   speed grade top constraints, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set core_period 50.0
+set reg_period  50.0
+set tck_period  50.0
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name reg_clk  -period $reg_period  [get_ports reg_clk]
+create_clock -name tck      -period $tck_period  [get_ports tck]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan enable is high while shifting, so every flop takes its scan input
+# and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+# test_mode is high while shifting, so each reset comes straight from its
+# pin and the memories' enables are held low.
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/mtp_top.common.sdc
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 18 shift core_clk flops and chain 19 the top's reg_clk
+# flops, so each port is timed on the clock of its own chain.
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 19} {incr chain} {
+    lappend core_scan_inputs  "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set core_scan_inputs  [get_ports $core_scan_inputs]
+set core_scan_outputs [get_ports $core_scan_outputs]
+set reg_scan_inputs   [get_ports {scan_in[19]}]
+set reg_scan_outputs  [get_ports {scan_out[19]}]
+set_input_delay  {*}$core_edge -max 10.0 $core_scan_inputs
+set_input_delay  {*}$core_edge -min  0.0 $core_scan_inputs
+set_output_delay {*}$core_edge -max 10.0 $core_scan_outputs
+set_output_delay {*}$core_edge -min  0.0 $core_scan_outputs
+set_input_delay  {*}$reg_edge  -max 10.0 $reg_scan_inputs
+set_input_delay  {*}$reg_edge  -min  0.0 $reg_scan_inputs
+set_output_delay {*}$reg_edge  -max 10.0 $reg_scan_outputs
+set_output_delay {*}$reg_edge  -min  0.0 $reg_scan_outputs
