@@ -1,5 +1,5 @@
 # ============================================================================
-# deep_clock_lead.tcl   buffer lead, sector balance and slack at a corner
+# deep_clock_lead.tcl   memory lead, sector balance and slack at a corner
 # ============================================================================
 
 set corner $::env(CORNER)
@@ -55,9 +55,17 @@ if {$register_mean == 0.0} {
     cannot_run "no register of $clock_port has a clock arrival"
 }
 
+# A top has two readout buffers and four sectors, a sector four banks
+# and no sector below it.
+if {![info exists lead_macro_count]} {
+    set lead_macro_count 2
+}
+if {![info exists lead_sector_count]} {
+    set lead_sector_count 4
+}
 set buffers [lsort [lmap cell [get_cells -quiet -filter "ref_name == $sram_master" *] {get_full_name $cell}]]
-if {[llength $buffers] != 2} {
-    cannot_run "[llength $buffers] $sram_master buffers found, not 2"
+if {[llength $buffers] != $lead_macro_count} {
+    cannot_run "[llength $buffers] $sram_master memories found, not $lead_macro_count"
 }
 
 # Pin groups of each buffer. Tied pins carry no path and are left out.
@@ -69,8 +77,13 @@ set groups {
 }
 
 # ---------------------------------------------------------------- report
-puts [format "clock lead at %s: mean register arrival %.3f ns; asked at slow: buffers %.2f +/- %.2f ns, sectors %.2f +/- %.2f ns ahead" \
-    $corner $register_mean $sram_clock_lead $sram_clock_tolerance $sector_clock_offset $sector_clock_tolerance]
+if {$lead_sector_count > 0} {
+    puts [format "clock lead at %s: mean register arrival %.3f ns; asked at slow: buffers %.2f +/- %.2f ns, sectors %.2f +/- %.2f ns ahead" \
+        $corner $register_mean $sram_clock_lead $sram_clock_tolerance $sector_clock_offset $sector_clock_tolerance]
+} else {
+    puts [format "clock lead at %s: mean register arrival %.3f ns; asked at slow: memories %.2f +/- %.2f ns ahead" \
+        $corner $register_mean $sram_clock_lead $sram_clock_tolerance]
+}
 puts [format "%-18s %-10s %8s %8s" instance pin arrival ahead]
 set failures {}
 foreach buffer $buffers {
@@ -85,7 +98,11 @@ foreach buffer $buffers {
 }
 
 # Read registers at the pins: each output pin drives one register's data
-# pin and nothing else.
+# pin and nothing else. Where the settings allow a repair buffer between,
+# the pins are counted and the read path's slack alone is judged.
+if {![info exists lead_read_alone]} {
+    set lead_read_alone 1
+}
 set data_pins {}
 foreach pin [all_registers -data_pins] {
     dict set data_pins [get_full_name $pin] 1
@@ -100,8 +117,10 @@ foreach buffer $buffers {
         }
         set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
         if {[llength $loads] != 1 || ![dict exists $data_pins [get_full_name [lindex $loads 0]]]} {
-            lappend failures [format "%s drives %s, not one read register" [get_full_name $pin] \
-                [join [lmap load $loads {get_full_name $load}] ", "]]
+            if {$lead_read_alone} {
+                lappend failures [format "%s drives %s, not one read register" [get_full_name $pin] \
+                    [join [lmap load $loads {get_full_name $load}] ", "]]
+            }
             continue
         }
         incr read_pins
@@ -109,9 +128,12 @@ foreach buffer $buffers {
 }
 puts "read registers: $read_pins output pins drive a register's data pin alone"
 
-set sectors [lsort [lmap cell [get_cells -quiet -filter "ref_name == $sector_master" *] {get_full_name $cell}]]
-if {[llength $sectors] != 4} {
-    cannot_run "[llength $sectors] $sector_master instances found, not 4"
+set sectors {}
+if {$lead_sector_count > 0} {
+    set sectors [lsort [lmap cell [get_cells -quiet -filter "ref_name == $sector_master" *] {get_full_name $cell}]]
+    if {[llength $sectors] != $lead_sector_count} {
+        cannot_run "[llength $sectors] $sector_master instances found, not $lead_sector_count"
+    }
 }
 foreach sector $sectors {
     set offset [expr {$register_mean - [arrival [get_pins $sector/$clock_port]]}]

@@ -391,9 +391,11 @@ $(SPT)/final.gds: $(SPT)/final.def $(SPS)/final.gds $(SPS)/mtp_sector.lef flow/t
 # both corners, and release 1.3's pins
 SPEED_LEAD_SETTINGS := flow/settings/speed/mtp_top.floorplan.tcl flow/settings/speed/mtp_top.cts.tcl
 
-# $(call speed_lead,CORNER,NETLIST,SPEF[,SETTINGS]) as release 3.0's lead report
+# $(call speed_lead,CORNER,NETLIST,SPEF[,SETTINGS[,INSERTION]]) as release
+# 3.0's lead report, the sector pins judged against the sector's insertion
+# on the same kind of parasitics as the top's
 speed_lead = CORNER=$(1) NETLIST=$(2) SPEF_FILE=$(3) LIB_FILES="$(SPEED_LIBS_$(1))" SDC_FILE=$(SPEED_TOP_SDC) \
-             DESIGN_TOP=mtp_top SECTOR_INSERTION=$(SPS)/clock_insertion.txt \
+             DESIGN_TOP=mtp_top SECTOR_INSERTION=$(or $(5),$(SPS)/clock_insertion.txt) \
              LEAD_SETTINGS="$(SPEED_LEAD_SETTINGS) $(4)" sta -no_init -no_splash -exit flow/deep_clock_lead.tcl
 SPEED_LIBS_slow = $(LIB_SLOW) $(SRAM_LIB_SLOW) $(SPS)/mtp_sector_slow.lib
 SPEED_LIBS_fast = $(LIB_FAST) $(SRAM_LIB_FAST) $(SPS)/mtp_sector_fast.lib
@@ -419,16 +421,32 @@ speed-top-paths-%: $(SPT)/%.odb flow/speed_paths.tcl flow/speed_paths.py
 # Lead report and strict antenna deck
 # ============================================================================
 
-# The readout buffers' lead and the worst setup and hold slack of their
-# read and input paths, and the sector clock pins, on the top's sign-off
-# netlist and parasitics, one corner a session
-SPEED_LEAD_RUN ?= $(SPEED)/signoff/mtp_top
-SPEED_LEAD_OUT := $(SPT)/lead_report
+# Each memory's lead and the worst setup and hold slack of its read,
+# address, data and enable paths at both levels, and the sector clock
+# pins at the top, on each level's sign-off netlist and parasitics, one
+# corner a session
+SPEED_LEAD_RUN        ?= $(SPEED)/signoff/mtp_top
+SPEED_SECTOR_LEAD_RUN ?= $(SPEED)/signoff/mtp_sector
+SPEED_LEAD_OUT        := $(SPT)/lead_report
+
+# $(call speed_sector_lead,CORNER,NETLIST,SPEF)
+speed_sector_lead = CORNER=$(1) NETLIST=$(2) SPEF_FILE=$(3) LIB_FILES="$(VIEW_LIBS_$(1))" SDC_FILE=$(SPEED_SECTOR_SDC) \
+    DESIGN_TOP=mtp_sector LEAD_SETTINGS=flow/settings/speed/mtp_sector.lead.tcl \
+    sta -no_init -no_splash -exit flow/deep_clock_lead.tcl
 
 speed-lead-report:
 	@mkdir -p $(SPEED_LEAD_OUT)
-	@$(foreach corner,slow fast,$(call speed_lead,$(corner),$(SPEED_LEAD_RUN)/layout/final.v,$(SPEED_LEAD_RUN)/parasitics/$(DEEP_SPEF_$(corner))) \
-	    > $(SPEED_LEAD_OUT)/$(corner).log 2>&1; status=$$?; grep -v '^Warning 1010' $(SPEED_LEAD_OUT)/$(corner).log; \
+	@LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" LIB_FILES="$(VIEW_LIBS_slow)" INPUT_DB=$(SPS)/final.odb \
+	SPEF_FILE=$(SPEED_SECTOR_LEAD_RUN)/parasitics/$(DEEP_SPEF_slow) SDC_FILE=$(SPEED_SECTOR_SDC) CORNER=slow \
+	OUT_FILE=$(SPEED_LEAD_OUT)/sector_insertion.txt THREADS=$(THREADS) \
+	$(call pnr,flow/rev2_sector_insertion.tcl,$(SPEED_LEAD_OUT)/sector_insertion.log) || \
+	    { tail -3 $(SPEED_LEAD_OUT)/sector_insertion.log; exit 1; }
+	@grep -h '^insertion_ns' $(SPEED_LEAD_OUT)/sector_insertion.txt | sed 's/^/sector, on its sign-off parasitics: /'
+	@$(foreach corner,slow fast,$(call speed_sector_lead,$(corner),$(SPEED_SECTOR_LEAD_RUN)/layout/final.v,$(SPEED_SECTOR_LEAD_RUN)/parasitics/$(DEEP_SPEF_$(corner))) \
+	    > $(SPEED_LEAD_OUT)/mtp_sector_$(corner).log 2>&1; status=$$?; grep -v '^Warning 1010' $(SPEED_LEAD_OUT)/mtp_sector_$(corner).log; \
+	    [ $$status -eq 0 ] || exit $$status;)
+	@$(foreach corner,slow fast,$(call speed_lead,$(corner),$(SPEED_LEAD_RUN)/layout/final.v,$(SPEED_LEAD_RUN)/parasitics/$(DEEP_SPEF_$(corner)),,$(SPEED_LEAD_OUT)/sector_insertion.txt) \
+	    > $(SPEED_LEAD_OUT)/mtp_top_$(corner).log 2>&1; status=$$?; grep -v '^Warning 1010' $(SPEED_LEAD_OUT)/mtp_top_$(corner).log; \
 	    [ $$status -eq 0 ] || exit $$status;)
 .PHONY: speed-lead-report
 
