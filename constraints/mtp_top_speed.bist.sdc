@@ -32,7 +32,7 @@ source constraints/mtp_top.common.sdc
 
 # The scan flops time their scan inputs whatever scan_en holds, so the
 # scan ports keep a budget in this mode too. Up to 2 ns of wire lie
-# between these pins and a sector, which keeps 3.57 ns inside.
+# between these pins and a sector, which keeps 2.81 ns inside.
 # Chains 0 to 18 shift core_clk flops and chain 19 the top's reg_clk
 # flops, so each port is timed on the clock of its own chain.
 set core_scan_inputs  {}

@@ -431,3 +431,64 @@ release 3.0's top (runs r87 to r96).
      - medium
      - After the repair on extracted wires the ECO stage measures each buffer pin and each sector pin and trims it to 0.80 +/- 0.20 ns and 1.38 +/- 0.10 ns with delay cells and buffers, one way only, and then repairs hold again (Specification 15.3).
      - the lead report at slow and fast; flat timing of release 3.0 with release 1.3's sector at both corners in every mode
+
+11 Release 4.0: speed grade
+===========================
+
+Findings 49 and 50 are faults 27 and 28 of the Lenana-MTP plan review,
+section Release 4.0, raised on the plan of the speed grade at 7.5606 ns
+(Specification 16). Findings 51 to 56 were raised by the layout and
+sign-off runs of release 4.0 (runs r111 to r116). Release 3.0's finding
+45 is now closed for release 2.1 too: its bench runs ``full_queue`` with
+the gate monitors in place (run r109), and the argument for mutant 109 is
+carried by a committed run (``make lane-fill``, run r108).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 49
+     - A new placement stitches the chains anew by location, and release 1's scan settings name no register to end a chain on. Release 2.0's first stitch of this function ended sector chain 0 on a sorter data register that no reset sets, and four scan outputs stayed unknown after reset.
+     - medium
+     - The sector's chains end on release 2.0's chain-end registers in release 1.3's names, and the top's core chains on the last register of their band that every core reset sets (Specification 16.6).
+     - the four-state reset simulation and the scan shift simulation on release 4.0's final netlists (``make signoff``, release 4.0)
+   * - 50
+     - "Placed or registered" let any cross-die path take a register. A register on the results into the merge makes the latency 23 cycles, and a second register on the control port's acknowledge or request lets the port take the same request again and complete the next access with stale read data.
+     - medium
+     - The results into the merge close by placement alone, with the merge's first stage placed north and south of the readout buffers by its sector pairs, and the control path by a region for the register file's sector side. Release 4.0 adds no register, and its RTL is release 1.3's.
+     - the bench at 7.5606 ns with its latency figure of 22 cycles (sign-off runs r115 and r116); sign-off's rtl and equiv checks of both levels
+   * - 51
+     - Left to the placer, each lane's payload registers spread over 1.4 mm, so the interpolator's first-stage multiplies carried the strip's length (release 2.1's sector misses by 0.438 ns at the new period).
+     - high
+     - Each bank's read registers stand beside their output pins, and each lane's crossbar registers and interpolator are held to one half of the channel over the east bank pair by a placement region (Specification 16.3).
+     - ``make speed-sector-paths-6_groute`` and the path classes of run r111; sign-off's slack check of ``mtp_sector_speed``
+   * - 52
+     - The bench aims each register write at a phase and quarter of the core cycle. At 7.5606 ns an aim can fall within a few picoseconds of a core edge, where the order in which the simulator runs the two clocks decides the phase, and ``veto_all`` failed its own aim check.
+     - low
+     - The speed grade's bench patch skips every aim within 10 ps of a core edge. The design under test and every other stimulus and check are unchanged.
+     - ``veto_all`` in both simulators at 7.5606 ns (``make speed-bench``, sign-off's bench of both levels)
+   * - 53
+     - Sign-off's extraction left two inputs of spare group 11 without parasitics on their tie net, which the router's own check and extraction take as joined.
+     - low
+     - A scripted reroute stage after the spare stage routes the listed net again (``flow/speed_reroute.tcl``).
+     - sign-off's parasitics check of ``mtp_sector_speed`` (run r112, then r115)
+   * - 54
+     - The candidate links reach the sector pins straight from the top's ports. With the new sector's hold of 0.43 ns at those pins, the top padded them with 34 delay cells in its 20 um port strip west of sector 2, where spare group 05 then found 160 of the 326 um2 it needs, and its cells were legalized into the column.
+     - medium
+     - The sector constrains its candidate inputs from -0.2 ns, the trim window of its clock pin plus margin, and pads them in its west end (hold at the pins 0.20 ns). The placement regions are taken out of the top's database after placement, so that they fence no later cell.
+     - the top's spare stage and ``make spare-check`` on release 4.0 (run r113); flat timing at fast in every mode
+   * - 55
+     - The top's trunk is built to the latest register of the sector's view, 1.97 ns at slow, which put each sector clock pin about 0.5 ns further ahead than the sector's mean insertion of 1.42 ns. One trim step moved a pin by 0.24 to 0.34 ns, over release 3.0's window of 0.20 ns.
+     - medium
+     - The trim steps by sg13g2_buf_1 in up to five rounds into a window of 0.30 ns (Specification 16.4). The lead report judges the pins against the sector's insertion on the same kind of parasitics as the top's (1.475 ns on sign-off's).
+     - the top's check stage and ``make speed-lead-report`` at slow and fast; flat timing across both levels in every mode at both corners
+   * - 56
+     - In the sector, placement repair leaves one buffer on each bank output's short net before its read register, and routing moves the registers' mean arrival so that the banks lead by 0.96 to 1.01 ns against the tree's aim of 0.80 ns.
+     - low
+     - The read paths keep +0.79 to +0.89 ns of setup with the buffer (run r115), and the sector's lead report judges the Liberty's window of 0.5 to 1.3 ns and counts the buffered pins. The top's read registers stand at their pins with no buffer, as in release 3.0.
+     - ``make speed-lead-report`` (sector part) on sign-off run r115

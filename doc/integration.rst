@@ -956,3 +956,72 @@ with release 1.3's sector only. The hand-off (``make handoff``, which
 collects release 3.0 by default) holds the top's GDS, netlist, SPEF and
 hand-off constraints, the drop and current reports at the peak workload,
 and release 1.3's sector views.
+
+15 Release 4.0
+==============
+
+Release 4.0 is a speed grade of release 1.3, laid out anew at both levels
+and signed off at a core clock of 7.5606 ns, 132.264 MHz (Lenana-MTP
+Specification, section 16). A chip that used release 1.3 keeps its
+wiring. Both levels keep release 1.3's pins, pin order and outline, the
+top keeps its TopMetal2 taps (section 3) and its supply grid, and the
+sector keeps its supply straps (section 2.2). The register map, the reset
+values, the ID and every latency in cycles are release 1.3's. Every layer
+of both levels is new, so the chip takes release 4.0's views of both
+levels. The items that change for the chip are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 34 38
+
+   * - item
+     - release 1.3
+     - release 4.0
+   * - core clock
+     - 8.3167 ns (120.24 MHz)
+     - 7.5606 ns (132.264 MHz) at most
+   * - crossing clock served
+     - 40.08 MHz
+     - up to 44.09 MHz
+   * - latency
+     - 22 cycles, 183.0 ns
+     - 22 cycles, 166.3 ns at 7.5606 ns
+   * - memory BIST run
+     - 10,240 march cycles, 85.2 us
+     - 10,240 march cycles, 77.4 us at 7.5606 ns
+   * - power at the peak workload
+     - 180.7 mW, 185.7 mW with the buffers' counted power
+     - about 199 mW and 204 mW (estimate), 170 mA a rail
+   * - timing views
+     - written with release 1.3's constraints at 8.3167 ns
+     - written from the new layouts with the grade's constraints at 7.5606 ns
+   * - sector hold on ``cand*``
+     - from the mean clock arrival
+     - lower in the Liberty views, since the sector pads these inputs itself
+
+The top's port budgets stay in ns: 3.3 ns in on the candidate links and
+the ``ttc`` inputs, 3.7 ns out on the trigger output, 4.2 ns on the
+readout and 11 ns each way on the register port on its 40 MHz clock, with
+release 1.3's uncertainty and variation (section 6). The chip's own paths
+to the core's pins therefore keep their times, while the core's share of
+each cycle shrinks. The power is an estimate that scales release 1.3's by
+the clock (Specification 16.5). At 1.25 times that power the estimated
+drop of both levels is 1.17% against 2%, and the worst current density
+37% of the LEF limit against 70%.
+
+The sector's Liberty views ask less hold on the candidate inputs than
+release 1.3's did. The sector constrains these inputs from 0.2 ns before
+its mean clock arrival and pads their hold paths in its own west end
+(Specification 16.2), so the top need not pad the links in its port
+strip. A chip that places the sector itself meets the sector's
+budgets of Specification 16.2, in which the results leave 5.3 ns to the
+logic that takes them, against 6.0 ns in release 1.3.
+
+Release 4.0's hand-off holds the views of section 1 for both levels: the
+GDS of both levels, the sector's LEF and its Liberty views at the slow,
+typical and fast corners written at the new clock, the routed netlists
+and SPEF of both levels, the hand-off SDC of each level and mode at
+7.5606 ns, and the drop and current-density reports of both levels at the
+peak workload, the top's with the readout buffers' counted power. The
+views are collected once both levels are signed off, and the sign-off
+figures are given in the Specification, section 16.7.

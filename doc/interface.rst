@@ -778,3 +778,40 @@ to results.
 A BIST operation presented at edge *e* reaches the memories' BIST inputs at
 edge *e* + 1, and a read is compared at edge *e* + 3. ``bist_fail`` shows the
 result from the cycle after that.
+
+13 Speed grade
+==============
+
+Release 4.0 is a speed grade of release 1.3 whose core clock may run at up
+to 132.264 MHz (7.5606 ns). Its ports, registers and reset values, its
+cycle behaviour, the ID (0x4D545031), the JTAG IDCODE and the BIST length
+are those that this document gives for release 1.3, so software cannot
+tell the grade from the mission part. The clocks are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - clock
+     - release 1.3
+     - release 4.0
+   * - ``core_clk``
+     - 120.24 MHz (8.3167 ns)
+     - up to 132.264 MHz (7.5606 ns)
+   * - ``reg_clk``
+     - 40 MHz
+     - 40 MHz
+   * - ``tck``
+     - 20 MHz at most
+     - 20 MHz at most
+   * - scan shift
+     - 20 MHz
+     - 20 MHz
+
+A crossing is three core cycles, so the grade serves a crossing clock of
+up to 44.09 MHz. Run at the mission's 120.24 MHz, it keeps 10% of
+frequency margin. The latencies and the BIST length are counted in core
+cycles and so shrink in time with the clock. At 7.5606 ns the output
+of a phase-0 candidate appears 22 cycles (166.3 ns) after its cycle at the
+pins, and a BIST run of 10,240 core cycles takes 77.4 us. The minimum
+length of each reset stays 100 ns.

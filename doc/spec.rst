@@ -1884,3 +1884,413 @@ ahead at slow. The die is 9,338,566 um2, the bench checks entries up to
 figure and 190.21 mW with the buffers' counted power. Static drop at 1.25
 times that power is 1.062% on the worse rail as the sum of both levels,
 and current density at most 29.0% of the LEF limit.
+
+16 Release 4.0: speed grade
+===========================
+
+Release 4.0 is a speed grade of release 1.3. It keeps release 1.3's
+function, RTL, ports, registers, pins and outline at both levels, and both
+levels are placed, clocked and routed anew for a core clock of 7.5606 ns
+(132.264 MHz), 10% above the mission's 8.3167 ns. A crossing is three core
+cycles, so a part of this grade serves a crossing clock of up to
+44.09 MHz, and at the mission's 120.24 MHz it keeps 10% of frequency
+margin.
+
+Every limit of release 1.3 holds in every mode and at both corners, with
+the same uncertainty (0.25 ns for setup, 0.05 ns for hold) and 5% OCV.
+The latency stays 22 cycles, 166.3 ns at 7.5606 ns against 183.0 ns in
+release 1.3, and a sector still takes 24 candidates a crossing. The
+register clock (40 MHz), the test clock (20 MHz) and scan shift (20 MHz)
+are unchanged.
+
+16.1 Function and what stays
+----------------------------
+
+What stays and what changes are listed below against release 1.3.
+
+=================================  ========================  ==========================
+Item                               Release 1.3               Release 4.0
+=================================  ========================  ==========================
+RTL, registers, ID, JTAG IDCODE    changes 1 and 2           release 1.3's
+Ports, pins, pin order, outline    as placed                 release 1.3's
+Floorplan, macros, grid, taps      sections 7 and 9          release 1.3's
+Core clock, ``func`` and ``bist``  8.3167 ns (120.24 MHz)    7.5606 ns (132.264 MHz)
+Crossing clock served              40.08 MHz                 up to 44.09 MHz
+Latency                            22 cycles, 183.0 ns       22 cycles, 166.3 ns
+Placement, trees, routes, spares   release 1.2's             new at both levels
+Memories' lead in the sector       about 0.8 ns              0.5 to 1.3 ns, 1.0 measured
+Readout buffers' clock             the column's tree         own branch, 0.80 ns ahead
+Sector clock pins at the top       balanced to the view      trimmed to the insertion
+Sector result budget               6.0 ns                    5.3 ns
+Candidate input hold               repaired at the top       padded in the sector
+Power at the peak workload         180.73 mW                 about 199 mW
+=================================  ========================  ==========================
+
+The spare groups of both levels are placed again by the rules of
+section 12.
+
+16.2 Budgets at 7.5606 ns
+-------------------------
+
+Every one-cycle ``core_clk`` path loses 0.756 ns against release 1.3.
+Release 1.3's sector, timed at the new period with this grade's
+constraints, keeps +0.324 ns at slow on its worst path, from interpolator
+0's first stage into its second, and release 2.1's misses by 0.438 ns
+(run r111). Release 1.3's top, with +0.404 ns at the mission clock (run
+r63), would miss by about 0.35 ns. Both levels are therefore laid out
+again, and the paths are closed by placement with the RTL unchanged.
+
+No register may be added on the sectors' results into the merge, because
+it would make the latency 23 cycles (section 3.4), so that path closes by
+placement alone. The control port's acknowledge and read data into the
+register file may take at most one added register: ``mtp_control_port``
+refuses a new request only while ``ctl_ack`` or the cycle after it is
+high, and one register makes ``ctl_req`` fall at the second edge after
+the acknowledge, which uses that cycle exactly, while a second would let
+the port take the same request again and answer the next access with
+stale read data. Release 4.0 adds none, and its RTL is release 1.3's.
+
+The budget of each class of one-cycle path is listed below. It is the
+time between the launching and the capturing edge less the setup
+uncertainty, 7.31 ns, with the memories' clock lead added on a read from
+a memory and taken off on a path into one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 14 28
+
+   * - class
+     - from, to
+     - budget
+     - note
+   * - bank read
+     - bank clock pin, read register at its output pin
+     - 8.11 ns
+     - 7.23 ns of memory and register (section 16.3)
+   * - grant into the banks
+     - head, grant and request registers, memory inputs
+     - 5.54 ns
+     - less the lead and 0.97 ns of enable setup, across up to 1.6 mm
+   * - address generation
+     - stage A, stage B
+     - 7.31 ns
+     - west end
+   * - crossbar into the interpolator
+     - lane registers, interpolator stage 1
+     - 7.31 ns
+     - inside the lane's region
+   * - interpolator stages
+     - stage 1, stage 2, result
+     - 7.31 ns
+     - inside the lane's region
+   * - sorter
+     - interpolator result, sets, output registers
+     - 7.31 ns
+     - east end
+   * - results into the merge
+     - sector output registers, first merge stage
+     - 2.01 ns in the sector, 5.3 ns at the top
+     - no register may be added
+   * - control acknowledge and read data
+     - control port, register file
+     - 3.31 ns in the sector, 4.0 ns at the top
+     - at most one added register
+   * - readout read
+     - buffer clock pin, read register at its output pin
+     - 8.11 ns
+     - with the buffers' lead of 0.80 ns (section 16.4)
+
+The sector's port budgets are listed below, each counted from the mean
+clock arrival at the sector's registers (section 3.9) and derived from
+release 1.3's top floorplan, which the grade keeps. The top's wires keep
+their lengths, so the inside of the sector gives up the 0.756 ns on every
+port but the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 40
+
+   * - ports
+     - release 1.3
+     - release 4.0
+     - inside
+     - derivation
+   * - ``cand*`` in, maximum
+     - 3.6 ns
+     - 3.6 ns
+     - 3.71 ns
+     - the top's 3.3 ns plus about 0.3 ns for its port buffer and 20 um of wire
+   * - ``cand*`` in, minimum
+     - 0 ns
+     - -0.2 ns
+     -
+     - the sector pin is trimmed to within 0.15 ns of the sector's insertion (section 16.4)
+   * - ``bx_first``, ``ctl_*`` in, ``bist_*`` in, ``core_rst_n``
+     - 2.5 ns
+     - 2.5 ns
+     - 4.81 ns
+     - top registers up to 0.4 mm away: about 0.6 ns clock to output, 1.2 ns of buffered wire and 0.7 ns of skew between the levels
+   * - ``res_*``
+     - 6.0 ns
+     - 5.3 ns
+     - 2.01 ns
+     - the merge's first stage stands beside its two sectors' pins and compares ranks for about 4.4 ns after about 0.5 ns of wire
+   * - ``ctl_ack``, ``ctl_rdata``, ``bist_fail``, ``stat_*``
+     - 4.0 ns
+     - 4.0 ns
+     - 3.31 ns
+     - captured in the east column after the same wire
+   * - ``scan_in``, ``scan_out``, func and bist
+     - 4.5 ns
+     - 4.5 ns
+     - 2.81 ns
+     - the top's 2.5 ns plus up to 2 ns of wire
+   * - ``scan_in``, ``scan_out``, shift
+     - 10 ns
+     - 10 ns
+     - 39.75 ns
+     - the top's scan budget at 50 ns
+
+At 6.0 ns the results would leave 1.31 ns inside the sector, where its
+output registers at the east edge need about 1.5 ns. The top instead
+places each first merge stage beside its sectors' pins (section 16.4) and
+takes 5.3 ns.
+
+The candidate links come straight from the top's ports with a minimum
+delay of 0 ns, while each sector clock pin is trimmed only to within
+0.15 ns of the sector's insertion. Link data can therefore reach the
+sector's pins up to 0.2 ns before its mean clock arrival. The sector
+constrains these inputs from -0.2 ns and pads their hold paths itself in
+its west end. In run r113 the top padded them in its port strip, which
+then held 34 hold delay cells west of sector 2 against 13 in release 3.0,
+and spare group 05 found no room beside them. Padding in the sector keeps
+the strip free for the top's spare cells.
+
+16.3 Sector
+-----------
+
+The memories' clock lead is derived again from the Liberty of the
+RM_IHPSG13_1P_512x64_c2_bm_bist and of the read register's cell,
+sg13g2_sdfrbpq_1, at both corners. The figures used are listed below.
+Memory tables are read at the smallest clock and input slews (0.008 ns at
+slow, 0.004 ns at fast) unless a slew is given, and the flop's at its
+smallest slews (0.0186 ns) and a load of 1 fF.
+
+=========================================  ====================  ====================
+Figure                                     Slow (1.08 V, 125 C)  Fast (1.32 V)
+=========================================  ====================  ====================
+Memory clock to output, 0.8 to 64 fF       6.42 to 6.56 ns       2.35 to 2.41 ns
+The same with 5% OCV, late and early       6.74 to 6.88 ns       2.23 to 2.29 ns
+Enable setup (A_MEN, A_WEN), 0.107 ns      0.53 to 0.54 ns       --
+Enable setup (A_MEN, A_WEN), 0.595 ns      0.97 ns               --
+Address and data setup, every point        0 ns or less          --
+Address hold (A_ADDR)                      0.85 ns               0.34 ns
+Data and mask hold (A_DIN, A_BM)           1.05 ns               0.41 ns
+Enable hold (A_MEN, A_WEN, A_REN)          0.37 to 0.42 ns       0.16 to 0.19 ns
+Read register setup (D)                    0.32 to 0.34 ns       0.13 ns
+Register clock to output (Q)               0.27 to 0.28 ns       0.12 ns
+=========================================  ====================  ====================
+
+The lead is bounded by these figures as follows.
+
+* Read path, slow. The memory and the read register at its pins take
+  6.88 + 0.34 = 7.23 ns, 7.48 ns with the uncertainty. At 7.5606 ns that
+  leaves 0.08 ns with no lead and before any skew between the memory's
+  clock pin and the register's, so the read no longer sets a large lead
+  but cannot go without one. A lead of 0.80 ns gives it about +0.88 ns.
+* Input hold, slow. A launching register's clock to output is 0.26 ns
+  with OCV, so with 0.05 ns of uncertainty and no cell between, the
+  address asks for a lead of 0.64 ns and the data for 0.84 ns. At 0.80 ns
+  the data need 0.04 ns more, which hold repair adds where the path does
+  not.
+* Input hold, fast. The lead shrinks with the tree at fast (release 3.0's
+  buffers led by 0.27 ns at fast for 0.68 ns at slow, run r104), while
+  the data ask for 0.41 ns. Hold is therefore repaired at both corners in
+  every step (Design Review, finding 39).
+* Grant setup, slow. The grant's registers launch 0.80 ns after the
+  memories capture, and the enables need 0.53 to 0.97 ns of setup, so
+  5.54 to 5.98 ns remain for the registers, the grant and up to 1.6 mm of
+  wire. Each 0.1 ns of lead is taken from this path.
+
+The tree therefore aims the banks 0.80 ns ahead at slow, release 1.3's
+value. Routing and the repairs move the registers' mean arrival later, and
+on sign-off's parasitics the banks lead by 0.96 to 1.01 ns (run r115).
+The lead report judges the window of 0.5 to 1.3 ns. At its low end the
+read path keeps about 0.3 ns of the +0.79 to +0.89 ns measured at a lead
+of 1.0 ns, and at its high end the enables keep over 2.1 ns of setup; the
+inputs' hold gains with the lead and is repaired at both corners. The
+read path's hold at fast, 2.23 ns less the lead, is met by far.
+
+Each bank's 64 read registers stand on the two rows along the bank's pin
+edge, each beside its own output pin. Placement repair still puts one
+buffer on each output pin's short net before its register, which the
+lead report counts and does not forbid at this level. The channel runs on whole rows from y = 211.68 to
+468.72 um. Each lane's crossbar registers (the 64 bits of its cell, 25 of
+payload, 3 of tile and its valid) and its whole interpolator are placed in
+one half of these rows from x = 1,440 to 2,240 um, over the east bank pair
+and next to the sorter, lane 0 from y = 219.24 to 340.20 um and lane 1
+from 340.20 to 461.16 um. The bank words reach the lane registers through
+the bank select alone, and every multiply of the interpolator starts and
+ends inside its region.
+
+The regions follow from the trials of run r111, judged at global route at
+slow. Left to the placer, a lane's payload registers (fx and fy) spread
+over 1.4 mm and the first stage's multiplies carried the strip's length,
+as in release 2.1. A band for the read registers let them drift along the
+bank (+0.093 ns), and regions of 520 and 380 um congested the channel.
+Regions of 800 um with the read registers at their pins gave +0.786 ns
+with little overflow. The wire delay of every class stays under 0.1 ns,
+and the regions save the cell delay that the load of long wires adds: the
+worst multiply from a payload register takes 5.48 ns against 6.66 ns in
+release 2.1 (run r111).
+
+The clock tree takes release 2.0's settings over release 1.3's own clock
+gates (clusters of 8, sg13g2_buf_2 to sg13g2_buf_8, skew and slew aims of
+0.15 ns). The leaf nearest each spare point keeps one free load (Design
+Review, finding 42), and power recovery is off. A reroute stage after the
+spare stage routes spare group 11's tie net again, because sign-off's
+extraction found two of its inputs open where the router took them as
+joined (run r112).
+
+16.4 Top
+--------
+
+The readout buffers get a clock branch of their own, as in release 3.0,
+with a lead derived for the 512x64 at 7.5606 ns. The 512x64 and the
+1024x64 have the same input setup tables at slow, so release 3.0's
+measured input paths carry over. The window is bounded as follows.
+
+* Read path, slow. Release 2.0's read path had +0.599 ns with no lead at
+  8.3167 ns (run r76), so it would have -0.16 ns at 7.5606 ns, and the
+  lead must be at least 0.16 ns. Release 2.0 carried a repair buffer on
+  each read path (Design Review, finding 47), which this grade takes off
+  as release 3.0 does, so the bound errs safe.
+* Input setup, slow. Release 3.0's worst input path, the address into
+  ``u_robuf0``, kept +1.351 ns at a lead of 0.680 ns (run r104). With no
+  lead that is +2.03 ns, and +1.27 ns at 7.5606 ns, so the lead must stay
+  under 1.27 ns.
+
+The buffers' input hold gains slack with the lead, and the read path's
+hold at fast is met by far, so the window is 0.16 to 1.27 ns at slow. The
+lead is 0.80 +/- 0.20 ns, which leaves the read path about +0.64 ns and
+the address about +0.47 ns by these figures. The branch is built as in
+section 15.5, 0.21 ns short of the lead for the gain that routing adds,
+and the ECO stage trims each buffer pin into its window after the repair
+on extracted wires (Design Review, finding 48). Each read register stands
+at its buffer's output pin with no repair buffer before it.
+
+The readout buffers fill the column from y = 636.30 to 2,268.76 um behind
+their keep-outs, beside sectors 1 and 2. The merge's first stage and the
+register file's sector side are placed in regions of their own around
+them, listed below in the top's coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - region
+     - box (um)
+     - members and place
+   * - merge pair 0
+     - 2,652.00, 2,275.56 to 3,000.00, 2,411.64
+     - the first stage of sectors 0 and 1 (``u_merge.stage1_lists`` bits 0 to 123), just north of the upper buffer, below sector 0's result pins and 0.4 to 0.6 mm from sector 1's
+   * - merge pair 1
+     - 2,652.00, 498.96 to 3,000.00, 631.26
+     - the first stage of sectors 2 and 3 (bits 124 to 247), just south of the lower buffer in the same way
+   * - control
+     - 2,846.40, 1,300.14 to 3,036.00, 1,600.02
+     - the register file's ``access_rdata``, ``state``, ``ctl_req`` and ``access_done``, east of the buffers at the middle of the four sectors' control pins, so that no control path crosses more than half the stack
+
+The trunk to the four sector clock pins is built as in release 1.3. After
+the repair on extracted wires each sector pin is trimmed so that it leads
+the top's registers by the release 4.0 sector's own mean register
+insertion at slow, which the sector's flow measures on its final
+parasitics, within 0.15 ns. The trim steps by sg13g2_buf_1 in up to five
+rounds. The window is wider than release 3.0's 0.10 ns because the trunk
+is first built to the latest register of the sector's view (1.97 ns at
+slow), about 0.5 ns beyond the mean, and one trim step moved a pin by
+0.24 to 0.34 ns (run r113). Flat timing across both levels judges the
+result, and the candidate inputs' hold budget (section 16.2) allows for
+the window.
+
+16.5 Power and drop
+-------------------
+
+At the peak workload the design does the same work in every cycle and
+leakage is negligible (5.9 uW a sector at typical, run r63), so power
+scales with the clock by 8.3167 / 7.5606 = 1.10. The estimates below
+scale release 1.3's figures, with the readout buffers' power counted from
+their accesses (Design Review, finding 46).
+
+=============================================  ====================  =======================
+Figure                                         Release 1.3           Release 4.0, estimate
+=============================================  ====================  =======================
+Sector                                         41.27 mW (r63)        45.4 mW
+Chip, sign-off's buffer power                  180.73 mW (r63)       199 mW
+Chip, counted buffer power                     185.69 mW (r85)       204 mW, 170 mA a rail
+Chip, counted, 1.25 times                      232.1 mW              255 mW
+VDD drop, both levels, 1.25 times, counted     1.060% (r85)          1.17%
+VSS drop, both levels, 1.25 times, counted     0.917% (r85)          1.01%
+Worst current density (sector, Metal1)         27.2% (r63)           30%, 37% at 1.25 times
+=============================================  ====================  =======================
+
+Drop and current density are linear in current, so by these estimates
+both rails stay under 2% and every supply wire and via under 70% of its
+limit. Sign-off run r112 measured 45.713 mW for the sector, 0.7% above
+the estimate, and a static drop of 0.12% on VDD and 0.19% on VSS, within
+the sector's share of 0.6%.
+
+16.6 Test
+---------
+
+The chains are those of section 6, 20 in all and each within one clock.
+Flops are swapped after the floorplan and stitched anew by location after
+the first global placement, so each chain's order and end are new. Every
+chain ends on a register that every core reset sets, so that each scan
+output is known after reset.
+
+* In the sector, each chain ends on one of release 2.0's chain-end
+  registers, given in release 1.3's names. They stand near the east edge
+  and are the sorter's valid, result and ``res_valid`` registers, the
+  control port's discard counters and ``stat_*`` registers, and the BIST
+  collar's fail flags and stage registers.
+* At the top, each core chain ends on the last register of its band among
+  those that every core reset sets, in the register file, the merge's
+  valid registers, the readout's pointers, fill count and pending request,
+  the BIST controller's state and flags, and the crossing counter. The
+  ``reg_clk`` chain ends on a flop with an asynchronous reset, as before.
+
+Shifting runs at 20 MHz in the ``shift`` mode at both levels. Memory BIST
+runs at the core clock, so the ``bist`` mode is timed at 7.5606 ns, and a
+run takes release 1.3's 10,240 march cycles, 77.4 us at that clock.
+
+The bench runs release 1.3's runs at ``+period_ns=7.5606`` (``make
+speed-bench`` and ``make speed-bench-four-state``). The build takes
+release 1.3's RTL and bench with the patches of changes 1 and 2, and then
+``eco/speed_bench.patch``, which it refuses if it changes a file outside
+``tb/``. The bench aims each register write at a phase and quarter of the
+core cycle half a ``reg_clk`` period ahead. At 7.5606 ns an aim can fall
+within a few picoseconds of a core edge, where the simulator's order of
+the two clocks decides the phase, and the first pass of run r112 failed
+``veto_all`` that way. The patch skips every aim within 10 ps of a core
+edge and changes no other stimulus, check or figure. The design under
+test is unchanged.
+
+16.7 Release 4.0
+----------------
+
+Release 4.0 is signed off as the levels ``mtp_sector_speed`` and
+``mtp_top_speed``, and its measured results will be added here from their
+sign-off runs. The sector was synthesized from release 1.3's RTL at
+7.5606 ns (16,388 cells) and laid out on release 1.3's outline and pins
+(run r111). The final sector holds 20,873 cells and 342,804 um2 of cells,
+with +0.770 ns of setup at slow and +0.089 ns of hold at fast in the flow.
+Sign-off run r112 passed every check but the record check, which failed
+because the level had no recorded row yet, so the run ended in SIGNOFF
+FAIL before its figures were recorded. It gave +0.706 ns of setup at slow
+in ``func`` and ``bist``, from ``g_lane[0].u_addr_gen.stage_a_tile[2]``
+to ``out_fx[6]``, +0.091 ns of hold at fast, from
+``u_sorter.result1_fields[6]`` to ``res_word1[6]``, and 45.713 mW at the
+peak workload. It judged the sector before its candidate inputs were
+padded for hold (section 16.2), and run r115 signs it off again with the
+padding. The top has no sign-off run yet.

@@ -403,3 +403,42 @@ mtp_top_spares,setup_slack_ns,0.403971
 mtp_top_spares,synth_cells,4784
 mtp_top_spares,timed_endpoints,11047
 mtp_top_spares,wire_length_um,1.10425e+06
+mtp_top_speed,bench_candidates_per_crossing,24
+mtp_top_speed,bench_collision_candidates_per_cycle,1.01
+mtp_top_speed,bench_collision_recovery_crossings,0
+mtp_top_speed,bench_cycles,24122
+mtp_top_speed,bench_lane_model_copies_max,48
+mtp_top_speed,bench_lane_ranked_switch_edge_after_req,9
+mtp_top_speed,bench_lane_switch_edges_after_req_max,9
+mtp_top_speed,bench_lane_switch_edges_after_req_min,8
+mtp_top_speed,bench_lane_window_edges_max,22
+mtp_top_speed,bench_lane_window_edges_min,19
+mtp_top_speed,bench_lane_window_words,3724
+mtp_top_speed,bench_lane_write_positions,12
+mtp_top_speed,bench_lane_writes,204
+mtp_top_speed,bench_lane_writes_cut,0
+mtp_top_speed,bench_lane_writes_resolved,42
+mtp_top_speed,bench_lane_writes_with_window,201
+mtp_top_speed,bench_latency_cycles,22
+mtp_top_speed,bench_max_latency_cycles,22
+mtp_top_speed,bench_veto_dropped_words,19707
+mtp_top_speed,bench_veto_ranked_switch_edge_after_req,9
+mtp_top_speed,bench_veto_reg_reset_writes_dropped,1
+mtp_top_speed,bench_veto_reg_reset_writes_performed,7
+mtp_top_speed,bench_veto_window_words,3503
+mtp_top_speed,bench_veto_writes,0
+mtp_top_speed,bench_workload_end_ns,172111
+mtp_top_speed,bench_workload_start_ns,58484
+mtp_top_speed,cell_area_um2,153017
+mtp_top_speed,core_area_um2,8.50512e+06
+mtp_top_speed,die_area_um2,8.9158e+06
+mtp_top_speed,excepted_endpoints,1228
+mtp_top_speed,exceptions,14
+mtp_top_speed,hold_slack_ns,0.115818
+mtp_top_speed,max_delays_ns,57.5606
+mtp_top_speed,period_ns,7.5606
+mtp_top_speed,power_mw,203.315
+mtp_top_speed,setup_slack_ns,0.09418
+mtp_top_speed,synth_cells,4764
+mtp_top_speed,timed_endpoints,11047
+mtp_top_speed,wire_length_um,1.44906e+06
