@@ -49,15 +49,18 @@ def read_abstract(path):
     return pins
 
 
+# A pin whose net climbs through several layers inside the block states
+# an area for each layer, each counting what is joined up to it, so the
+# largest is the pin's whole area.
 def compare(name, kind, stated, expected, problems):
     if expected == 0.0:
         if stated:
-            problems.append("%s states %s %.4f um2, but no pin behind it has one" % (name, kind, sum(stated)))
+            problems.append("%s states %s %.4f um2, but no pin behind it has one" % (name, kind, max(stated)))
         return
     if not stated:
         problems.append("%s has no %s (expected %.4f um2)" % (name, kind, expected))
-    elif abs(sum(stated) - expected) > TOLERANCE * expected:
-        problems.append("%s states %s %.4f um2, its pins give %.4f um2" % (name, kind, sum(stated), expected))
+    elif abs(max(stated) - expected) > TOLERANCE * expected:
+        problems.append("%s states %s %.4f um2, its pins give %.4f um2" % (name, kind, max(stated), expected))
 
 
 def main():
