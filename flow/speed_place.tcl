@@ -185,6 +185,12 @@ repair_design -case_ports
 detailed_placement
 check_placement -verbose
 
+# The regions guide placement alone. Left in the database, they would
+# fence later repair buffers and the spare groups out of their boxes.
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # ------------------------------------------------------------ macro checks
 set macros {}
 foreach inst [$block getInsts] {
