@@ -19,10 +19,41 @@ foreach name $reroute_nets {
     lappend nets $net
 }
 
+# ---------------------------------------------------------------- diodes
+# A listed memory input gets an antenna diode of its own beside the pin,
+# and its net is routed again with the others.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+global_route -start_incremental
+foreach name $reroute_diode_pins {
+    set slash [string last / $name]
+    set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "reroute: no instance for $name"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "reroute: $name is no connected pin"
+    }
+    set net   [$iterm getNet]
+    set diode [odb::dbInst_create $block $diode_master reroute_diode$diodes]
+    [$diode findITerm $antenna_pin] connect $net
+    lassign [$iterm getAvgXY] found x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    if {$net ni $nets} {
+        lappend nets $net
+    }
+    incr diodes
+}
+if {$diodes > 0} {
+    detailed_placement
+    global_connect
+}
+
 # -------------------------------------------------------------- reroute
 # Each listed net loses its wires and guides and is routed from scratch;
-# nothing else is placed or moved.
-global_route -start_incremental
+# nothing else is moved.
 foreach net $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -47,7 +78,7 @@ foreach net $nets {
         error "reroute: [$net getName] has no wires after routing"
     }
 }
-puts "reroute: [llength $nets] nets routed again, $markers router violations, $antennas antenna violations, $faults wiring faults"
+puts "reroute: [llength $nets] nets routed again, $diodes diodes added, $markers router violations, $antennas antenna violations, $faults wiring faults"
 if {$markers > 0 || $antennas > 0 || $faults > 0} {
     error "reroute: $markers router violations, $antennas antenna violations and $faults wiring faults left"
 }

@@ -36,3 +36,9 @@ set recover_design_args   [list -slew_margin $slew_margin -cap_margin $cap_margi
 # spare_g11_aoi220/A1), which the router's own check and extraction
 # take as joined. That net is routed again after the spare stage.
 set reroute_nets          {spare_g11_tie2}
+
+# Sign-off's antenna check of run r117 found the BIST address bit 8 of
+# bank 2 at a ratio of 207 on Metal4, against 200, where the router's own
+# check passes it. That pin gets a diode of its own.
+set reroute_diode_pins    {u_bank2.u_macro/A_BIST_ADDR[8]}
+set antenna_pin           A
