@@ -183,18 +183,18 @@ mtp_sector_speed,bench_veto_window_words,3503
 mtp_sector_speed,bench_veto_writes,0
 mtp_sector_speed,bench_workload_end_ns,172111
 mtp_sector_speed,bench_workload_start_ns,58484
-mtp_sector_speed,cell_area_um2,346892
+mtp_sector_speed,cell_area_um2,347735
 mtp_sector_speed,core_area_um2,1.6668e+06
 mtp_sector_speed,die_area_um2,1.76719e+06
 mtp_sector_speed,excepted_endpoints,0
 mtp_sector_speed,exceptions,6
-mtp_sector_speed,hold_slack_ns,0.109096
+mtp_sector_speed,hold_slack_ns,0.105911
 mtp_sector_speed,period_ns,7.5606
-mtp_sector_speed,power_mw,46.2997
-mtp_sector_speed,setup_slack_ns,0.373533
+mtp_sector_speed,power_mw,46.214
+mtp_sector_speed,setup_slack_ns,0.341041
 mtp_sector_speed,synth_cells,16384
 mtp_sector_speed,timed_endpoints,18441
-mtp_sector_speed,wire_length_um,1.60014e+06
+mtp_sector_speed,wire_length_um,1.56479e+06
 mtp_top,bench_candidates_per_crossing,24
 mtp_top,bench_collision_candidates_per_cycle,1.01
 mtp_top,bench_collision_recovery_crossings,0
@@ -429,16 +429,16 @@ mtp_top_speed,bench_veto_window_words,3503
 mtp_top_speed,bench_veto_writes,0
 mtp_top_speed,bench_workload_end_ns,172111
 mtp_top_speed,bench_workload_start_ns,58484
-mtp_top_speed,cell_area_um2,153017
+mtp_top_speed,cell_area_um2,150305
 mtp_top_speed,core_area_um2,8.50512e+06
 mtp_top_speed,die_area_um2,8.9158e+06
 mtp_top_speed,excepted_endpoints,1228
 mtp_top_speed,exceptions,14
-mtp_top_speed,hold_slack_ns,0.115818
+mtp_top_speed,hold_slack_ns,0.110335
 mtp_top_speed,max_delays_ns,57.5606
 mtp_top_speed,period_ns,7.5606
-mtp_top_speed,power_mw,203.315
-mtp_top_speed,setup_slack_ns,0.09418
+mtp_top_speed,power_mw,202.875
+mtp_top_speed,setup_slack_ns,0.532002
 mtp_top_speed,synth_cells,4764
 mtp_top_speed,timed_endpoints,11047
-mtp_top_speed,wire_length_um,1.44906e+06
+mtp_top_speed,wire_length_um,1.44274e+06
