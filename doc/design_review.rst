@@ -488,7 +488,7 @@ carried by a committed run (``make lane-fill``, run r108).
      - The trim steps by sg13g2_buf_1 in up to five rounds into a window of 0.30 ns (Specification 16.4). The lead report judges the pins against the sector's insertion on the same kind of parasitics as the top's (1.475 ns on sign-off's).
      - the top's check stage and ``make speed-lead-report`` at slow and fast; flat timing across both levels in every mode at both corners
    * - 56
-     - In the sector, placement repair leaves one buffer on each bank output's short net before its read register, and routing moves the registers' mean arrival so that the banks lead by 0.96 to 1.01 ns against the tree's aim of 0.80 ns.
+     - In the sector, placement repair leaves one buffer on each bank output's short net before its read register, and routing moves the registers' mean arrival, so that before the last layout the banks led by 0.96 to 1.01 ns against the tree's aim of 0.80 ns (0.84 to 0.89 ns in the released sector).
      - low
-     - The read paths keep +0.79 to +0.89 ns of setup with the buffer (run r115), and the sector's lead report judges the Liberty's window of 0.5 to 1.3 ns and counts the buffered pins. The top's read registers stand at their pins with no buffer, as in release 3.0.
+     - The read paths keep +0.83 to +0.88 ns of setup with the buffer (run r115), and the sector's lead report judges the Liberty's window of 0.5 to 1.3 ns and counts the buffered pins. The top's read registers stand at their pins with no buffer, as in release 3.0.
      - ``make speed-lead-report`` (sector part) on sign-off run r115

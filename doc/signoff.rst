@@ -31,7 +31,17 @@ deep-readout top, with its locked limits (release 1's top limits, a die
 area goal of at most 9,340,000 um2 and the bench's readout depth of at
 least 1023), release 1.3's sector and that sector's own run, equivalence
 against the synthesis of the patched top and a frozen table that keeps
-the pins' order of release 1.3's top (Specification, section 15). The project adds ten checks of its own for what that command does not judge:
+the pins' order of release 1.3's top (Specification, section 15).
+Release 4.0 adds ``mtp_sector_speed`` and ``mtp_top_speed`` for the speed
+grade, with release 4.0's locked limits (release 1.3's with the core
+clock at 7.5606 ns in ``func`` and ``bist``), the speed grade's
+constraints and port budgets (``signoff/mtp_sector_speed.common.toml``,
+``signoff/mtp_top_speed.common.toml``), the top's sector macro from
+``mtp_sector_speed`` and its own run, equivalence against each level's
+own synthesis, and frozen tables that keep the pins, their order and the
+outline of release 1.3's final layouts (Specification, section 16). Its
+project checks run at the new clock, and it adds the lead report at both
+levels and the strict antenna deck on the top GDS. The project adds ten checks of its own for what that command does not judge:
 timing and clock arrival across the hierarchy, the scan chains, the state of
 the control outputs after reset, the memory BIST, supply current density,
 TopMetal2 spacing beside wide lines, the floorplan's outline, the antenna

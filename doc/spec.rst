@@ -2114,10 +2114,10 @@ The lead is bounded by these figures as follows.
 
 The tree therefore aims the banks 0.80 ns ahead at slow, release 1.3's
 value. Routing and the repairs move the registers' mean arrival later, and
-on sign-off's parasitics the banks lead by 0.96 to 1.01 ns (run r115).
+on sign-off's parasitics the banks lead by 0.84 to 0.89 ns (run r115).
 The lead report judges the window of 0.5 to 1.3 ns. At its low end the
-read path keeps about 0.3 ns of the +0.79 to +0.89 ns measured at a lead
-of 1.0 ns, and at its high end the enables keep over 2.1 ns of setup; the
+read path keeps about 0.45 ns of the +0.83 to +0.88 ns measured at a lead
+of 0.84 to 0.89 ns, and at its high end the enables keep over 2.1 ns of setup; the
 inputs' hold gains with the lead and is repaired at both corners. The
 read path's hold at fast, 2.23 ns less the lead, is met by far.
 

@@ -492,9 +492,11 @@ access holding its bank for twelve edges, lane 0 fills in all four
 sectors and the run fails (``make lane-fill-bad``). The run is a random
 search, not a proof, and on its evidence mutant 109 is taken as
 invisible at the ports.
-Release 2.1's bench has no ``full_queue`` run: its patch for release
-2.1's bench copies was written, but the gate monitors' patch moves its
-context, and it is not applied.
+Release 2.1's bench runs ``full_queue`` with the gate monitors in both
+simulators (``eco/rev21_bench.patch``, run r109), and ``make
+rev2-full-queue-bad`` fails it with sector 2's FULL1 counter held at 0.
+Release 2.1's mutants 14, 16 and 93 were not run again with it; 16 and
+93 also need lane 0's queue full.
 
 ``make deep-bench-bad`` shows the new checks fail: with the 1024x64
 model's address cut to 9 bits, ``deep_readout`` fails at *L* of 512 and
@@ -502,3 +504,24 @@ more and prints ``accept_latency_max 511``; on release 1.3's RTL the
 first readout error is at *L* = 1023 and the BIST run takes about 10,284
 cycles; and with accepts dropped from the workload its readout check
 fails.
+
+7 Release 4.0
+=============
+
+Release 4.0 runs release 1.3's RTL at a core clock of 7.5606 ns. Its
+bench is release 1.3's with ``eco/speed_bench.patch``, and the sign-off
+runs of both levels apply ``+period_ns=7.5606`` to its twelve runs. At
+that period a register write aimed by ``lane_phases`` or ``veto_all`` at
+a phase and quarter of the core cycle can fall within a few picoseconds
+of a core edge, where the simulator's order of the two clocks decides
+the phase, and ``veto_all`` failed its own aim check (Design Review,
+finding 52). The patch skips such aims and changes no stimulus, check or
+figure otherwise. ``make speed-bench`` and ``make speed-bench-four-state``
+run release 1.3's 20 runs at the new period in the two simulators.
+
+The sign-off runs give 22 cycles of latency and 24 candidates a crossing
+at 7.5606 ns. Sector run r115 passes coverage and catches 93.3 % of its
+mutants and 95 % of the control port's (survivors 13, 16 and 108), and
+top run r116 catches 96.7 % and 90 % (survivors 20, 96 and 109), the
+kinds of survivor that releases 1.3 and 3.0 leave.
+

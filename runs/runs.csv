@@ -105,3 +105,10 @@ r107,fa2d40c,all,clean clone,CI (make ci),,,,,,,,.ci/run in a clean clone with a
 r108,d5578d2,mtp_top (release 1.3 RTL),release 1.3 RTL,simulation (lane fill),,,,,,,,make lane-fill seed 1: 6000 mixes in 1795565 core edges; lane 0 full 0 edges; lane 1 full 191 edges; lane-fill-bad: bank held 12 edges fills lane 0 in every sector
 r109,d5578d2,mtp_sector_rev2,release 2.1 RTL,simulation (bench),,,,,,,,release 2.1 bench with full_queue after the gate monitors: 21 runs pass in both simulators; rev2-full-queue-bad fails on a stuck FULL1 counter
 r110,d5578d2,mtp_top_deep,release 3.0 RTL,GDS (strict antenna deck),,,,,,,,strict antenna deck on release 3.0's top GDS: 0 markers over 200 (638 s); worst metal ratio 199.96 from the half-limit run
+r111,0dc5828 to abe9953,mtp_sector_speed,release 1.3 RTL at 7.5606 ns,routed (flow),0.492,0.000,0.097,81,0,347735,21301,release 4.0 sector: five placements judged at global route (placer alone +0.571; lane regions of 800 um with read registers at their pins +0.786 chosen); final flow figures after the hold padding of the candidate inputs the region removal and the diode
+r112,9eb8e77 (working tree),mtp_sector_speed,release 1.3 RTL at 7.5606 ns,routed (sign-off),0.706,0.000,0.091,,0,,,first sector sign-off: FAIL on parasitics (spare_g11_tie2 open in extraction) and bench (veto_all aim at a core edge); second pass FAIL on the record check alone
+r113,ba8b594 (working tree),mtp_top_speed,release 1.3 RTL at 7.5606 ns,routed (flow),0.737,0.000,0.117,,0,150305,10148,release 4.0 top: spare group 05 without room in the port strip (34 hold cells) until the sector padded its candidate inputs; trim by sg13g2_buf_1 within 0.15 ns; regions removed after placement
+r114,1ba41e4,all,clean clone,CI (make ci),,,,,,,,.ci/run in a clean clone with an empty HOME: ci: every step passed in 21 min 56 s with a sign-off beside it (over the 20 min aim)
+r115,abe9953 (working tree),mtp_sector_speed,release 1.3 RTL at 7.5606 ns,routed (sign-off),0.341,0.000,0.106,,0,347735,21301,release 4.0 sector sign-off --record: SIGNOFF PASS 30 passed; 46.21 mW; drop 0.21/0.18 %; mutants 93.3 and 95 %
+r116,abe9953 (working tree),mtp_top_speed,release 1.3 RTL at 7.5606 ns,routed (sign-off),0.532,0.000,0.110,,0,150305,10148,release 4.0 top sign-off --record: SIGNOFF PASS 31 passed; 202.88 mW (208.34 counted); drop 0.57/0.71 %; mutants 96.7 and 90 %
+r117,8640c9e (working tree),mtp_top_speed,release 1.3 RTL at 7.5606 ns,routed (project checks),0.341,0.000,0.110,,,,,release 4.0 project checks on the working build: all pass; flat +0.341/+0.110 ns; rail sums 1.265/1.110 % with counted buffer power; density 49.4 % at 1.25 times; lead report PASS at both levels

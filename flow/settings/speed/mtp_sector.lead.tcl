@@ -10,7 +10,7 @@ set lead_macro_count      4
 set lead_sector_count     0
 
 # The tree aims the banks 0.80 ns ahead on placement estimates, and
-# routing moves the registers' mean arrival later, to 0.96 to 1.01 ns on
+# routing moves the registers' mean arrival later, to 0.84 to 0.89 ns on
 # sign-off's parasitics (run r115). The report judges the window of 0.5
 # to 1.3 ns that the Lenana-MTP Specification, section 16.3, derives.
 set sram_clock_lead       0.90
