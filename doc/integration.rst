@@ -991,7 +991,7 @@ levels. The items that change for the chip are listed below.
      - 10,240 march cycles, 77.4 us at 7.5606 ns
    * - power at the peak workload
      - 180.7 mW, 185.7 mW with the buffers' counted power
-     - about 199 mW and 204 mW (estimate), 170 mA a rail
+     - 202.9 mW, 208.3 mW with the buffers' counted power (run r116)
    * - timing views
      - written with release 1.3's constraints at 8.3167 ns
      - written from the new layouts with the grade's constraints at 7.5606 ns
@@ -1004,10 +1004,10 @@ the ``ttc`` inputs, 3.7 ns out on the trigger output, 4.2 ns on the
 readout and 11 ns each way on the register port on its 40 MHz clock, with
 release 1.3's uncertainty and variation (section 6). The chip's own paths
 to the core's pins therefore keep their times, while the core's share of
-each cycle shrinks. The power is an estimate that scales release 1.3's by
-the clock (Specification 16.5). At 1.25 times that power the estimated
-drop of both levels is 1.17% against 2%, and the worst current density
-37% of the LEF limit against 70%.
+each cycle shrinks. At 1.25 times the measured power, with the readout
+buffers' counted current, the drop of both levels is 1.265% on VDD and
+1.110% on VSS against 2%, and the worst current density 49.4% of the LEF
+limit against 70% (run r117).
 
 The sector's Liberty views ask less hold on the candidate inputs than
 release 1.3's did. The sector constrains these inputs from 0.2 ns before
@@ -1022,6 +1022,6 @@ GDS of both levels, the sector's LEF and its Liberty views at the slow,
 typical and fast corners written at the new clock, the routed netlists
 and SPEF of both levels, the hand-off SDC of each level and mode at
 7.5606 ns, and the drop and current-density reports of both levels at the
-peak workload, the top's with the readout buffers' counted power. The
-views are collected once both levels are signed off, and the sign-off
-figures are given in the Specification, section 16.7.
+peak workload, the top's with the readout buffers' counted power
+(``make handoff RELEASE=4.0``, 26 files). The sign-off figures are given
+in the Specification, section 16.7.

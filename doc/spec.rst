@@ -2280,17 +2280,20 @@ test is unchanged.
 ----------------
 
 Release 4.0 is signed off as the levels ``mtp_sector_speed`` and
-``mtp_top_speed``, and its measured results will be added here from their
-sign-off runs. The sector was synthesized from release 1.3's RTL at
+``mtp_top_speed``. The sector was synthesized from release 1.3's RTL at
 7.5606 ns (16,388 cells) and laid out on release 1.3's outline and pins
-(run r111). The final sector holds 20,873 cells and 342,804 um2 of cells,
-with +0.770 ns of setup at slow and +0.089 ns of hold at fast in the flow.
-Sign-off run r112 passed every check but the record check, which failed
-because the level had no recorded row yet, so the run ended in SIGNOFF
-FAIL before its figures were recorded. It gave +0.706 ns of setup at slow
-in ``func`` and ``bist``, from ``g_lane[0].u_addr_gen.stage_a_tile[2]``
-to ``out_fx[6]``, +0.091 ns of hold at fast, from
-``u_sorter.result1_fields[6]`` to ``res_word1[6]``, and 45.713 mW at the
-peak workload. It judged the sector before its candidate inputs were
-padded for hold (section 16.2), and run r115 signs it off again with the
-padding. The top has no sign-off run yet.
+(run r111); it holds 21,301 cells and 347,735 um2 of cells. Its sign-off
+run r115 passed all 30 checks with +0.341 ns of setup at slow, from
+``u_interp1.result_fields[18]`` into the sorter, +0.106 ns of hold at
+fast and 46.21 mW at the peak workload. The top holds 10,148 cells and
+150,305 um2 of cells, and its run r116 passed all 31 checks with
++0.532 ns of setup at slow, from sector 1's acknowledge into the register
+file's read data, +0.110 ns of hold at fast and 202.88 mW, 208.34 mW with
+the readout buffers' counted power. Flat timing across both levels gives
++0.341 ns of setup and +0.110 ns of hold in every mode (run r117). The
+banks lead by 0.84 to 0.89 ns and the readout buffers by 0.767 and
+0.795 ns on sign-off's parasitics. At 1.25 times the workload's power,
+with the counted buffer current, the rail sums are 1.265% on VDD and
+1.110% on VSS, and the worst current density is 49.4% of the LEF limit,
+under 70% but above the 37% that section 16.5 estimates from release
+1.3's figures.
