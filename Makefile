@@ -321,8 +321,12 @@ handoff-open-bad:
 # the runs, one at a time.
 SIGNOFF_LEVELS := mtp_top_deep mtp_top_rev2 mtp_sector_rev2 mtp_top_eco2 mtp_sector_eco2
 
-ci: ci-signoff ci-flow ci-early ci-speed
+# The four groups share no output folder, so they run two at a time.
+ci:
+	@$(MAKE) --no-print-directory -j 2 ci-steps
 	@echo "ci: every step passed"
+
+ci-steps: ci-signoff ci-flow ci-early ci-speed
 
 # Sign-off's lock, design, bench, coverage and mutant checks on release
 # 3.0's patched top and bench, on release 2.1's triply patched sources
@@ -375,7 +379,7 @@ ci-speed: speed-src speed-synth
 	signoff run signoff/mtp_sector_speed.toml --early $(SPEED_SECTOR)/synth.v --out build/signoff/ci_early_mtp_sector_speed
 	signoff run signoff/mtp_top_speed.toml --early $(SPEED_TOP)/synth.v --out build/signoff/ci_early_mtp_top_speed
 
-.PHONY: ci ci-signoff ci-flow ci-early ci-speed
+.PHONY: ci ci-steps ci-signoff ci-flow ci-early ci-speed
 
 # The placement stage must stop on an overlapping or off-grid macro, an
 # open supply pin, a constraint that matches nothing and an unconstrained
