@@ -112,3 +112,5 @@ r114,1ba41e4,all,clean clone,CI (make ci),,,,,,,,.ci/run in a clean clone with a
 r115,abe9953 (working tree),mtp_sector_speed,release 1.3 RTL at 7.5606 ns,routed (sign-off),0.341,0.000,0.106,,0,347735,21301,release 4.0 sector sign-off --record: SIGNOFF PASS 30 passed; 46.21 mW; drop 0.21/0.18 %; mutants 93.3 and 95 %
 r116,abe9953 (working tree),mtp_top_speed,release 1.3 RTL at 7.5606 ns,routed (sign-off),0.532,0.000,0.110,,0,150305,10148,release 4.0 top sign-off --record: SIGNOFF PASS 31 passed; 202.88 mW (208.34 counted); drop 0.57/0.71 %; mutants 96.7 and 90 %
 r117,8640c9e (working tree),mtp_top_speed,release 1.3 RTL at 7.5606 ns,routed (project checks),0.341,0.000,0.110,,,,,release 4.0 project checks on the working build: all pass; flat +0.341/+0.110 ns; rail sums 1.265/1.110 % with counted buffer power; density 49.4 % at 1.25 times; lead report PASS at both levels
+r119,8640c9e,all,clean clone,CI (make ci),,,,,,,,.ci/run in a clean clone with an empty HOME beside make signoff (r118): ci: every step passed in 22 min 24 s with the groups in sequence
+r120,484bb39,all,clean clone,CI (make ci),,,,,,,,.ci/run in a clean clone with an empty HOME beside make signoff (r118): ci: every step passed in 17 min 58 s with the groups two at a time
