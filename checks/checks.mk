@@ -541,9 +541,10 @@ SIGNOFF_BUILD_RELEASE1 := sector-gds sector-views top-gds eco-sector-views eco-t
 # Release 2.1 takes its pins from release 1.3's final layouts, and its
 # equivalence reference is release 1.3's synthesis of each level. Release
 # 3.0's top takes release 1.3's sector views and pin order, and release
-# 4.0 both levels' pins.
+# 4.0 both levels' pins. The buffer current check of each release reads
+# its bench copy, release 2.1's included.
 SIGNOFF_BUILD_LATEST := eco2-sector-views eco2-top speed-src speed-sector speed-top deep-src deep-bench-src deep \
-                        rev2-sector rev2-top
+                        rev2-src rev2-sector rev2-top
 PROJECT_CHECKS := flat-timing clock-skew scan-shift reset-outputs mbist \
                   current-density topmetal2-spacing outline abstract-antenna \
                   handoff-sdc-check

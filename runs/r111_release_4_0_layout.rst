@@ -219,7 +219,45 @@ the area joined up to the top layer. The strict antenna deck on the top
 GDS (``make speed-antenna-strict``) is given with ``make signoff``'s run
 r118 in the release record.
 
-5. Not done
+5. Release run (r118) and CI (r119, r120)
+=========================================
+
+``make signoff RUN=r118`` ran in a clean clone of the release commit
+8640c9e with an empty build folder and the lock beside it, from 12:59 to
+15:29 (2 h 29 min), while CI ran beside it. It built every layout from
+the committed files; the release 4.0 layouts equal the working build's
+(final metrics and the top's final DEF compared byte for byte). Its
+summary:
+
+.. code-block:: text
+
+    pass  signoff mtp_sector_speed   SIGNOFF PASS mtp_sector_speed: 31 passed
+    pass  signoff mtp_top_speed      SIGNOFF PASS mtp_top_speed: 32 passed
+    pass  signoff mtp_sector_eco2    SIGNOFF PASS mtp_sector_eco2: 31 passed
+    pass  signoff mtp_top_deep       SIGNOFF PASS mtp_top_deep: 32 passed
+    FAIL  signoff mtp_sector_rev2    SIGNOFF OPEN (goals)
+    FAIL  signoff mtp_top_rev2       SIGNOFF OPEN (levels, goals)
+    pass  release4.0: all 17 steps; release3.0: all 16 steps; release2.1: 13 of 14
+    FAIL  release2.1 buffer-current  cannot run: missing build/rev2/src/rtl/mtp_pkg.sv ...
+    signoff: 50 passed, 3 failed
+
+Release 2.1's two OPEN verdicts stand on their pending rows, as in run
+r105. Its buffer current step reads release 2.1's bench copy, which the
+build list of ``make signoff`` did not build; earlier release runs used a
+build folder that already held it. The list now builds ``rev2-src``, and
+in the same clone ``make rev2-src`` and the step then passed (VDD rail
+sum 1.053 % corrected at 1.25 times).
+
+In the same clone ``signoff run --release`` gave SIGNOFF PASS on
+``mtp_sector_speed`` (336 s) and ``mtp_top_speed`` (445 s), run in a
+folder of their own while the project steps ran, and ``make handoff
+RELEASE=4.0`` collected 26 files.
+
+CI (``.ci/run`` in a clean clone with an empty HOME) passed beside r118
+in 22 min 24 s with its groups in sequence (r119, commit 8640c9e) and in
+17 min 58 s two at a time (r120, commit 484bb39).
+
+6. Not done
 ===========
 
 * Release 4.0 was not tried with any other sector, and the top's
