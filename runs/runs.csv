@@ -115,3 +115,4 @@ r117,8640c9e (working tree),mtp_top_speed,release 1.3 RTL at 7.5606 ns,routed (p
 r119,8640c9e,all,clean clone,CI (make ci),,,,,,,,.ci/run in a clean clone with an empty HOME beside make signoff (r118): ci: every step passed in 22 min 24 s with the groups in sequence
 r120,484bb39,all,clean clone,CI (make ci),,,,,,,,.ci/run in a clean clone with an empty HOME beside make signoff (r118): ci: every step passed in 17 min 58 s with the groups two at a time
 r118,8640c9e,all release 4.0 3.0 and 2.1 levels,clean clone (empty build),sign-off (make signoff),,,,,,,,make signoff RUN=r118 in a clean clone with an empty build and the lock beside it: 2 h 29 min; SIGNOFF PASS on both release 4.0 levels and on release 3.0; release 2.1 OPEN on its pending rows; 50 passed 3 failed (release 2.1 buffer-current could not run: rev2-src not built, now in the build list); --release PASS on both speed levels; make handoff RELEASE=4.0 PASS 26 files
+r121,944dc4d,all,clean clone,CI (make ci),,,,,,,,.ci/run in a clean clone with an empty HOME alone: ci: every step passed in 15 min 36 s with the groups two at a time
