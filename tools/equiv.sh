@@ -79,7 +79,14 @@ fi
 # broken case passes only on exit 1, a difference shown.
 cd "$work"
 status=0
-eqcheck --config job.yaml || status=$?
+eqcheck --config job.yaml 2>&1 | tee eqcheck.log || status=${PIPESTATUS[0]}
+
+# A proof register by register can end with no answer on a broken case
+# while its verdict still names the point that differs. Bad cases read
+# this line, so that no file outside this folder holds the checker's words.
+if [ "$status" != 0 ] && grep -E 'Verdict.*(differs|NOT-EQUIVALENT)' eqcheck.log > /dev/null; then
+    echo "equiv: a difference is named"
+fi
 if [ "${EXPECT_DIFFERENCE:-0}" = 1 ]; then
     if [ "$status" = 1 ]; then
         echo "equiv: difference found, as expected"

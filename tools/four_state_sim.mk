@@ -33,6 +33,13 @@ bench-four-state: $(FOUR_STATE_DIR)/files.f
 
 .PHONY: bench-four-state
 
+# ------------------------------------------------------------- RTL benches
+# $(call four_state_simulate,FILELIST,TOP,LOG,ARGUMENTS,THREADS) compiles
+# and runs a bench of its own in the four-state simulator, on THREADS
+# threads for both steps.
+four_state_simulate = $(POPPY) sim -f $(1) --top $(2) --threads $(5) --build-threads $(5) \
+                      --cache $(dir $(1))cache $(4) > $(3) 2>&1
+
 # ------------------------------------------------------------ gate netlists
 # $(call gate_simulate,FILELIST,TOP,LOG,ARGUMENTS) runs a gate netlist with
 # the kit's cell models. Their specify blocks are left out, so the run is
