@@ -14,19 +14,17 @@ LANE_FILL_THREADS := 2
 LANE_FILL_SOURCES = $(addprefix $(ECO2_SRC)/,$(BENCH_RTL) $(filter tb/%,$(BENCH_MODELS))) \
                     $(filter-out tb/%,$(BENCH_MODELS)) $(LANE_FILL_TB)
 
-# ---------------------------------------------------------------- builds
-# $(call lane_fill_build,FOLDER,SOURCES)
-lane_fill_build = mkdir -p $(1); \
-    verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module lane_fill_tb \
-        -j $(LANE_FILL_THREADS) +define+FUNCTIONAL -I$(SRAM_MODELS) \
-        -Mdir $(1)/obj $(2) > $(1)/build.log 2>&1 \
-    || { tail -30 $(1)/build.log; exit 1; }
+# ------------------------------------------------------------- file lists
+# $(call lane_fill_list,LIST,SOURCES)
+lane_fill_list = mkdir -p $(dir $(1)); \
+    { echo "+define+FUNCTIONAL"; echo "-I$(SRAM_MODELS)"; \
+      for file in $(2); do echo "$$file"; done; } > $(1)
 
-$(LANE_FILL)/good/obj/Vlane_fill_tb: $(ECO2_SRC)/applied $(LANE_FILL_TB)
-	@$(call lane_fill_build,$(LANE_FILL)/good,$(LANE_FILL_SOURCES))
+$(LANE_FILL)/good/files.f: $(ECO2_SRC)/applied $(LANE_FILL_TB)
+	@$(call lane_fill_list,$@,$(LANE_FILL_SOURCES))
 
-$(LANE_FILL)/hold/obj/Vlane_fill_tb: $(ECO2_SRC)/applied $(LANE_FILL_TB) $(LANE_FILL_CASE)
-	@$(call lane_fill_build,$(LANE_FILL)/hold,$(LANE_FILL_SOURCES) $(LANE_FILL_CASE))
+$(LANE_FILL)/hold/files.f: $(ECO2_SRC)/applied $(LANE_FILL_TB) $(LANE_FILL_CASE)
+	@$(call lane_fill_list,$@,$(LANE_FILL_SOURCES) $(LANE_FILL_CASE))
 
 # ---------------------------------------------------------------- verdict
 # $(call lane_fill_verdict,LOG,SEED,MIXES) passes a log whose run ended
@@ -37,23 +35,25 @@ lane_fill_verdict = \
         echo "lane fill: $(1) has no summary of seed $(2) with $(3) mixes"; false; \
     elif ! grep -q '^lane_fill: lane 0 full edges 0,' $(1); then \
         echo "lane fill: $(1) shows lane 0 full"; false; \
-    elif grep -q -e '^ERROR' -e '%Error' -e 'Assertion failed' $(1); then \
+    elif grep -q '^ERROR' $(1); then \
         echo "lane fill: $(1) holds an error"; false; \
-    elif [ "$$(grep -v '^- ' $(1) | tail -1)" != "LANE FILL PASS" ]; then \
+    elif [ "$$(tail -1 $(1))" != "LANE FILL PASS" ]; then \
         echo "lane fill: $(1) does not end with LANE FILL PASS"; false; \
     fi
 
-# $(call lane_fill_run,BINARY,LOG,ARGUMENTS) runs the bench, shows its
-# summary and errors, and gives the run's exit status and wall time.
+# $(call lane_fill_run,LIST,LOG,ARGUMENTS) compiles and runs the bench in
+# the four-state simulator, shows its summary and errors, and gives the
+# run's exit status and wall time. A failed assertion or $$fatal ends the
+# run with a non-zero status.
 lane_fill_run = started=$$(date +%s); \
-    $(1) $(3) > $(2) 2>&1; status=$$?; \
-    grep -e '^lane_fill:' -e '^ERROR' -e '%Error' -e '^LANE FILL' $(2) | sed 's/^/    /'; \
+    $(call four_state_simulate,$(1),lane_fill_tb,$(2),$(3),$(LANE_FILL_THREADS)); status=$$?; \
+    grep -e '^lane_fill:' -e '^ERROR' -e '^LANE FILL' $(2) | sed 's/^/    /'; \
     echo "    exit status $$status, $$(( $$(date +%s) - started )) s"
 
 # ------------------------------------------------------------------- run
 # Random mixes of traffic, banks, ttc_bc0 and table accesses through the
 # register port. No edge may find lane 0's queue full in any sector.
-lane-fill: $(LANE_FILL)/good/obj/Vlane_fill_tb
+lane-fill: $(LANE_FILL)/good/files.f
 	@log=$(LANE_FILL)/good/seed$(LANE_FILL_SEED).log; \
 	$(call lane_fill_run,$<,$$log,+seed=$(LANE_FILL_SEED) +mixes=$(LANE_FILL_MIXES)); \
 	if [ $$status -eq 0 ] && { $(call lane_fill_verdict,$$log,$(LANE_FILL_SEED),$(LANE_FILL_MIXES)); }; then \
@@ -73,11 +73,11 @@ lane-fill: $(LANE_FILL)/good/obj/Vlane_fill_tb
 LANE_FILL_BAD       := $(LANE_FILL)/bad
 LANE_FILL_BAD_MIXES := 1000
 
-lane-fill-bad: lane-fill $(LANE_FILL)/hold/obj/Vlane_fill_tb
+lane-fill-bad: lane-fill $(LANE_FILL)/hold/files.f
 	@mkdir -p $(LANE_FILL_BAD)
 	@log=$(LANE_FILL_BAD)/hold.log; \
 	echo "lane fill bad: hold"; \
-	$(call lane_fill_run,$(LANE_FILL)/hold/obj/Vlane_fill_tb,$$log,+seed=$(LANE_FILL_SEED) +mixes=$(LANE_FILL_BAD_MIXES)); \
+	$(call lane_fill_run,$(LANE_FILL)/hold/files.f,$$log,+seed=$(LANE_FILL_SEED) +mixes=$(LANE_FILL_BAD_MIXES)); \
 	[ $$status -eq 0 ] && grep -q '^LANE FILL FAIL' $$log || \
 	    { echo "lane fill bad: the held run did not end with LANE FILL FAIL"; exit 1; }; \
 	for sector in 0 1 2 3; do \
@@ -88,7 +88,7 @@ lane-fill-bad: lane-fill $(LANE_FILL)/hold/obj/Vlane_fill_tb
 	    { echo "lane fill bad: the held run failed on more than lane 0"; exit 1; }
 	@log=$(LANE_FILL_BAD)/no_table.log; \
 	echo "lane fill bad: no_table"; \
-	$(call lane_fill_run,$(LANE_FILL)/good/obj/Vlane_fill_tb,$$log,+seed=$(LANE_FILL_SEED) +mixes=$(LANE_FILL_BAD_MIXES) +no_table_accesses); \
+	$(call lane_fill_run,$(LANE_FILL)/good/files.f,$$log,+seed=$(LANE_FILL_SEED) +mixes=$(LANE_FILL_BAD_MIXES) +no_table_accesses); \
 	[ $$status -eq 0 ] && grep -q '^LANE FILL FAIL' $$log || \
 	    { echo "lane fill bad: the run without table accesses did not end with LANE FILL FAIL"; exit 1; }; \
 	for sector in 0 1 2 3; do \
@@ -99,11 +99,11 @@ lane-fill-bad: lane-fill $(LANE_FILL)/hold/obj/Vlane_fill_tb
 	    { echo "lane fill bad: the run without table accesses found lane 0 full"; exit 1; }
 	@log=$(LANE_FILL_BAD)/no_mixes.log; \
 	echo "lane fill bad: no_mixes"; \
-	$(call lane_fill_run,$(LANE_FILL)/good/obj/Vlane_fill_tb,$$log,+seed=$(LANE_FILL_SEED) +mixes=0); \
+	$(call lane_fill_run,$(LANE_FILL)/good/files.f,$$log,+seed=$(LANE_FILL_SEED) +mixes=0); \
 	[ $$status -eq 0 ] && grep -q '^LANE FILL FAIL' $$log && grep -q '^ERROR no traffic mix was simulated' $$log || \
 	    { echo "lane fill bad: the run without mixes was not refused"; exit 1; }
 	@echo "lane fill bad: cut"; \
-	grep -v -e '^LANE FILL' -e '^- ' $(LANE_FILL)/good/seed$(LANE_FILL_SEED).log > $(LANE_FILL_BAD)/cut.log; \
+	grep -v '^LANE FILL' $(LANE_FILL)/good/seed$(LANE_FILL_SEED).log > $(LANE_FILL_BAD)/cut.log; \
 	if { $(call lane_fill_verdict,$(LANE_FILL_BAD)/cut.log,$(LANE_FILL_SEED),$(LANE_FILL_MIXES)); } > $(LANE_FILL_BAD)/cut.verdict; then \
 	    echo "lane fill bad: the verdict passed a log without its last line"; exit 1; \
 	fi; \

@@ -357,7 +357,7 @@ rev2-sector-equiv-bad: $(R2S)/4_gates.odb tools/equiv.sh
 	    $(call equivalence,$(R2S)/tests/equiv_bad/4_place_equiv_bad.v,$(R2S)/tests/equiv_bad/work,$(R2S)/tests/equiv_bad/equiv.log); then \
 	    echo "equivalence with copied gates passed the changed gate"; exit 1; \
 	fi
-	@grep -h "Verdict" $(R2S)/tests/equiv_bad/equiv.log | grep -E "differs|NOT-EQUIVALENT" || \
+	@grep -q "^equiv: a difference is named" $(R2S)/tests/equiv_bad/equiv.log || \
 	    { tail -n 3 $(R2S)/tests/equiv_bad/equiv.log; echo "equivalence failed the changed gate without naming a difference"; exit 1; }
 	@echo "equivalence with copied gates fails on the changed gate as it should"
 .PHONY: rev2-sector-equiv-bad
