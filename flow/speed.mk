@@ -33,8 +33,9 @@ $(SPEED_SRC)/applied: $(SPEED)/src.md5
 	@touch $@
 
 # ------------------------------------------------------------------ bench
-# Release 1.3's runs at the speed grade's period
-SPEED_BENCH_RUNS := $(ECO2_BENCH_RUNS)
+# Release 1.3's runs at the speed grade's period, and a lane queue filled
+# from the ports
+SPEED_BENCH_RUNS := $(ECO2_BENCH_RUNS) full_queue
 SPEED_PERIOD     := 7.5606
 
 speed-bench: $(SPEED_SRC)/applied
@@ -45,6 +46,55 @@ speed-bench-four-state: $(SPEED_SRC)/applied
 	$(MAKE) --no-print-directory -C $(SPEED_SRC) -f tb/bench.mk -f $(abspath tools/four_state_sim.mk) bench-four-state \
 	    CORE_PERIOD=$(SPEED_PERIOD) FOUR_STATE_DIR=$(abspath $(SPEED))/bench/four_state BENCH_RUNS="$(SPEED_BENCH_RUNS)"
 .PHONY: speed-bench speed-bench-four-state
+
+# Two broken copies of the sources must fail full_queue in the four-state
+# simulator, each on its own lines:
+#   held   the FULL counters keep their value at a full event, so no
+#          sector shows its lane-1 discards
+#   clear  a FULL counter is cleared by a write to any other control
+#          register, so the FULL1 read after the other counters' clears
+#          finds 0 in every sector
+SPEED_BENCH_BAD := $(SPEED)/bench_bad
+SPEED_FULL_CONTROL = $(SPEED_BENCH_BAD)/$(1)/rtl/mtp_control_port.sv
+
+# $(call speed_full_copy,CASE,SED,CHANGED) copies the sources, applies SED
+# to the control port and fails unless exactly one line now reads CHANGED
+speed_full_copy = rm -rf $(SPEED_BENCH_BAD)/$(1); mkdir -p $(SPEED_BENCH_BAD)/$(1); \
+    cp -r $(SPEED_SRC)/rtl $(SPEED_SRC)/tb $(SPEED_BENCH_BAD)/$(1)/; \
+    sed -i $(2) $(call SPEED_FULL_CONTROL,$(1)); \
+    [ $$(grep -c -F $(3) $(call SPEED_FULL_CONTROL,$(1))) -eq 1 ] || \
+        { echo "speed: the $(1) copy of the control port was not made"; exit 1; }
+
+# $(call speed_full_run,CASE) runs full_queue on the copy and leaves its
+# log in $$log. It fails when the run passes or did not run at the period.
+speed_full_run = log=$(SPEED_BENCH_BAD)/$(1)/four_state/full_queue.log; rm -f $$log; \
+    if $(MAKE) --no-print-directory -C $(SPEED_BENCH_BAD)/$(1) -f tb/bench.mk -f $(abspath tools/four_state_sim.mk) \
+           bench-four-state CORE_PERIOD=$(SPEED_PERIOD) FOUR_STATE_DIR=$(abspath $(SPEED_BENCH_BAD))/$(1)/four_state \
+           BENCH_RUNS=full_queue > $(SPEED_BENCH_BAD)/$(1)/bench.log 2>&1; then \
+        cat $(SPEED_BENCH_BAD)/$(1)/bench.log; echo "speed: full_queue passed the $(1) copy"; exit 1; \
+    fi; \
+    grep -q 'core period $(SPEED_PERIOD) ns' $$log && grep -q '^BENCH FAIL' $$log || \
+        { tail -5 $(SPEED_BENCH_BAD)/$(1)/bench.log; echo "speed: full_queue on the $(1) copy did not run to BENCH FAIL at $(SPEED_PERIOD) ns"; exit 1; }
+
+speed-bench-full-bad: $(SPEED_SRC)/applied
+	@$(call speed_full_copy,held,'s/full_counter\[l\] <= full_increment;/full_counter[l] <= full_counter[l];/',\
+	    'full_counter[l] <= full_counter[l];')
+	@$(call speed_full_run,held); \
+	for sector in 0 1 2 3; do \
+	    grep -h "ERROR no full-queue discard in sector $$sector lane 1" $$log || \
+	        { echo "speed: full_queue on the held copy passed FULL1 of sector $$sector"; exit 1; }; \
+	done
+	@$(call speed_full_copy,clear,"s/full_clear     = register_write \&\& register_index ==/full_clear     = register_write \&\& register_index !=/",\
+	    'full_clear     = register_write && register_index !=')
+	@$(call speed_full_run,clear); \
+	for register in 1013 3013 5013 7013; do \
+	    grep -h -m 1 "ERROR register $$register read 00000000, model" $$log || \
+	        { echo "speed: full_queue on the clear copy passed register $$register"; exit 1; }; \
+	done; \
+	! grep -q 'ERROR no full-queue discard' $$log || \
+	    { echo "speed: full_queue on the clear copy lost discards as well"; exit 1; }
+	@echo "speed: full_queue fails on both broken copies of the FULL counters"
+.PHONY: speed-bench-full-bad
 
 SPEED_SECTOR_SDC   := constraints/mtp_sector_speed.func.sdc
 SPEED_TOP_SDC      := constraints/mtp_top_speed.func.sdc

@@ -33,3 +33,18 @@ report      = "build/speed/signoff/mtp_sector/report.json"
 start  = "build/eco2/mtp_top/final.def"
 keep   = ["pins", "pin_order", "outline"]
 reason = "a speed grade of release 1.3 on the same floorplan: cells, clock trees and wires of the top are placed and routed anew at 7.5606 ns, and the pins are copied from release 1.3's final DEF, so the grade drops into a chip that used release 1.3"
+
+# ----------------------------------------------------------------------------
+# Full lane queue
+# ----------------------------------------------------------------------------
+
+# The design file holds release 1.3's twelve runs, which is as many as
+# sign-off takes there. The run that fills lane 1's queue from the ports
+# comes as a bench of its own, so that coverage and mutants count it.
+[[extra_bench]]
+top      = "mtp_tb"
+files    = [
+    "build/speed/src/tb/mtp_model_pkg.sv",
+    "build/speed/src/tb/mtp_tb.sv"
+]
+plusargs = ["+test=full_queue"]
