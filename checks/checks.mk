@@ -690,7 +690,9 @@ signoff signoff-release1:
 # Every project check's bad case, and the reports' own
 CHECKS_BAD := $(addsuffix -bad,$(PROJECT_CHECKS) spare-check $(HANDOFF_STEPS)) handoff-bad handoff-open-bad \
               spare-check-mapping-bad eco2-base-bad layer-diff-bad eco2-top-nets-bad \
-              sector-groute-bad sector-route-bad eco-src-bad power-breakdown-bad rev2-gate-monitors-bad
+              sector-groute-bad sector-route-bad eco-src-bad power-breakdown-bad rev2-gate-monitors-bad \
+              rev2-bench-patch-bad rev2-full-queue-bad deep-bench-bad speed-bench-full-bad lane-fill-bad \
+              antenna-strict-bad
 
 checks-bad: $(CHECKS_BAD)
 	@echo "every project check fails on its bad case"
