@@ -438,10 +438,13 @@ release 3.0's top (runs r87 to r96).
 Findings 49 and 50 are faults 27 and 28 of the Lenana-MTP plan review,
 section Release 4.0, raised on the plan of the speed grade at 7.5606 ns
 (Specification 16). Findings 51 to 56 were raised by the layout and
-sign-off runs of release 4.0 (runs r111 to r116). Release 3.0's finding
-45 is now closed for release 2.1 too: its bench runs ``full_queue`` with
-the gate monitors in place (run r109), and the argument for mutant 109 is
-carried by a committed run (``make lane-fill``, run r108).
+sign-off runs of release 4.0 (runs r111 to r116), and findings 57 to 60
+by the verification and CI runs after them (runs r122 to r128). Release
+3.0's finding 45 is now closed for release 2.1 too: its bench runs
+``full_queue`` with the gate monitors in place (run r109). The lane-fill
+run (``make lane-fill``, run r108) carries the argument that lane 0's
+queue never fills from the ports. It was first cited for the top's
+mutant 109, which finding 58 shows to be of another kind.
 
 .. list-table::
    :header-rows: 1
@@ -492,3 +495,23 @@ carried by a committed run (``make lane-fill``, run r108).
      - low
      - The read paths keep +0.83 to +0.88 ns of setup with the buffer (run r115), and the sector's lead report judges the Liberty's window of 0.5 to 1.3 ns and counts the buffered pins. The top's read registers stand at their pins with no buffer, as in release 3.0.
      - ``make speed-lead-report`` (sector part) on sign-off run r115
+   * - 57
+     - Release 4.0's bench was release 1.3's, without release 3.0's ``full_queue`` run, so sign-off's mutant check of the sector left mutants 13 and 108 on lane 1's full queue and its FULL1 clear. Sign-off's design check takes at most twelve runs of a bench, and release 1.3 has twelve, so the run cannot join the design file (run r125).
+     - low
+     - ``eco/speed_bench.patch`` carries release 3.0's table-access bank cycles and ``full_queue``. The run also clears the other counters first and FULL1 last, since the bench's usual clear writes FULL1 last and so hides a FULL1 that another write clears. Both sign-off configurations run it as an extra bench, which counts for coverage and mutants but not at a release.
+     - sign-off's mutant check of ``mtp_sector_speed`` (runs r126 and r128: 13 and 108 caught); ``make speed-bench-full-bad``
+   * - 58
+     - Since release 1.3 the top's survivor 109 was taken for lane 0's FULL counter in sector 2. It is the count of a FULL counter in the cycle of its own clear write (``mtp_control_port.sv``, the clear branch), stuck at 0. The earlier argument and the lane-fill run do not bear on it.
+     - low
+     - The mutant's count equals the design's for a clear performed one edge later, and the register port leaves the performing edge open within a window of 18 to 19 core edges. Through the register port a full event also never falls on a clear's edge, because a full queue needs a table access's bank cycle within seven edges and the next access is performed at least ten edges after it. The verification summary and the README state this (Verification, sections 3 and 7).
+     - four-state probes on copies of the sources (run r127, not committed): 16 aimed clears, 600 clears among table accesses, and a forced full event at every edge
+   * - 59
+     - CI of the submission after run r121 failed 819 s in, when the bench's compiler could no longer write to /tmp on a full disk. The failure showed only as compile errors of the sign-off bench.
+     - low
+     - CI first checks that the clone's disk and /tmp have 6 GB free and stops with its own message otherwise. Old clean clones are removed after their runs.
+     - CI in a clean clone (runs r122 and r129); ``CI_MIN_FREE_GB=100000 .ci/run`` stops at once with its message
+   * - 60
+     - The lane-fill simulation ran in Verilator although the team's simulator served, and the bad case of the gated sector's equivalence read the checker's own verdict words outside the tools folder.
+     - low
+     - ``make lane-fill`` runs in the four-state simulator through a make macro of the tools folder, and the equivalence script prints a line of its own when a failed proof names a difference.
+     - ``make lane-fill`` and ``make lane-fill-bad`` (run r123); ``make rev2-sector-equiv-bad`` in CI

@@ -39,7 +39,10 @@ constraints and port budgets (``signoff/mtp_sector_speed.common.toml``,
 ``signoff/mtp_top_speed.common.toml``), the top's sector macro from
 ``mtp_sector_speed`` and its own run, equivalence against each level's
 own synthesis, and frozen tables that keep the pins, their order and the
-outline of release 1.3's final layouts (Specification, section 16). Its
+outline of release 1.3's final layouts (Specification, section 16).
+Both configurations run ``full_queue`` as an extra bench beside release
+1.3's twelve runs, since sign-off takes at most twelve runs in a design
+file, so it counts for coverage and mutants but not at a release. Its
 project checks run at the new clock, and it adds the lead report at both
 levels and the strict antenna deck on the top GDS. The project adds ten checks of its own for what that command does not judge:
 timing and clock arrival across the hierarchy, the scan chains, the state of

@@ -272,8 +272,9 @@ One mutant of the sector's sample over all modules was proved equivalent
 to the design. No surviving mutant lies in the change. The sector's
 survivors 13, 16 and 108 sit on the full-queue logic, which no run
 reaches. Of the top's, 20 sits on a pin of a clock gate, 96 on the
-bridge's flag ``core_low_seen`` and 109 on the FULL counter. Each survivor
-is of a kind listed in section 3.
+bridge's flag ``core_low_seen`` and 109 on the count that a FULL counter
+keeps in the cycle of its clear write. Each survivor is of a kind listed
+in section 3.
 
 Sign-off's draw did not hit the veto expression itself. Seven variants of
 the patched RTL were therefore written, and each of them fails
@@ -324,11 +325,21 @@ was dropped or changed for them.
   first when only the lanes take bank cycles. Table accesses through the
   register port take bank cycles too, and lane 1's queue then fills
   (section 5), so this argument holds for lane 0 alone; release 3.0's
-  ``full_queue`` run reaches lane 1's full discard (section 6). The full-queue discard and the
-  ``FULL0`` and ``FULL1`` counters are built as specified but never count
-  in any run. The surviving mutants on that path (top 109, sector 13, 16
-  and 107) and the uncovered full-queue branch of the control port stem
-  from it.
+  ``full_queue`` run reaches lane 1's full discard (section 6), and
+  release 4.0's catches the sector's mutants 13 and 108 (section 7). In
+  releases 1.0 to 2.1 the full-queue discard and the ``FULL0`` and
+  ``FULL1`` counters are built as specified but never count in any run.
+  The surviving mutants on that path (sector 13, 16 and 107) and the
+  uncovered full-queue branch of the control port stem from it.
+* A FULL counter that counts the full event of its own clear write's
+  cycle as 0 (top 109) is not visible. Its count equals the design's for
+  a clear performed one edge later, and the register port leaves the
+  performing edge open within a window of 18 to 19 core edges. Through
+  the register port no full event falls on a clear's edge either,
+  because a full queue needs a table access's bank cycle within seven
+  edges and the next access is performed at least ten edges after it
+  (run r127). Until release 4.0 this survivor was taken for lane 0's FULL
+  counter (Design Review, finding 58).
 * One threshold register of a sector loading half a cycle early (top 20)
   is not visible, because the interface specification lets a threshold
   write take effect at either of two edges.
@@ -476,9 +487,9 @@ of 20 in control logic with one more hung, which counts as caught
 (run r104). The draw hit the readout four times and the BIST
 controller twice, and each was caught. The survivors are 20 on a
 threshold gate's clock pin and 96 on the bridge's ``core_low_seen``,
-of release 1.3's kinds (section 3), and 109, which stops lane 0's FULL
-counter in sector 2. No run of the ports has filled lane 0's queue. The
-lane-fill run (``make lane-fill``, run r108) drives release 1.3's top
+of release 1.3's kinds (section 3), and 109 on the count of a FULL
+counter in its clear write's cycle, which no port shows (section 3). No
+run of the ports has filled lane 0's queue. The lane-fill run (``make lane-fill``, run r108) drives release 1.3's top
 with 6,000 random mixes of candidate traffic, banks, ``ttc_bc0`` and
 table accesses through the register port at random spacing, and reads
 the full state of both queues of each sector at every one of its
@@ -489,9 +500,14 @@ to a table access, and its queue reached eight entries, but its head was
 granted at each such edge. Table accesses were 36 edges or more apart and took their
 bank for one edge. Seeds 2 to 10 give the same result. With each table
 access holding its bank for twelve edges, lane 0 fills in all four
-sectors and the run fails (``make lane-fill-bad``). The run is a random
-search, not a proof, and on its evidence mutant 109 is taken as
-invisible at the ports.
+sectors and the run fails (``make lane-fill-bad``). Since run r123 both
+targets run in the four-state simulator, which gives run r108's summary
+lines for seed 1, and every bad case fails as before. The run is a
+random search, not a proof. On its evidence lane 0's full flag and
+discard are taken as unreachable from the ports, which leaves the
+sector's mutant 16 of release 4.0 and release 2.1's 16 and 93 (section
+7). It was first cited for the top's mutant 109, which is of another
+kind (section 3).
 Release 2.1's bench runs ``full_queue`` with the gate monitors in both
 simulators (``eco/rev21_bench.patch``, run r109), and ``make
 rev2-full-queue-bad`` fails it with sector 2's FULL1 counter held at 0.
@@ -525,3 +541,35 @@ mutants and 95 % of the control port's (survivors 13, 16 and 108), and
 top run r116 catches 96.7 % and 90 % (survivors 20, 96 and 109), the
 kinds of survivor that releases 1.3 and 3.0 leave.
 
+The bench patch then took release 3.0's ``full_queue`` run, with the
+bench model's bank cycle for each table access, adapted to release 1.3's
+bench. At 7.5606 ns it fills lane 1's queue in every sector (45
+discards, FULL1 of 17, 11, 10 and 7). It also clears STALE0, STALE1 and
+FULL0 of every sector with FULL1 kept and checks all counters, then
+clears FULL1. Without that step mutant 108, which clears FULL1 on a
+write to any other counter, passes, because the usual clear writes FULL1
+last. Sign-off's design check takes at most twelve runs of a bench, and
+release 1.3's twelve fill it, so both configurations run ``full_queue``
+as an extra bench. An extra bench counts for coverage and mutants but
+not at a release, where the figures of the twelve runs alone bind. The
+figures of runs r126 and r128 are given below.
+
+=================================  ==========  ==========  ==============
+Figure                             mtp_top     mtp_sector  Bar
+=================================  ==========  ==========  ==============
+Lines covered                      99.76 %     100 %       90 %
+Branches covered                   99.73 %     100 %       90 %
+Mutants caught, all modules        29 of 30    29 of 30    85 %
+Mutants caught, control logic      18 of 20    20 of 20    70 %
+The same, twelve runs alone        96.7, 90 %  93.3, 95 %  85, 70 %
+=================================  ==========  ==========  ==============
+
+One mutant of the sector's sample was proved equivalent to the design.
+The sector's survivor 16 keeps lane 0's full flag low, which no run of
+the ports reaches (section 6). The top's survivors are 20, 96 and 109,
+each of a kind listed in section 3. ``make speed-bench`` and ``make
+speed-bench-four-state`` run release 1.3's 20 runs and ``full_queue`` in
+the two simulators, and ``make speed-bench-full-bad`` fails
+``full_queue`` in the four-state simulator on two broken copies of the
+control port, one whose FULL counters do not count and one whose FULL
+counters clear on a write to any other control register.

@@ -130,3 +130,7 @@ started a thread for each core of the shared machine. A run by hand in
 the four-state simulator on two threads gave the same lines as Verilator
 for seed 1 with 6,000 mixes and for the held case with 1,000 mixes. No
 make target repeats that comparison.
+
+Since run r123 the make targets run the bench in the four-state
+simulator, on two threads with the compile included (record of runs
+r122 to r130).

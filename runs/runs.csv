@@ -42,8 +42,8 @@ r61,c8df0f1,mtp_sector,RTL of a612ac6,routed (sign-off),1.056,0.000,0.094,0,0,33
 r61,c8df0f1,mtp_top,RTL of a612ac6,routed (sign-off),0.450,0.000,0.104,0,0,143566,9584,release 1.2's make signoff: release 1.0 rebuilt: SIGNOFF PASS (31 passed); figures equal to r54
 r61,c8df0f1,mtp_sector_eco1,patched RTL of 3914331,routed (sign-off),1.008,0.000,0.096,0,0,339955,20164,release 1.2's make signoff: release 1.1 rebuilt: SIGNOFF PASS (31 passed); figures equal to r58
 r61,c8df0f1,mtp_top_eco1,patched RTL of 3914331,routed (sign-off),0.405,0.000,0.104,0,0,143566,9584,release 1.2's make signoff: release 1.1 rebuilt: SIGNOFF PASS (32 passed); figures equal to r58
-r61,c8df0f1,mtp_sector_spares,patched RTL of 3914331,routed (sign-off),0.993,0.000,0.096,0,0,345616,20684,release 1.2: make signoff in a clean clone: SIGNOFF PASS (31 passed); frozen and goals pass; 26 groups, 520 spare cells, worst distance 226.97 um; 41 of 41 steps passed; 1 h 42 min
-r61,c8df0f1,mtp_top_spares,patched RTL of 3914331,routed (sign-off),0.404,0.000,0.104,0,0,149445,10124,release 1.2: make signoff: SIGNOFF PASS (32 passed); 27 groups, 540 spare cells, worst distance 222.68 um; flat setup +0.413 ns; make handoff 26 files for each release
+r61,c8df0f1,mtp_sector_spares,patched RTL of 3914331,routed (sign-off),0.993,0.000,0.096,0,0,345616,20684,"release 1.2: make signoff in a clean clone: SIGNOFF PASS (31 passed); frozen and goals pass; 26 groups, 520 spare cells, worst distance 226.97 um; 41 of 41 steps passed; 1 h 42 min"
+r61,c8df0f1,mtp_top_spares,patched RTL of 3914331,routed (sign-off),0.404,0.000,0.104,0,0,149445,10124,"release 1.2: make signoff: SIGNOFF PASS (32 passed); 27 groups, 540 spare cells, worst distance 222.68 um; flat setup +0.413 ns; make handoff 26 files for each release"
 r62,c8df0f1,mtp_sector_spares,patched RTL of 3914331,routed (sign-off),0.993,0.000,0.096,0,0,345616,20684,release 1.2: release run in the r61 clone: SIGNOFF PASS; 6 min 11 s; extra DRC rules left out above 10000 cells
 r62,c8df0f1,mtp_top_spares,patched RTL of 3914331,routed (sign-off),0.404,0.000,0.104,0,0,149445,10124,release 1.2: release run in the r61 clone: SIGNOFF PASS; 8 min 32 s; extra DRC rules left out above 10000 cells (10124 with the spares)
 r63,f8fb6ae,mtp_sector_eco2,doubly patched RTL of eco/empty_veto.patch,routed (sign-off),0.985,0.000,0.096,0,0,345616,20684,release 1.3: make signoff in a clean clone: SIGNOFF FAIL on size; equiv; gatesim; record (the build missed the doubly patched synthesis); 56 of 58 steps passed; every project check of four releases passed; 2 h 15 min
@@ -58,14 +58,14 @@ r70,facb875,mtp_sector_rev2,triply patched RTL,routed (power only),0.081,0.000,0
 r71,facb875,mtp_sector_rev2,triply patched RTL,routed (power only),0.077,0.000,0.139,,0,342085,,release 2.0 attempt 3: gates whole and recovery at 0.80 ns: 39.22 mW; a margin of 1.20 ns also left +0.083 ns (flow only)
 r72,facb875,mtp_sector_rev2,triply patched RTL,routed (power only),0.362,0.000,0.102,,0,339848,,release 2.0: gates whole and no recovery: 39.17 mW; chosen (commit 2e12b0b)
 r67,0233466,mtp_sector_eco2,doubly patched RTL of eco/empty_veto.patch,routed (sign-off),0.985,0.000,0.096,0,0,345616,20684,release 1.3 whole run in a clean clone with the lock beside it: 57 of 58 steps; all release 1.0 to 1.2 configurations and mtp_sector_eco2 SIGNOFF PASS; 2 h 26 min
-r67,0233466,mtp_top_eco2,patched RTL (top unchanged),routed (sign-off),0.404,0.000,0.104,0,0,149445,10124,release 1.3 whole run: SIGNOFF OPEN on its two tool rows (frozen and goals, tried again); flat setup +0.413 ns; power 180.73 mW
+r67,0233466,mtp_top_eco2,patched RTL (top unchanged),routed (sign-off),0.404,0.000,0.104,0,0,149445,10124,"release 1.3 whole run: SIGNOFF OPEN on its two tool rows (frozen and goals, tried again); flat setup +0.413 ns; power 180.73 mW"
 r68,0233466,mtp_sector_eco2,doubly patched RTL of eco/empty_veto.patch,routed (sign-off),0.985,0.000,0.096,0,0,345616,20684,release 1.3 release run: SIGNOFF PASS
 r68,0233466,mtp_top_eco2,patched RTL (top unchanged),routed (sign-off),0.404,0.000,0.104,0,0,149445,10124,release 1.3 release run: SIGNOFF FAIL on frozen and goals (tool rows)
 r73,4f914d0,mtp_sector_rev2,triply patched RTL,routed (sign-off),0.282,0.000,0.101,,0,339848,20474,release 2.0 first sign-off: SIGNOFF FAIL on rtl (tool) mutants (tool) and goals; 39.17 mW; project checks: reset-outputs and flat timing (hold -0.082 ns at slow) failed
 r73,4f914d0,mtp_top_rev2,triply patched RTL,routed (sign-off),0.513,0.000,0.101,,0,,9985,release 2.0 first sign-off: SIGNOFF FAIL on levels and goals; 171.16 mW
 r74,4f914d0,all release 2.0 levels,triply patched RTL,sign-off (stopped),,,,,,,,clean-clone make signoff stopped during the sector's DRC once r73's checks had failed
-r76,316bb9c,mtp_sector_rev2,triply patched RTL,routed (sign-off),1.047,0.000,0.100,,0,342408,20563,release 2.0 after the chain-end fix: SIGNOFF OPEN (mutants and rtl on tool rows, power goal); 39.23 mW
-r76,316bb9c,mtp_top_rev2,triply patched RTL,routed (sign-off),0.599,0.000,0.110,,0,,,release 2.0 after the top tree fix: SIGNOFF OPEN (levels, power goal); 171.64 mW; flat setup +0.599 ns and hold +0.178 ns at slow
+r76,316bb9c,mtp_sector_rev2,triply patched RTL,routed (sign-off),1.047,0.000,0.100,,0,342408,20563,"release 2.0 after the chain-end fix: SIGNOFF OPEN (mutants and rtl on tool rows, power goal); 39.23 mW"
+r76,316bb9c,mtp_top_rev2,triply patched RTL,routed (sign-off),0.599,0.000,0.110,,0,,,"release 2.0 after the top tree fix: SIGNOFF OPEN (levels, power goal); 171.64 mW; flat setup +0.599 ns and hold +0.178 ns at slow"
 r77,fbf6d3f,mtp_sector_rev2,triply patched RTL,routed (sign-off),1.047,0.000,0.100,,0,342408,20563,release 2.0 make signoff in a clean clone with the lock beside it: SIGNOFF OPEN (mutants and rtl on tool rows; power goal 39.23 mW); 13 project checks pass; 43 min 29 s
 r77,fbf6d3f,mtp_top_rev2,triply patched RTL,routed (sign-off),0.599,0.000,0.110,,0,,,release 2.0 make signoff: SIGNOFF OPEN (levels and power goal 171.64 mW); figures equal r76's
 r78,316bb9c,mtp_sector_rev2,triply patched RTL,routed (sign-off),1.047,0.000,0.100,,0,342408,20563,release 2.0 release run on the working build: SIGNOFF FAIL on mutants rtl and goals (pending rows)
@@ -114,5 +114,13 @@ r116,abe9953 (working tree),mtp_top_speed,release 1.3 RTL at 7.5606 ns,routed (s
 r117,8640c9e (working tree),mtp_top_speed,release 1.3 RTL at 7.5606 ns,routed (project checks),0.341,0.000,0.110,,,,,release 4.0 project checks on the working build: all pass; flat +0.341/+0.110 ns; rail sums 1.265/1.110 % with counted buffer power; density 49.4 % at 1.25 times; lead report PASS at both levels
 r119,8640c9e,all,clean clone,CI (make ci),,,,,,,,.ci/run in a clean clone with an empty HOME beside make signoff (r118): ci: every step passed in 22 min 24 s with the groups in sequence
 r120,484bb39,all,clean clone,CI (make ci),,,,,,,,.ci/run in a clean clone with an empty HOME beside make signoff (r118): ci: every step passed in 17 min 58 s with the groups two at a time
-r118,8640c9e,all release 4.0 3.0 and 2.1 levels,clean clone (empty build),sign-off (make signoff),,,,,,,,make signoff RUN=r118 in a clean clone with an empty build and the lock beside it: 2 h 29 min; SIGNOFF PASS on both release 4.0 levels and on release 3.0; release 2.1 OPEN on its pending rows; 50 passed 3 failed (release 2.1 buffer-current could not run: rev2-src not built, now in the build list); --release PASS on both speed levels; make handoff RELEASE=4.0 PASS 26 files
+r118,8640c9e,all release 4.0 3.0 and 2.1 levels,clean clone (empty build),sign-off (make signoff),,,,,,,,"make signoff RUN=r118 in a clean clone with an empty build and the lock beside it: 2 h 29 min; SIGNOFF PASS on both release 4.0 levels and on release 3.0; release 2.1 OPEN on its pending rows; 50 passed 3 failed (release 2.1 buffer-current could not run: rev2-src not built, now in the build list); --release PASS on both speed levels; make handoff RELEASE=4.0 PASS 26 files"
 r121,944dc4d,all,clean clone,CI (make ci),,,,,,,,.ci/run in a clean clone with an empty HOME alone: ci: every step passed in 15 min 36 s with the groups two at a time
+r122,c7ebc08,all,clean clone,CI (make ci),,,,,,,,.ci/run in a clean clone with an empty HOME after the disk was freed: ci: every step passed in 15 min 38 s; the submission's CI before it had failed after 819 s on a full /tmp
+r123,d210902,mtp_top_eco2,release 1.3 RTL,lane-fill search,,,,,,,,make lane-fill in the four-state simulator on two threads: seed 1 6000 mixes 1795565 edges lane 0 never full lane 1 full at 191 edges (run r108's lines) in 6 s; lane-fill-bad every bad case fails
+r124,c7ebc08,mtp_top_eco2,release 1.3 layouts,sign-off (--only frozen),,,,,,,,frozen tool row tried again with sign-off 1.6d: same stop (frozen.start is the final layout itself)
+r125,uncommitted,mtp_sector_speed and mtp_top_speed,release 1.3 RTL at 7.5606 ns,sign-off (--only bench coverage mutants),,,,,,,,full_queue appended to the design files: design check fails (13 runs at most 12); sector mutants 29/30 and 20/20 (survivor 16)
+r126,76075e1,mtp_sector_speed and mtp_top_speed,release 1.3 RTL at 7.5606 ns,sign-off (--only bench coverage mutants),,,,,,,,full_queue as an extra bench: PASS; sector coverage 100/100 % mutants 96.7/100 % (survivor 16); top 99.76/99.73 % and 96.7/90 % (survivors 20 96 109)
+r127,76075e1,mtp_top_speed,release 1.3 RTL at 7.5606 ns,four-state probes (not committed),,,,,,,,mutant 109: clear's performing edge open within 18-19 core edges; no full event at a clear's edge over 600 clears; no port-level test can show it
+r128,e093311,mtp_sector_speed,release 1.3 RTL at 7.5606 ns,sign-off (whole),0.341,0.000,0.106,,,,,SIGNOFF PASS 31 passed with the full_queue extra bench in 761 s; 46.21 mW
+r128,e093311,mtp_top_speed,release 1.3 RTL at 7.5606 ns,sign-off (whole),0.532,0.000,0.110,,,,,SIGNOFF PASS 32 passed with the full_queue extra bench in 630 s; 202.88 mW
