@@ -2274,7 +2274,11 @@ within a few picoseconds of a core edge, where the simulator's order of
 the two clocks decides the phase, and the first pass of run r112 failed
 ``veto_all`` that way. The patch skips every aim within 10 ps of a core
 edge and changes no other stimulus, check or figure. The design under
-test is unchanged.
+test is unchanged. The patch also adds release 3.0's ``full_queue`` run
+with the bench model's bank cycle for each table access, so that lane
+1's queue fills from the ports. Sign-off takes at most twelve runs in a
+design file, which release 1.3's runs fill, so it runs ``full_queue`` as
+an extra bench.
 
 16.7 Release 4.0
 ----------------
@@ -2296,4 +2300,9 @@ banks lead by 0.84 to 0.89 ns and the readout buffers by 0.767 and
 with the counted buffer current, the rail sums are 1.265% on VDD and
 1.110% on VSS, and the worst current density is 49.4% of the LEF limit,
 under 70% but above the 37% that section 16.5 estimates from release
-1.3's figures.
+1.3's figures. The estimate scaled the sector's worst rail, while the
+worst wire of release 4.0 lies at the top: a 0.44 um Metal1 VSS rail
+beside a strap's via stack at (2649.19, 2290.68) among the merge's
+first-stage cells, which stand in a placement region of their own
+(section 16.4). It carries 31.7% at sign-off and 39.5% with the counted
+buffer current, against 28.3% on the sector's worst rail (run r117).
