@@ -332,7 +332,7 @@ ci-steps: ci-signoff ci-flow ci-early ci-speed
 # 3.0's patched top and bench, on release 2.1's triply patched sources
 # and on release 1.3's. Releases 1.0 to 1.2 have them in make
 # signoff-release1.
-ci-signoff: eco2-src rev2-src deep-src deep-bench-src
+ci-signoff: eco2-src rev2-src deep-src deep-bench-src speed-src
 	@for level in $(SIGNOFF_LEVELS); do \
 	    echo "== signoff $$level: lock, design, bench, coverage, mutants"; \
 	    signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \

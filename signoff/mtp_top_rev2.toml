@@ -33,3 +33,19 @@ report      = "build/rev2/signoff/mtp_sector/report.json"
 start  = "build/eco2/mtp_top/final.def"
 keep   = ["pins", "pin_order", "outline"]
 reason = "a full-layer revision of release 1.3 on the same floorplan: the top's cells, clock trees and wires are placed and routed anew around release 2.0's sectors, and the pins are copied from release 1.3's final DEF"
+
+# ----------------------------------------------------------------------------
+# Full lane queue
+# ----------------------------------------------------------------------------
+
+# The design file's bench is release 1.3's, whose twelve runs are as many
+# as sign-off takes there. Release 1.3's bench with full_queue, as release
+# 4.0's bench copy holds it, runs as a bench of its own, so that coverage
+# and mutants count a lane-1 queue filled from the ports.
+[[extra_bench]]
+top      = "mtp_tb"
+files    = [
+    "build/speed/src/tb/mtp_model_pkg.sv",
+    "build/speed/src/tb/mtp_tb.sv"
+]
+plusargs = ["+test=full_queue"]
