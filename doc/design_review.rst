@@ -397,7 +397,7 @@ sector (Specification 14.2, runs r79 to r83).
      - A lane queue fills only when the control port takes the contended bank during a two-lane collision in crossings that ``ttc_bc0`` shortens. The testbench's model gives the control port no bank cycle, so no run reaches a full discard, and mutants of the full logic survive (14, 16 and 93 of run r81, undecided by the prover).
      - medium
      - Release 3.0's bench model takes each table access's bank cycle at every edge of the window that the register port leaves, and its ``full_queue`` run fills lane 1's queue in every sector and compares FULL, STALE and DISCARD_STATUS. Lane 0's queue fills only under a bank held by the control port for seven edges, which accesses through the register port cannot give. Release 2.1's bench is not changed, since its monitor patch moves the new run's context; its mutant bars are met without it.
-     - ``full_queue`` and ``make deep-bench-full-bad`` (release 3.0); open for release 2.1, whose survivors and prover lines are listed in its record
+     - ``full_queue`` and ``make deep-bench-full-bad`` (release 3.0); for release 2.1, ``full_queue`` with the gate monitors (run r109) and as sign-off's extra bench (run r130, mutant 14 caught), with survivors 16 and 93 on lane 0's full queue
 
 10 Release 3.0: deep-readout derivative
 =======================================

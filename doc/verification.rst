@@ -511,8 +511,11 @@ kind (section 3).
 Release 2.1's bench runs ``full_queue`` with the gate monitors in both
 simulators (``eco/rev21_bench.patch``, run r109), and ``make
 rev2-full-queue-bad`` fails it with sector 2's FULL1 counter held at 0.
-Release 2.1's mutants 14, 16 and 93 were not run again with it; 16 and
-93 also need lane 0's queue full.
+Since run r130 both release 2.1 configurations run release 1.3's bench
+with ``full_queue`` as an extra bench (section 7). Sign-off's mutant
+check of the sector then catches 14, and 28 of 30 over all modules and
+18 of 20 in control logic. Mutants 16 and 93 need lane 0's queue full
+and survive with 7 and 97.
 
 ``make deep-bench-bad`` shows the new checks fail: with the 1024x64
 model's address cut to 9 bits, ``deep_readout`` fails at *L* of 512 and

@@ -1,6 +1,6 @@
-==================================================================
-r122 to r130  release 4.0: full_queue, mutant 109 and CI on disk
-==================================================================
+================================================================
+r122 to r131  release 4.0: full_queue, mutant 109 and CI on disk
+================================================================
 
 1. CI on a full disk (r122)
 ===========================
@@ -188,5 +188,27 @@ Mutants             96.7 %, 100 % (twelve runs 93.3, 95)   96.7 %, 90 % (twelve 
 
 Run r129 is ``make signoff`` in a clean clone of e093311 with an empty
 build folder and the lock beside it, then ``signoff run --release`` on
-both speed levels and ``make handoff RELEASE=4.0``. Run r130 is CI in a
-clean clone of the last commit with an empty HOME.
+both speed levels and ``make handoff RELEASE=4.0``.
+
+Release 2.1's sign-off bench is release 1.3's, with no ``full_queue``
+run, so its sector's mutants 14, 16 and 93 on the full queue stayed
+undecided. Both release 2.1 configurations now run release 1.3's bench
+with ``full_queue``, as release 4.0's bench copy holds it, as an extra
+bench (run r130, ``--only lock,design,bench,coverage,mutants``). This
+came after run r129, whose release 2.1 runs are without it.
+
+==========================  =================  =================  ===============
+Figure                      sector, r81        sector, r130       top, r130
+==========================  =================  =================  ===============
+Lines covered               --                 100 %              99.65 %
+Branches covered            --                 97.24 %            95.60 %
+Mutants caught, all         27 of 30           28 of 30           29 of 30
+Mutants caught, control     18 of 20           18 of 20           20 of 20
+Survivors                   7, 14, 16, 93, 97  7, 16, 93, 97      20
+==========================  =================  =================  ===============
+
+Mutant 14 (lane 1's queue accepting when full) is caught. Mutants 16
+and 93 need lane 0's queue full (section 4), and 7 and 97 are of the
+kinds in release 2.1's record.
+
+Run r131 is CI in a clean clone of the last commit with an empty HOME.

@@ -124,3 +124,4 @@ r126,76075e1,mtp_sector_speed and mtp_top_speed,release 1.3 RTL at 7.5606 ns,sig
 r127,76075e1,mtp_top_speed,release 1.3 RTL at 7.5606 ns,four-state probes (not committed),,,,,,,,mutant 109: clear's performing edge open within 18-19 core edges; no full event at a clear's edge over 600 clears; no port-level test can show it
 r128,e093311,mtp_sector_speed,release 1.3 RTL at 7.5606 ns,sign-off (whole),0.341,0.000,0.106,,,,,SIGNOFF PASS 31 passed with the full_queue extra bench in 761 s; 46.21 mW
 r128,e093311,mtp_top_speed,release 1.3 RTL at 7.5606 ns,sign-off (whole),0.532,0.000,0.110,,,,,SIGNOFF PASS 32 passed with the full_queue extra bench in 630 s; 202.88 mW
+r130,8ac756b (working tree),mtp_sector_rev2 and mtp_top_rev2,release 2.1 RTL,sign-off (--only bench coverage mutants),,,,,,,,full_queue from release 1.3's bench as an extra bench: sector mutants 28/30 and 18/20 (14 caught; survivors 7 16 93 97) coverage 100/97.24 %; top 29/30 and 20/20 (survivor 20)
