@@ -317,27 +317,38 @@ handoff-open-bad:
 # CI
 # ============================================================================
 
-# Levels whose sign-off configuration CI runs. Their order is the order of
-# the runs, one at a time.
-SIGNOFF_LEVELS := mtp_top_deep mtp_top_rev2 mtp_sector_rev2 mtp_top_eco2 mtp_sector_eco2
+# Levels whose sign-off configuration CI runs, in two lists of about the
+# same length. Each list runs its levels one at a time.
+SIGNOFF_LEVELS_A := mtp_top_deep mtp_top_rev2 mtp_sector_eco2
+SIGNOFF_LEVELS_B := mtp_sector_rev2 mtp_top_eco2
 
-# The four groups share no output folder, so they run two at a time.
+# The five groups share no output folder, so they run three at a time.
 ci:
-	@$(MAKE) --no-print-directory -j 2 ci-steps
+	@$(MAKE) --no-print-directory -j 3 ci-steps
 	@echo "ci: every step passed"
 
-ci-steps: ci-signoff ci-flow ci-early ci-speed
+ci-steps: ci-signoff-a ci-signoff-b ci-flow ci-early ci-speed
 
 # Sign-off's lock, design, bench, coverage and mutant checks on release
 # 3.0's patched top and bench, on release 2.1's triply patched sources
 # and on release 1.3's. Releases 1.0 to 1.2 have them in make
 # signoff-release1.
-ci-signoff: eco2-src rev2-src deep-src deep-bench-src speed-src
-	@for level in $(SIGNOFF_LEVELS); do \
-	    echo "== signoff $$level: lock, design, bench, coverage, mutants"; \
-	    signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
-	        --out build/signoff/ci_$$level || exit 1; \
-	done
+CI_SIGNOFF_SOURCES := eco2-src rev2-src deep-src deep-bench-src speed-src
+
+# $(call ci_signoff,LEVELS)
+ci_signoff = for level in $(1); do \
+        echo "== signoff $$level: lock, design, bench, coverage, mutants"; \
+        signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
+            --out build/signoff/ci_$$level || exit 1; \
+    done
+
+ci-signoff-a: $(CI_SIGNOFF_SOURCES)
+	@$(call ci_signoff,$(SIGNOFF_LEVELS_A))
+
+ci-signoff-b: $(CI_SIGNOFF_SOURCES)
+	@$(call ci_signoff,$(SIGNOFF_LEVELS_B))
+
+ci-signoff: ci-signoff-a ci-signoff-b
 
 # Release 2.0's sector through global placement and its clock gate
 # copies, proved equal to its RTL and held to its floorplan and scan
@@ -379,7 +390,7 @@ ci-speed: speed-src speed-synth
 	signoff run signoff/mtp_sector_speed.toml --early $(SPEED_SECTOR)/synth.v --out build/signoff/ci_early_mtp_sector_speed
 	signoff run signoff/mtp_top_speed.toml --early $(SPEED_TOP)/synth.v --out build/signoff/ci_early_mtp_top_speed
 
-.PHONY: ci ci-steps ci-signoff ci-flow ci-early ci-speed
+.PHONY: ci ci-steps ci-signoff ci-signoff-a ci-signoff-b ci-flow ci-early ci-speed
 
 # The placement stage must stop on an overlapping or off-grid macro, an
 # open supply pin, a constraint that matches nothing and an unconstrained
