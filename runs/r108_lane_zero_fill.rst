@@ -133,4 +133,4 @@ make target repeats that comparison.
 
 Since run r123 the make targets run the bench in the four-state
 simulator, on two threads with the compile included (record of runs
-r122 to r131).
+r122 to r132).

@@ -1,5 +1,5 @@
 ================================================================
-r122 to r131  release 4.0: full_queue, mutant 109 and CI on disk
+r122 to r132  release 4.0: full_queue, mutant 109 and CI on disk
 ================================================================
 
 1. CI on a full disk (r122)
@@ -211,4 +211,9 @@ Mutant 14 (lane 1's queue accepting when full) is caught. Mutants 16
 and 93 need lane 0's queue full (section 4), and 7 and 97 are of the
 kinds in release 2.1's record.
 
-Run r131 is CI in a clean clone of the last commit with an empty HOME.
+With release 2.1's extra bench the levels of CI's sign-off group took
+longer, and that group, which ran its five levels one after another, had
+been CI's longest at about 15 minutes (run r122). CI now runs the levels
+in two lists and the five groups three at a time. In a clean clone of
+44173ed with an empty HOME, beside run r129, it passed in 11 min 43 s
+(run r131). Run r132 is CI in a clean clone of the last commit, alone.
