@@ -509,7 +509,7 @@ mutant 109, which finding 58 shows to be of another kind.
      - CI of the submission after run r121 failed 819 s in, when the bench's compiler could no longer write to /tmp on a full disk. The failure showed only as compile errors of the sign-off bench.
      - low
      - CI first checks that the clone's disk and /tmp have 6 GB free and stops with its own message otherwise. Old clean clones are removed after their runs.
-     - CI in a clean clone (runs r122 and r129); ``CI_MIN_FREE_GB=100000 .ci/run`` stops at once with its message
+     - CI in a clean clone (runs r122, r131 and r132); ``CI_MIN_FREE_GB=100000 .ci/run`` stops at once with its message
    * - 60
      - The lane-fill simulation ran in Verilator although the team's simulator served, and the bad case of the gated sector's equivalence read the checker's own verdict words outside the tools folder.
      - low
