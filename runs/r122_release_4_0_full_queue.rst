@@ -188,7 +188,28 @@ Mutants             96.7 %, 100 % (twelve runs 93.3, 95)   96.7 %, 90 % (twelve 
 
 Run r129 is ``make signoff`` in a clean clone of e093311 with an empty
 build folder and the lock beside it, then ``signoff run --release`` on
-both speed levels and ``make handoff RELEASE=4.0``.
+both speed levels and ``make handoff RELEASE=4.0``. The results are
+listed below.
+
+=====================================  ===============================================  ===========
+Step                                   Result                                           Time
+=====================================  ===============================================  ===========
+``make signoff RUN=r129``              51 passed, 2 failed (release 2.1's OPEN levels)  2 h 28 min
+``signoff run --release``, sector      SIGNOFF PASS, 31 passed                          5 min 26 s
+``signoff run --release``, top         SIGNOFF PASS, 32 passed                          8 min 22 s
+``make handoff RELEASE=4.0``           PASS, 26 files                                   under 1 min
+=====================================  ===============================================  ===========
+
+Both release 4.0 levels, release 1.3's sector and release 3.0's top gave
+SIGNOFF PASS, and every project step of releases 4.0 (17), 3.0 (16) and
+2.1 (14) passed. Release 2.1's two levels are SIGNOFF OPEN on their
+pending rows, which the summary counts as failed. The bench's 21 runs
+pass in both simulators, ``full_queue`` among them with 45 discards, and
+the strict antenna deck finds no marker on the top. The clone's GDS,
+DEF and Liberty views of both speed levels equal the working build's
+byte for byte. At ``--release`` the extra bench does not count, and the
+mutant check passes on the twelve runs alone (93.3 % and 95 % in the
+sector).
 
 Release 2.1's sign-off bench is release 1.3's, with no ``full_queue``
 run, so its sector's mutants 14, 16 and 93 on the full queue stayed
