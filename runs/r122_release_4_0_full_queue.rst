@@ -237,4 +237,5 @@ longer, and that group, which ran its five levels one after another, had
 been CI's longest at about 15 minutes (run r122). CI now runs the levels
 in two lists and the five groups three at a time. In a clean clone of
 44173ed with an empty HOME, beside run r129, it passed in 11 min 43 s
-(run r131). Run r132 is CI in a clean clone of the last commit, alone.
+(run r131). Alone, in a clean clone of d279a1e with an empty HOME, it
+passed in 10 min 8 s (run r132).

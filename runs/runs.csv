@@ -127,3 +127,4 @@ r128,e093311,mtp_top_speed,release 1.3 RTL at 7.5606 ns,sign-off (whole),0.532,0
 r130,8ac756b (working tree),mtp_sector_rev2 and mtp_top_rev2,release 2.1 RTL,sign-off (--only bench coverage mutants),,,,,,,,full_queue from release 1.3's bench as an extra bench: sector mutants 28/30 and 18/20 (14 caught; survivors 7 16 93 97) coverage 100/97.24 %; top 29/30 and 20/20 (survivor 20)
 r131,44173ed,all,clean clone,CI (make ci),,,,,,,,.ci/run in a clean clone with an empty HOME beside make signoff (r129): ci: every step passed in 11 min 43 s with five groups three at a time and release 2.1's extra bench
 r129,e093311,all release 4.0 3.0 and 2.1 levels,clean clone (empty build),sign-off (make signoff),,,,,,,,"make signoff RUN=r129 in a clean clone with an empty build and the lock beside it: 2 h 28 min; 51 passed 2 failed (release 2.1 OPEN on its pending rows); SIGNOFF PASS on both release 4.0 levels and release 3.0; --release PASS on both speed levels (326 s, 502 s); make handoff RELEASE=4.0 PASS 26 files; release 4.0 layouts equal the working build's"
+r132,d279a1e,all,clean clone,CI (make ci),,,,,,,,.ci/run in a clean clone with an empty HOME alone: ci: every step passed in 10 min 8 s with five groups three at a time
