@@ -328,6 +328,7 @@ requests are always performed in the order in which it makes them.
 -----------------
 
 The top's registers are listed below. Reset values apply after a core reset.
+Bits outside the fields listed read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -370,8 +371,7 @@ The top's registers are listed below. Reset values apply after a core reset.
      - [15:0] lost accepts, saturating at 0xFFFF; any write clears it
 
 ID reads 0x4D545031 in releases 1.0 to 2.0 and 0x4D545044 in release 3.0,
-so that software can tell the readout's depth. Bits of ACCEPT_LATENCY above
-its field read 0, and writes to them are ignored.
+so that software can tell the readout's depth.
 
 A bit of DISCARD_STATUS that is set by an event in the same cycle as a write
 that clears it stays set. A write to ACCEPT_OVERRUN in the same cycle as a
@@ -416,7 +416,8 @@ The word address within the bank is {tile[0], row[3:0], column[3:0]}.
 
 The sector's registers are listed below. The threshold, scale and lane
 enable registers take their reset values at every core reset; the tables
-keep their contents.
+keep their contents. Bits outside the fields listed read 0, and writes to
+them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -577,7 +578,10 @@ on assertion as well as on release, so that no memory input changes
 between edges.
 
 If edge *k* is the first edge with ``core_rst_n`` sampled high, the top's
-registers leave reset at edge *k* + 2 and the sectors' at edge *k* + 3. The
+registers leave reset at edge *k* + 2 and the sectors' at edge *k* + 3. A
+``ttc_accept`` sampled at edge *k* + 2 is taken. If edge *j* is the first edge
+with ``core_rst_n`` sampled low, the top's registers enter reset at edge
+*j* + 2 and the sectors' at edge *j* + 3. The
 cycle after edge *k* + 2 is phase 0 of crossing 0, so the first candidate
 taken is one presented in the cycle that ends at edge *k* + 3. Candidates
 presented earlier are dropped. A register request held across the reset is
@@ -621,11 +625,11 @@ request never starts a BIST run.
    * - core reset during a table write
      - The write is performed whole at the edge before the reset takes effect, or not at all. Every other word keeps its contents.
    * - core reset during a BIST run
-     - The run stops; MBIST_STATUS reads 0 after the reset.
+     - The run stops, the tables hold what it has written and must be loaded again, and MBIST_STATUS reads 0 after the reset.
    * - TAP reset while the TAP holds the BIST request
      - The request falls to 0 and no run starts.
    * - all three at once
-     - Each domain resets as above; the design starts as after power-up, with the tables as they were.
+     - Each domain resets as above; the design starts as after power-up, with the tables as they were, or as a BIST run in progress left them.
 
 9 Scan
 ======
@@ -675,7 +679,10 @@ listed below.
 The BIST request is a level. The core starts a run when it sees the level
 rise after having seen it low since the last core reset; a level still high
 when the core leaves reset therefore starts nothing until it has been
-lowered and raised again. ``tdo`` is 0 outside Shift-IR and Shift-DR.
+lowered and raised again. A rise during a run starts nothing, and the level
+must be lowered and raised again for another run. Test-Logic-Reset, entered
+through ``trst_n`` or through TMS, sets the request to 0. ``tdo`` is 0
+outside Shift-IR and Shift-DR.
 
 11 Memory BIST
 ==============
@@ -687,13 +694,14 @@ twice, with the solid background (0 = 0x0000000000000000) and with the
 alternating one (0 = 0x5555555555555555, 1 = its complement), and takes
 10,240 core cycles and a few more to drain. In release 3.0 each element
 runs over the readout buffers' 1024 addresses while the sectors' memories
-take part at addresses 0 to 511 only, so a run takes 20,480 core cycles
-and a few more to drain. A run starts from MBIST_CTRL or
-from the TAP. During a run, candidates are dropped, table accesses are
-handled as in section 7.3, the readout is neither written nor read (accepts
-return empty entries), and the trigger output shows empty crossings. After
-the run the tables hold the last background and must be loaded again, and the
-readout buffer counts as unwritten.
+take part at addresses 0 to 511 only, so a run takes 20,480 core cycles and
+a few more to drain. A run starts from MBIST_CTRL or from the TAP. During a
+run, candidates are dropped, table accesses are handled as in section 7.3,
+the readout is neither written nor read (an accept is served at the read
+slots of section 4.4, which the trigger output keeps during a run, with
+four empty slots and ``ro_bcid`` as outside a run), and the trigger output
+shows empty crossings. After the run the tables hold the last background
+and must be loaded again, and the readout buffer counts as unwritten.
 
 12 Sector ports
 ===============
