@@ -222,6 +222,7 @@ include flow/spares.mk
 include flow/eco2.mk
 include flow/rev2.mk
 include flow/rev2_mutants.mk
+include flow/repair.mk
 include flow/deep_src.mk
 include flow/deep.mk
 include flow/deep_bench.mk

@@ -7,14 +7,14 @@ DEEP_BENCH_RTL     := eco/deep_readout.patch
 DEEP_BENCH_PATCH   := eco/deep_bench.patch
 DEEP_BENCH_SRC     := $(DEEP_BENCH)/src
 DEEP_BENCH_OUT     := $(DEEP_BENCH)/bench
-DEEP_BENCH_PATCHES := $(ECO_PATCH) $(ECO2_PATCH) $(DEEP_BENCH_RTL) $(DEEP_BENCH_PATCH)
+DEEP_BENCH_PATCHES := $(ECO_PATCH) $(ECO2_PATCH) $(DEEP_BENCH_RTL) $(REPAIR_PATCH) $(DEEP_BENCH_PATCH)
 
 deep-bench-src: $(DEEP_BENCH_SRC)/applied
 .PHONY: deep-bench-src
 
 # ------------------------------------------------------------ patched source
-# Change 1's and change 2's patches, the deep readout, then its bench, each
-# applied exactly to a copy of rtl/ and tb/. The bench's patch may change
+# Change 1's and change 2's patches, the deep readout, the top's repair,
+# then its bench, each applied exactly to a copy of rtl/ and tb/. The bench's patch may change
 # files under tb/ only.
 $(DEEP_BENCH_OUT)/src.md5: STAMP_WORDS = $(DEEP_BENCH_PATCHES)
 $(DEEP_BENCH_OUT)/src.md5: $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.mk tb/cells/*)) $(DEEP_BENCH_PATCHES) FORCE
@@ -44,6 +44,7 @@ $(DEEP_BENCH_SRC)/applied: $(DEEP_BENCH_OUT)/src.md5
 	@$(call apply_patch,$(ECO_PATCH),$(DEEP_BENCH_SRC),$(DEEP_BENCH_OUT)/patch1.log)
 	@$(call deep_bench_apply,$(ECO2_PATCH),$(DEEP_BENCH_SRC),$(DEEP_BENCH_OUT)/patch2.log)
 	@$(call deep_bench_apply,$(DEEP_BENCH_RTL),$(DEEP_BENCH_SRC),$(DEEP_BENCH_OUT)/patch3.log)
+	@$(call repair_apply,$(DEEP_BENCH_SRC),$(DEEP_BENCH_OUT)/patch_repair.log)
 	@$(call deep_bench_apply,$(DEEP_BENCH_PATCH),$(DEEP_BENCH_SRC),$(DEEP_BENCH_OUT)/patch4.log)
 	@touch $@
 

@@ -35,10 +35,10 @@ deep_apply = patch -d $(2) -p1 -F 0 --no-backup-if-mismatch -i $(abspath $(1)) >
         echo "deep: $(1) does not apply cleanly"; rm -rf $(2); exit 1; \
     fi
 
-# Change 1's and change 2's patches, then the deep readout, each applied
-# exactly to a copy of rtl/ and tb/
-$(DEEP)/rtl_src.md5: STAMP_WORDS = $(ECO_PATCH) $(ECO2_PATCH) $(DEEP_PATCH)
-$(DEEP)/rtl_src.md5: $(sort $(wildcard rtl/*.sv tb/*.sv tb/cells/*)) $(ECO_PATCH) $(ECO2_PATCH) $(DEEP_PATCH) FORCE
+# Change 1's and change 2's patches, the deep readout, then the top's
+# repair, each applied exactly to a copy of rtl/ and tb/
+$(DEEP)/rtl_src.md5: STAMP_WORDS = $(ECO_PATCH) $(ECO2_PATCH) $(DEEP_PATCH) $(REPAIR_PATCH)
+$(DEEP)/rtl_src.md5: $(sort $(wildcard rtl/*.sv tb/*.sv tb/cells/*)) $(ECO_PATCH) $(ECO2_PATCH) $(DEEP_PATCH) $(REPAIR_PATCH) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(DEEP_RTL_SRC)/applied: $(DEEP)/rtl_src.md5
@@ -46,6 +46,7 @@ $(DEEP_RTL_SRC)/applied: $(DEEP)/rtl_src.md5
 	@$(call apply_patch,$(ECO_PATCH),$(DEEP_RTL_SRC),$(DEEP)/rtl_patch1.log)
 	@$(call deep_apply,$(ECO2_PATCH),$(DEEP_RTL_SRC),$(DEEP)/rtl_patch2.log)
 	@$(call deep_apply,$(DEEP_PATCH),$(DEEP_RTL_SRC),$(DEEP)/rtl_patch3.log)
+	@$(call repair_apply,$(DEEP_RTL_SRC),$(DEEP)/rtl_patch_repair.log)
 	@touch $@
 
 # The patch must be refused with one context line changed, when it names

@@ -6,9 +6,10 @@ SPEED         := build/speed
 SPEED_SECTOR  := $(SPEED)/mtp_sector
 SPEED_TOP     := $(SPEED)/mtp_top
 
-# Release 1.3's RTL and bench: change 1's and change 2's patches, then
-# the bench patch of the speed grade, each applied exactly to a copy of
-# rtl/ and tb/. The bench patch touches tb/ alone, which speed-src checks.
+# Release 1.3's RTL and bench: change 1's and change 2's patches, the top's
+# repair, then the bench patch of the speed grade, each applied exactly to
+# a copy of rtl/ and tb/. The bench patch touches tb/ alone, which
+# speed-src checks.
 SPEED_BENCH_PATCH  := eco/speed_bench.patch
 SPEED_SRC          := $(SPEED)/src
 SPEED_SECTOR_FILES  = $(patsubst rtl/%,$(SPEED_SRC)/rtl/%,$(SECTOR_FILES))
@@ -17,8 +18,8 @@ SPEED_TOP_FILES     = $(patsubst rtl/%,$(SPEED_SRC)/rtl/%,$(TOP_FILES))
 speed-src: $(SPEED_SRC)/applied
 .PHONY: speed-src
 
-$(SPEED)/src.md5: STAMP_WORDS = $(ECO_PATCH) $(ECO2_PATCH) $(SPEED_BENCH_PATCH)
-$(SPEED)/src.md5: $(sort $(wildcard rtl/*.sv tb/*.sv tb/cells/*)) $(ECO_PATCH) $(ECO2_PATCH) $(SPEED_BENCH_PATCH) FORCE
+$(SPEED)/src.md5: STAMP_WORDS = $(ECO_PATCH) $(ECO2_PATCH) $(REPAIR_PATCH) $(SPEED_BENCH_PATCH)
+$(SPEED)/src.md5: $(sort $(wildcard rtl/*.sv tb/*.sv tb/cells/*)) $(ECO_PATCH) $(ECO2_PATCH) $(REPAIR_PATCH) $(SPEED_BENCH_PATCH) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(SPEED_SRC)/applied: $(SPEED)/src.md5
@@ -29,6 +30,7 @@ $(SPEED_SRC)/applied: $(SPEED)/src.md5
 	done
 	@$(call apply_patch,$(ECO_PATCH),$(SPEED_SRC),$(SPEED)/patch1.log)
 	@$(call apply_next,$(ECO2_PATCH),$(SPEED_SRC),$(SPEED)/patch2.log)
+	@$(call repair_apply,$(SPEED_SRC),$(SPEED)/patch_repair.log)
 	@$(call apply_next,$(SPEED_BENCH_PATCH),$(SPEED_SRC),$(SPEED)/patch3.log)
 	@touch $@
 

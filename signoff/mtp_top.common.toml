@@ -130,13 +130,6 @@ to     = ["u_reg_reset_sync.stage1", "u_reg_reset_sync.stage2", "u_bridge.u_reg_
 reason = "register reset pin, asserted at once and released through its reg_clk synchronizer, and synchronized in core_clk for the bridge's clear"
 
 [[crossing]]
-scheme = "reset"
-modes  = ["func", "bist"]
-from   = ["trst_n"]
-to     = ["u_tap_reset_sync.stage1", "u_tap_reset_sync.stage2"]
-reason = "TAP reset pin, asserted at once and released through its tck synchronizer"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_bridge.reg_request", "u_bridge.core_ack"]
 reason = "four-phase request and acknowledge levels of the register bridge"

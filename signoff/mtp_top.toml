@@ -28,3 +28,14 @@ gds         = "$sector/final.gds"
 lib.slow    = "$sector/mtp_sector_slow.lib"
 lib.typical = "$sector/mtp_sector_typ.lib"
 lib.fast    = "$sector/mtp_sector_fast.lib"
+
+# ----------------------------------------------------------------------------
+# TAP reset
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["trst_n"]
+to     = ["u_tap_reset_sync.stage1", "u_tap_reset_sync.stage2"]
+reason = "TAP reset pin, asserted at once and released through its tck synchronizer"

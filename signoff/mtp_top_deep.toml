@@ -38,3 +38,13 @@ report      = "build/eco2/signoff/mtp_sector/report.json"
 start  = "build/eco2/mtp_top/final.def"
 keep   = ["pin_order"]
 reason = "a derivative of release 1.3 on a wider outline: the east column grows by 145.44 um for the 1024x64 readout buffers and every cell, clock tree and wire of the top is placed and routed anew; the board routes to the pins, so each edge keeps release 1.3's pins in their order"
+
+# ----------------------------------------------------------------------------
+# TAP reset
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+modes  = ["func", "bist"]
+from   = ["trst_n"]
+reason = "TAP reset pin straight to the TAP's registers: IEEE 1149.1 holds tms at 1 while trst_n rises, and in Test-Logic-Reset with tms at 1 every TAP register but the status synchronizers' first stages loads its reset value, so the release needs no synchronizer"

@@ -57,3 +57,14 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 0
+
+# ----------------------------------------------------------------------------
+# TAP reset
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["trst_n"]
+to     = ["u_tap_reset_sync.stage1", "u_tap_reset_sync.stage2"]
+reason = "TAP reset pin, asserted at once and released through its tck synchronizer"

@@ -49,3 +49,14 @@ files    = [
     "build/speed/src/tb/mtp_tb.sv"
 ]
 plusargs = ["+test=full_queue"]
+
+# ----------------------------------------------------------------------------
+# TAP reset
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["trst_n"]
+to     = ["u_tap_reset_sync.stage1", "u_tap_reset_sync.stage2"]
+reason = "TAP reset pin, asserted at once and released through its tck synchronizer"

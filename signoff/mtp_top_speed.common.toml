@@ -130,11 +130,10 @@ to     = ["u_reg_reset_sync.stage1", "u_reg_reset_sync.stage2", "u_bridge.u_reg_
 reason = "register reset pin, asserted at once and released through its reg_clk synchronizer, and synchronized in core_clk for the bridge's clear"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 modes  = ["func", "bist"]
 from   = ["trst_n"]
-to     = ["u_tap_reset_sync.stage1", "u_tap_reset_sync.stage2"]
-reason = "TAP reset pin, asserted at once and released through its tck synchronizer"
+reason = "TAP reset pin straight to the TAP's registers: IEEE 1149.1 holds tms at 1 while trst_n rises, and in Test-Logic-Reset with tms at 1 every TAP register but the status synchronizers' first stages loads its reset value, so the release needs no synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
