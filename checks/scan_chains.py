@@ -34,6 +34,8 @@ BY_DESIGN = {
             "u_tap.u_done_sync.q",
             "u_tap.g_fail_sync.u_fail_sync.stage1",
             "u_tap.g_fail_sync.u_fail_sync.q",
+            "u_tap.status_last",
+            "u_tap.status_held",
             "u_tap_reset_sync.stage1",
             "u_tap_reset_sync.stage2",
         ),
