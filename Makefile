@@ -232,6 +232,7 @@ include checks/eco2.mk
 include checks/buffer_current.mk
 include checks/lane_fill.mk
 include checks/antenna_strict.mk
+include checks/tap_status.mk
 
 # ============================================================================
 # Hand-off
@@ -385,7 +386,7 @@ ci-early: rev2-sector-place rev2-synth deep-synth
 # the bench at 7.5606 ns, and the early check of both synthesized
 # netlists. Both levels' design files run the same bench on the same RTL,
 # the whole chip with the same runs, so the bench runs once, on the top.
-ci-speed: speed-src speed-synth
+ci-speed: speed-src speed-synth repair-src-bad tap-status-crossing tap-status-crossing-bad
 	signoff run signoff/mtp_sector_speed.toml --only lock,design --out build/signoff/ci_mtp_sector_speed
 	signoff run signoff/mtp_top_speed.toml --only lock,design,bench --out build/signoff/ci_mtp_top_speed
 	signoff run signoff/mtp_sector_speed.toml --early $(SPEED_SECTOR)/synth.v --out build/signoff/ci_early_mtp_sector_speed

@@ -594,7 +594,7 @@ CHECK_VARS_release4.0 := CHECK_SECTOR=build/speed/mtp_sector CHECK_TOP=build/spe
 
 # Checks of one release's layouts only
 RELEASE_CHECKS_release4.0 := spare-check speed-lead-report buffer-current speed-bench speed-bench-four-state \
-                             speed-antenna-strict
+                             speed-antenna-strict tap-status-crossing
 RELEASE_CHECKS_release3.0 := spare-check deep-lead-report buffer-current deep-bench deep-bench-four-state
 RELEASE_CHECKS_release2.1 := spare-check power-breakdown buffer-current
 RELEASE_CHECKS_release1.0 :=
@@ -692,7 +692,7 @@ CHECKS_BAD := $(addsuffix -bad,$(PROJECT_CHECKS) spare-check $(HANDOFF_STEPS)) h
               spare-check-mapping-bad eco2-base-bad layer-diff-bad eco2-top-nets-bad \
               sector-groute-bad sector-route-bad eco-src-bad power-breakdown-bad rev2-gate-monitors-bad \
               rev2-bench-patch-bad rev2-full-queue-bad deep-bench-bad speed-bench-full-bad lane-fill-bad \
-              antenna-strict-bad
+              antenna-strict-bad repair-src-bad tap-status-crossing-bad
 
 checks-bad: $(CHECKS_BAD)
 	@echo "every project check fails on its bad case"
