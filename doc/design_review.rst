@@ -14,7 +14,8 @@ second change, the empty-segment veto of release 1.3, raised four. The
 plan of release 2.0, the power revision, raised five, and sorting release
 1.3's registers for it one more. The sign-off runs of release 2.1 raised
 two, the plan of the deep-readout release 3.0 one, and its layout runs
-two more. Each
+two more. Four faults of the top's RTL and one eased bench check were found
+in releases 3.0 and 4.0 after their hand-off (section 12). Each
 fault that was shown is listed below with its failing case, its severity,
 the fix now in the Lenana-MTP Specification or the reason for none, and the
 bench run or flow run that covers it. Bench runs are named by their
@@ -515,3 +516,48 @@ mutant 109, which finding 58 shows to be of another kind.
      - low
      - ``make lane-fill`` runs in the four-state simulator through a make macro of the tools folder, and the equivalence script prints a line of its own when a failed proof names a difference.
      - ``make lane-fill`` and ``make lane-fill-bad`` (run r123); ``make rev2-sector-equiv-bad`` in CI
+
+12 Top-level repair (releases 3.0 and 4.0)
+==========================================
+
+Findings 61 to 64 are faults of the top's RTL that releases 3.0 and 4.0
+shared with releases 1.0 to 2.1, and finding 65 is the bench check that
+was eased to fit one of them. Each is repaired in releases 3.0 and 4.0
+(Specification 17). Releases 1.0 to 2.1 are not repaired, and the
+Interface Specification gives each outcome as a known fault of theirs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 61
+     - The crossing counter ignored a ``ttc_bc0`` while the crossing number was 0, 1 or 2, which it also is after a core reset and after each wrap. With the orbit's ``ttc_bc0`` in crossing 2, phase 0 after a reset, every orbit's ``ttc_bc0`` was ignored, and ``trig_bcid`` and ``ro_bcid`` stayed off the orbit.
+     - high
+     - A guard set by a taken ``ttc_bc0`` and cleared at the end of crossing 2, clear after reset, decides which ``ttc_bc0`` is ignored (Interface Specification 4.2).
+     - ``bc0`` (orbit signal from crossings 0, 1 and 2 after reset, and the next orbit)
+   * - 62
+     - A core or register-port reset after ``reg_ack`` returned the bridge to idle with ``reg_req`` still high, so the request was performed again with the fields then on the port, and its acknowledge and read data answered the next request (an ID read returned 0x00000800).
+     - high
+     - A register-side flag with no reset, set while ``reg_ack`` is high and cleared once ``reg_req`` is seen low, keeps idle from taking the request (Interface Specification 8.2).
+     - ``resets`` (32 cases of a held request across a reset after ``reg_ack``, 4 of an unacknowledged one)
+   * - 63
+     - The TAP's reset synchronizer kept it in Test-Logic-Reset for the first two rising ``tck`` edges after ``trst_n`` rose, so an IEEE 1149.1 host's moves landed two states late (IDCODE read as 0x00000000).
+     - medium
+     - ``trst_n`` drives the TAP's resets from its pin. With ``tms`` at 1 during the release every TAP register's next state is its reset value, apart from the status synchronizers' first stages (Interface Specification 8.3).
+     - ``bist`` (IDCODE from the first ``tck`` edge after the release)
+   * - 64
+     - The 20 MBIST_STATUS bits crossed into ``tck`` each on its own, so a capture one edge after a run's end or start could show done with a fail flag still 0, or the flags cleared with running still 0. Zero-delay simulation does not show it.
+     - medium
+     - The TAP takes the synchronized status only when it agrees at two successive ``tck`` edges (Interface Specification 10, Specification 2).
+     - ``make tap-status-crossing`` with a synchronizer model that resolves one edge late and failing macros; ``make tap-status-crossing-bad`` fails on release 1.3's RTL
+   * - 65
+     - The bench's TAP tracker followed ``tms`` only from the third rising ``tck`` edge after ``trst_n`` and skipped the ``tdo`` check there, and its idle task clocked three times, which fitted finding 63 instead of IEEE 1149.1.
+     - medium
+     - The tracker follows ``tms`` and checks ``tdo`` from the first edge, and the idle task clocks once, in the benches of releases 3.0 and 4.0. The base bench of releases 1.0 to 2.1 keeps the skip, a listed miss of those releases.
+     - every run of the release 3.0 and 4.0 benches, in both simulators
+

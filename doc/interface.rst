@@ -226,10 +226,19 @@ and the crossing number increments at each phase 0, wrapping from 3563 to 0.
 it arrives in phase 2 the crossing lengths are unchanged. In phase 0 or
 phase 1 the running crossing is shortened to one or two cycles; its
 candidates are processed normally and its results are output as for any
-crossing. A ``ttc_bc0`` seen while the crossing number is 0, 1 or 2 is
-ignored, so that at least three full crossings separate two shortened ones.
+crossing. A ``ttc_bc0`` within the three crossings that follow the last one
+taken is ignored, so that at least three full crossings separate two
+shortened ones. No ``ttc_bc0`` has been taken after a core reset, so the
+first one is taken in any crossing.
 This keeps the number of crossings in flight within the four sets that each
 sorter holds (Lenana-MTP Specification, section 3.7).
+
+Releases 1.0 to 2.1 ignore instead a ``ttc_bc0`` seen while the crossing
+number is 0, 1 or 2, which that number also is after a core reset and after
+each wrap. When the orbit's ``ttc_bc0`` falls in crossing 0, 1 or 2 after a
+core reset (about 3 resets in 3564), it is ignored orbit after orbit, and
+``trig_bcid`` and ``ro_bcid`` stay off the orbit until a later reset ends
+elsewhere. This is a known fault of those releases.
 
 4.3 Trigger output
 ------------------
@@ -559,9 +568,11 @@ it holds the earlier.
 8 Resets
 ========
 
-Each reset is asserted asynchronously at its pin and released through a
-two-stage synchronizer in its own clock domain. Every port of a domain that
-is in reset accepts no transfer.
+Each reset is asserted asynchronously at its pin. The core and register
+resets are released through a two-stage synchronizer in their own clock
+domains. ``trst_n`` reaches the TAP straight from its pin in releases 3.0
+and 4.0, and through a two-stage ``tck`` synchronizer in releases 1.0 to
+2.1. Every port of a domain that is in reset accepts no transfer.
 
 8.1 Core reset
 --------------
@@ -598,12 +609,27 @@ holds are not reset, so a control-port access already started finishes
 with the values it started with; its acknowledge is dropped. The host
 repeats a request whose acknowledge it did not see.
 
+In releases 3.0 and 4.0 a request whose ``reg_ack`` the host has seen is
+never performed again after either reset, and the next request is taken
+once ``reg_req`` has been low. In releases 1.0 to 2.1 a core or
+register-port reset after ``reg_ack`` returns the bridge to idle while
+``reg_req`` is still high, so the bridge performs that request again with
+the fields that the port then carries, and answers the next request with
+the repeated access's acknowledge and read data. A write can then be lost or
+performed without a request, and a read can return another access's data.
+This is a known fault of those releases.
+
 8.3 TAP reset
 -------------
 
 ``trst_n`` low for at least 100 ns resets the TAP to Test-Logic-Reset, with
 IDCODE in the instruction register and the BIST request at 0. Lowering the
-request never starts a BIST run.
+request never starts a BIST run. In releases 3.0 and 4.0 the TAP moves at
+the first rising ``tck`` edge after ``trst_n`` rises, as IEEE 1149.1 asks,
+with ``tms`` held at 1 while ``trst_n`` rises. In releases 1.0 to 2.1 it stays
+in Test-Logic-Reset for the first two rising edges after the release, so a
+host that moves it at the first edge lands two states late. This is a known
+fault of those releases.
 
 8.4 Resets that meet
 --------------------
@@ -615,7 +641,7 @@ request never starts a BIST run.
    * - case
      - outcome
    * - core reset during a register transfer
-     - ``reg_ack`` stays or goes low within three ``reg_clk`` edges. The held request is performed once the core leaves reset. A write performed before the reset may be performed again; every register write gives the same result when repeated.
+     - ``reg_ack`` stays or goes low within three ``reg_clk`` edges. A held request whose ``reg_ack`` the host has not seen is performed once the core leaves reset; in releases 3.0 and 4.0 one whose ``reg_ack`` it has seen is not performed again (section 8.2). A write performed before the reset may be performed again; every register write gives the same result when repeated.
    * - register-port reset during a transfer
      - ``reg_ack`` goes low at once. A table write in progress writes the word that it addressed, with its data, or is not performed at all.
    * - core reset during a LANE_ENABLE write
@@ -683,6 +709,20 @@ lowered and raised again. A rise during a run starts nothing, and the level
 must be lowered and raised again for another run. Test-Logic-Reset, entered
 through ``trst_n`` or through TMS, sets the request to 0. ``tdo`` is 0
 outside Shift-IR and Shift-DR.
+
+In releases 3.0 and 4.0 each MBIST_STATUS capture shows a status that the
+core held at one time. The core changes running, done and the fail flags at
+one edge, and each bit is synchronized into ``tck`` on its own, so the TAP
+takes the status only when the synchronized bits agree at two successive
+``tck`` edges. A change then shows in a capture three or four ``tck`` edges
+after the core edge that made it. This holds while changes are at least
+three ``tck`` periods apart: a run lasts far longer, and a host that polls
+MBIST_STATUS before it starts the next run keeps that spacing, but a start
+from the register port within three ``tck`` periods of a run's end can show
+a mixed capture. In releases 1.0 to 2.1 each bit is captured as its
+synchronizer shows it, so a capture within one ``tck`` edge of a run's start
+or end can mix the two states, for example done with a fail flag still 0.
+This is a known fault of those releases.
 
 11 Memory BIST
 ==============
@@ -793,8 +833,10 @@ result from the cycle after that.
 Release 4.0 is a speed grade of release 1.3 whose core clock may run at up
 to 132.264 MHz (7.5606 ns). Its ports, registers and reset values, its
 cycle behaviour, the ID (0x4D545031), the JTAG IDCODE and the BIST length
-are those that this document gives for release 1.3, so software cannot
-tell the grade from the mission part. The clocks are listed below.
+are those that this document gives for release 1.3, with the top-level
+repairs that it shares with release 3.0 (sections 4.2, 8.2, 8.3 and 10).
+Software cannot tell the grade from the mission part by its registers. The
+clocks are listed below.
 
 .. list-table::
    :header-rows: 1

@@ -73,10 +73,17 @@ Signals cross between clocks only at these places:
   synchronizers, and the held address, data and read data as qualified
   data that is stable while the level that guards it is seen;
 * the TAP: the BIST request level into ``core_clk`` and the BIST status into
-  ``tck``, each bit through a two-stage synchronizer (the status bits change
-  only at the start and the end of a run);
-* the resets, each through a two-stage synchronizer, and the core reset into
-  ``reg_clk`` and the register reset into ``core_clk`` for the bridge's clears.
+  ``tck``, each bit through a two-stage synchronizer. The status bits change
+  together at one core edge, at a run's start and end and at a core reset,
+  and each may arrive one ``tck`` edge after the others. In releases 3.0 and
+  4.0 the TAP therefore takes the status only when the synchronized bits
+  agree at two successive ``tck`` edges (section 17), which releases 1.0 to
+  2.1 do not;
+* the core and register resets, each through a two-stage synchronizer, and
+  the core reset into ``reg_clk`` and the register reset into ``core_clk`` for
+  the bridge's clears;
+* ``trst_n``, through a two-stage synchronizer in releases 1.0 to 2.1 and
+  straight to the TAP in releases 3.0 and 4.0 (section 17).
 
 3 Sector
 ========
@@ -375,8 +382,10 @@ and released at a core clock edge. A register that is cleared between edges
 can change a memory's address, data or enables inside the memory's setup
 and hold window, and so corrupt a word that is being written; with every
 core register reset at an edge, a table write in progress is completed or
-not started. The register and TAP domains use a reset that is asserted at
-once and released at an edge, since neither drives a memory. The minimum
+not started. The register domain uses a reset that is asserted at once and
+released at an edge, since it drives no memory. So does the TAP in releases
+1.0 to 2.1. In releases 3.0 and 4.0 the TAP takes ``trst_n`` straight from its
+pin (section 17). The minimum
 length of each reset is given in the Interface Specification, section 8:
 100 ns covers the three-edge synchronizers on the slowest clock that must
 see each reset (four ``reg_clk`` cycles for the core reset, whose clear must
@@ -2306,3 +2315,67 @@ beside a strap's via stack at (2649.19, 2290.68) among the merge's
 first-stage cells, which stand in a placement region of their own
 (section 16.4). It carries 31.7% at sign-off and 39.5% with the counted
 buffer current, against 28.3% on the sector's worst rail (run r117).
+
+
+17 Top-level repair (releases 3.0 and 4.0)
+==========================================
+
+Releases 3.0 and 4.0 carry four repairs of the top's RTL, applied as one
+patch after each release's own RTL changes. The patch changes only modules
+that the top holds and the sector does not, so release 3.0 keeps release
+1.3's sector and release 4.0's sector netlist is unchanged. Each release's
+top is synthesized and laid out anew by its own flow. Releases 1.0 to 2.1
+are not repaired, and the Interface Specification gives their outcomes as
+known faults. The repairs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - module
+     - repair
+     - outcome (Interface Specification)
+   * - crossing counter
+     - a guard is set when a ``ttc_bc0`` is taken and cleared at the end of
+       crossing 2, and clear after reset; a ``ttc_bc0`` is taken only while
+       it is clear
+     - an orbit is aligned after every core reset (section 4.2)
+   * - register bridge
+     - a register-side flag with no reset is set while ``reg_ack`` is high
+       and cleared once ``reg_req`` is seen low; idle takes no request
+       while it is set
+     - a request whose acknowledge the host has seen is not performed
+       again after a reset (section 8.2)
+   * - top
+     - ``trst_n`` drives the TAP's resets straight from its pin
+     - the TAP moves at the first ``tck`` edge after the release
+       (section 8.3)
+   * - TAP
+     - the 20 synchronized status bits are registered once more, and the
+       captured status is loaded only when both copies agree
+     - every capture shows a status that the core held (section 10)
+
+The guard counts crossings from the taken ``ttc_bc0``, so it keeps three
+full crossings between two shortened ones, as the crossing-number test did,
+and the sorter's four sets still suffice (section 3.7). The bridge's flag
+has no reset because both resets return the handshake to idle while
+``reg_req`` may still be high. It still lets the held request of a transfer
+that a core reset cut short, which was never acknowledged, be performed
+after the reset.
+
+The TAP's release needs no synchronizer. IEEE 1149.1 holds TMS at 1 while
+TRST* rises, and in Test-Logic-Reset with TMS at 1 the next state of every
+TAP register is its reset value, apart from the status synchronizers' first
+stages, whose metastability the second stages absorb. Sign-off lists
+``trst_n`` to the TAP as a crossing of scheme other with that reason. Its
+path is bounded by the maximum delay that the constraints set on every
+reset pin, and hold is not checked (section 3.9).
+
+The status filter relies on the arrival of the 20 bits. The core changes
+them at one edge, and the constraints bound each first stage's input to
+one core period, so every bit reaches its synchronizer within a core
+period of the others. With a 50 ns ``tck`` period at most one ``tck`` edge can see some
+bits changed and others not, and a first stage that resolves late adds at
+most that edge. At most one sample is therefore mixed, and two successive
+samples that agree are either the old status or the new one. Status changes
+must be at least three ``tck`` periods apart for this to hold.

@@ -349,6 +349,16 @@ was dropped or changed for them.
   because the top clears the BIST enable one edge earlier.
 * The register file's fourth state code is never entered, so its
   ``default`` branch is not covered.
+* The base bench, which releases 1.0 to 2.1 run, follows the TAP's
+  ``tms`` only from the third rising ``tck`` edge after ``trst_n`` and checks
+  ``tdo`` only from there, because those releases' TAP stays in
+  Test-Logic-Reset for two edges after the release (Design Review,
+  findings 63 and 65). Shifted from the first edge as IEEE 1149.1 has it,
+  their IDCODE reads 0x00000000 where 0x14D54001 is due (release 1.3's RTL
+  under the release 4.0 bench, section 8). Their bench also holds their
+  crossing counter's, bridge's and TAP status's faults of Design Review
+  findings 61, 62 and 64 unseen, and no run of it was changed to fit
+  them. Only releases 3.0 and 4.0 are repaired.
 * Change 2 uses 35 of the sector's spare cells. The equivalence check
   covers them on release 1.3's netlist, and the scan shift check shifts
   through the spare flop in chain 1. The cells left, and the groups of
@@ -576,3 +586,73 @@ the two simulators, and ``make speed-bench-full-bad`` fails
 ``full_queue`` in the four-state simulator on two broken copies of the
 control port, one whose FULL counters do not count and one whose FULL
 counters clear on a write to any other control register.
+
+8 Top-level repair (releases 3.0 and 4.0)
+=========================================
+
+The benches of releases 3.0 and 4.0 test the four repairs of the top
+(Specification 17) inside three of the twelve sign-off runs, so the tests
+count at a release. Each test fails on the RTL without the repair and
+passes with it, in both simulators. The tests are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - run
+     - added test
+     - without the repair
+   * - ``bc0``
+     - The model takes a ``ttc_bc0`` unless one was taken in the three
+       crossings before. An orbit signal first sampled at edge *k* + 9
+       after reset (crossing 2, phase 0) and then every 10,692 edges must
+       output crossing 2 at edge *k* + 30 and crossing 0 at *k* + 31, and
+       the same one orbit later. First ``ttc_bc0`` in crossings 0 and 1
+       after a reset, each followed by ones that the guard ignores, and a
+       ``ttc_bc0`` after the counter's own wrap, which is taken.
+     - ``trig_valid 0 trig_bcid 2 at edge 31, expected crossing 0``
+   * - ``resets``
+     - A write of 0x00000C27 to 0x1003 held after ``reg_ack`` through a
+       core or register-port reset starting 3, 16, 29 or 40 ns after
+       ``reg_ack`` rose, with the fields kept or changed to a write of
+       0x0000E51A to 0x300D and ``reg_req`` held 1, 4 or 7 cycles after the
+       reset (32 cases), each followed by reads of ID, 0x300D and 0x1003.
+       A write held across a core reset before its ``reg_ack`` at four
+       offsets, which must be performed once.
+     - 10 of 32 cases fail, for example ``ID read 00000800 after a core
+       reset 3 ns after reg_ack`` and ``register 300d read 0000e51a``
+   * - ``bist``
+     - ``trst_n`` released half a ``tck`` period before an edge with ``tms``
+       at 1, then ``tms`` 0, 1, 0, 0 and 32 shifts of IDCODE. The TAP tracker
+       of every run follows ``tms`` and checks ``tdo`` from the first edge
+       after ``trst_n``.
+     - ``IDCODE 00000000 from the first tck edge after trst_n, expected
+       14d54001``
+
+A register reset in the first 25 ns after ``reg_ack`` rose clears it
+before the host samples it, so the host has not seen the acknowledge and
+the repeated write is expected; those 8 cases pass with and without the
+repair, and only the 29 and 40 ns cases test a register reset. A host that
+lowers ``reg_req`` one cycle after a reset also passes without the repair,
+because the unrepaired bridge is not ready again by then.
+
+The status crossing cannot be seen in zero-delay simulation, so ``make
+tap-status-crossing`` runs the bench's ``tap_status`` test, which is not a
+sign-off run, in the four-state simulator with two stand-ins. Every
+synchronizer is replaced by a model whose first stage keeps the old value
+for one more edge by a seeded draw of its own
+(``checks/sim/mtp_sync_metastable.sv``), and a run-time copy of the kit's
+512 x 64 memory model reads bit 0 stuck at 1, so that each BIST run fails
+its macros (0x3FFFF in release 4.0, 0x0FFFF in release 3.0, whose readout
+buffers are 1024 x 64). The test makes 16 BIST runs from MBIST_CTRL and
+captures MBIST_STATUS through the TAP at 8 offsets around each run's start
+and end. Every capture must be a status that the core held, with the
+final flags when it shows done, and captures must fall on both sides of
+each change. Releases 4.0 and 3.0 pass. ``make tap-status-crossing-bad``
+runs the same test on release 1.3's RTL under the release 4.0 bench, which
+fails with captures such as 0xD3C1E and 0xF3B58 that the core never held.
+With the plain synchronizer the same RTL passes, and without the memory
+fault the test fails because no macro failed. Whether a mix is captured
+depends on the model's draw and the clock phases of this seed. The test
+does not run in Verilator.
+
