@@ -44,7 +44,12 @@ Both configurations run ``full_queue`` as an extra bench beside release
 1.3's twelve runs, since sign-off takes at most twelve runs in a design
 file, so it counts for coverage and mutants but not at a release. Its
 project checks run at the new clock, and it adds the lead report at both
-levels and the strict antenna deck on the top GDS. The project adds ten checks of its own for what that command does not judge:
+levels, the strict antenna deck on the top GDS and the status crossing
+check of the top-level repair (``make tap-status-crossing``), which runs
+on releases 4.0 and 3.0 (Specification, section 17). The configurations
+of releases 3.0 and 4.0 list ``trst_n`` to the TAP as a crossing of scheme
+other, since their TAP takes it without a synchronizer, and those of
+releases 1.0 to 2.1 keep its synchronizer entry. The project adds ten checks of its own for what that command does not judge:
 timing and clock arrival across the hierarchy, the scan chains, the state of
 the control outputs after reset, the memory BIST, supply current density,
 TopMetal2 spacing beside wide lines, the floorplan's outline, the antenna

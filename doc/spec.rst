@@ -1603,7 +1603,8 @@ Release 3.0 is a derivative chip for a trigger whose accept latency is
 longer than the 512 crossings (12.8 us) that release 1.3's readout keeps.
 Its readout holds 1024 crossings (25.6 us). The four sectors are release
 1.3's sector, unchanged: its GDS, abstract, timing views, netlist and own
-sign-off run. Only the top is changed and laid out anew. Release 2.0's
+sign-off run. Only the top is changed and laid out anew, and it carries
+the top-level repair of section 17. Release 2.0's
 sector has the same pins, pin order and outline, so the top's wiring would
 take it, but release 3.0 is built and signed off with release 1.3's sector
 only.
@@ -1898,7 +1899,8 @@ and current density at most 29.0% of the LEF limit.
 ===========================
 
 Release 4.0 is a speed grade of release 1.3. It keeps release 1.3's
-function, RTL, ports, registers, pins and outline at both levels, and both
+function, RTL, ports, registers, pins and outline at both levels, with the
+top-level repair of section 17 that it shares with release 3.0, and both
 levels are placed, clocked and routed anew for a core clock of 7.5606 ns
 (132.264 MHz), 10% above the mission's 8.3167 ns. A crossing is three core
 cycles, so a part of this grade serves a crossing clock of up to
@@ -1920,7 +1922,7 @@ What stays and what changes are listed below against release 1.3.
 =================================  ========================  ==========================
 Item                               Release 1.3               Release 4.0
 =================================  ========================  ==========================
-RTL, registers, ID, JTAG IDCODE    changes 1 and 2           release 1.3's
+RTL, registers, ID, JTAG IDCODE    changes 1 and 2           release 1.3's, repaired (17)
 Ports, pins, pin order, outline    as placed                 release 1.3's
 Floorplan, macros, grid, taps      sections 7 and 9          release 1.3's
 Core clock, ``func`` and ``bist``  8.3167 ns (120.24 MHz)    7.5606 ns (132.264 MHz)
@@ -1957,7 +1959,9 @@ refuses a new request only while ``ctl_ack`` or the cycle after it is
 high, and one register makes ``ctl_req`` fall at the second edge after
 the acknowledge, which uses that cycle exactly, while a second would let
 the port take the same request again and answer the next access with
-stale read data. Release 4.0 adds none, and its RTL is release 1.3's.
+stale read data. Release 4.0 adds none, and its RTL is release 1.3's
+with the top-level repair of section 17, which adds no register on
+either path.
 
 The budget of each class of one-cycle path is listed below. It is the
 time between the launching and the capturing edge less the setup
@@ -2275,8 +2279,8 @@ run takes release 1.3's 10,240 march cycles, 77.4 us at that clock.
 
 The bench runs release 1.3's runs at ``+period_ns=7.5606`` (``make
 speed-bench`` and ``make speed-bench-four-state``). The build takes
-release 1.3's RTL and bench with the patches of changes 1 and 2, and then
-``eco/speed_bench.patch``, which it refuses if it changes a file outside
+release 1.3's RTL and bench with the patches of changes 1 and 2, the
+top-level repair of section 17, and then ``eco/speed_bench.patch``, which it refuses if it changes a file outside
 ``tb/``. The bench aims each register write at a phase and quarter of the
 core cycle half a ``reg_clk`` period ahead. At 7.5606 ns an aim can fall
 within a few picoseconds of a core edge, where the simulator's order of

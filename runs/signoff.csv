@@ -248,19 +248,19 @@ mtp_top_deep,bench_workload_end_ns,183484
 mtp_top_deep,bench_workload_readout_reads,5009
 mtp_top_deep,bench_workload_readout_writes,5010
 mtp_top_deep,bench_workload_start_ns,58495
-mtp_top_deep,cell_area_um2,150684
+mtp_top_deep,cell_area_um2,151034
 mtp_top_deep,core_area_um2,8.91249e+06
 mtp_top_deep,die_area_um2,9.33857e+06
-mtp_top_deep,excepted_endpoints,1240
+mtp_top_deep,excepted_endpoints,1810
 mtp_top_deep,exceptions,14
-mtp_top_deep,hold_slack_ns,0.081039
+mtp_top_deep,hold_slack_ns,0.110134
 mtp_top_deep,max_delays_ns,58.3167
 mtp_top_deep,period_ns,8.3167
-mtp_top_deep,power_mw,183.321
-mtp_top_deep,setup_slack_ns,0.34792
-mtp_top_deep,synth_cells,4833
-mtp_top_deep,timed_endpoints,11103
-mtp_top_deep,wire_length_um,1.33384e+06
+mtp_top_deep,power_mw,183.247
+mtp_top_deep,setup_slack_ns,0.334509
+mtp_top_deep,synth_cells,4942
+mtp_top_deep,timed_endpoints,11344
+mtp_top_deep,wire_length_um,1.25364e+06
 mtp_top_eco1,bench_candidates_per_crossing,24
 mtp_top_eco1,bench_collision_candidates_per_cycle,1.01
 mtp_top_eco1,bench_collision_recovery_crossings,0
@@ -429,16 +429,16 @@ mtp_top_speed,bench_veto_window_words,3503
 mtp_top_speed,bench_veto_writes,0
 mtp_top_speed,bench_workload_end_ns,172111
 mtp_top_speed,bench_workload_start_ns,58484
-mtp_top_speed,cell_area_um2,150305
+mtp_top_speed,cell_area_um2,154014
 mtp_top_speed,core_area_um2,8.50512e+06
 mtp_top_speed,die_area_um2,8.9158e+06
-mtp_top_speed,excepted_endpoints,1228
+mtp_top_speed,excepted_endpoints,1798
 mtp_top_speed,exceptions,14
-mtp_top_speed,hold_slack_ns,0.110335
+mtp_top_speed,hold_slack_ns,0.066548
 mtp_top_speed,max_delays_ns,57.5606
 mtp_top_speed,period_ns,7.5606
-mtp_top_speed,power_mw,202.875
-mtp_top_speed,setup_slack_ns,0.532002
-mtp_top_speed,synth_cells,4764
-mtp_top_speed,timed_endpoints,11047
-mtp_top_speed,wire_length_um,1.44274e+06
+mtp_top_speed,power_mw,202.867
+mtp_top_speed,setup_slack_ns,0.366403
+mtp_top_speed,synth_cells,4988
+mtp_top_speed,timed_endpoints,11288
+mtp_top_speed,wire_length_um,1.39599e+06
