@@ -1884,16 +1884,17 @@ records and the README.
 ----------------
 
 Release 3.0 meets every limit of release 1.3 at both corners in every
-mode (run r104). Setup slack at slow is +0.348 ns at the top and
-+0.359 ns in flat timing with release 1.3's sector, the read path from
-the buffers +0.573 ns, and hold slack at fast +0.081 ns at the top and
-flat. The buffers lead the column's registers by 0.68 and 0.70 ns at slow
-and 0.27 and 0.28 ns at fast, and the sector pins stand 1.33 to 1.39 ns
-ahead at slow. The die is 9,338,566 um2, the bench checks entries up to
-*L* = 1023, and the top draws 183.32 mW at the peak workload by sign-off's
-figure and 190.21 mW with the buffers' counted power. Static drop at 1.25
-times that power is 1.062% on the worse rail as the sum of both levels,
-and current density at most 29.0% of the LEF limit.
+mode with the top-level repair of section 17 (run r138). Setup slack at
+slow is +0.335 ns at the top and +0.345 ns in flat timing with release
+1.3's sector, the read path from the buffers +0.750 ns, and hold slack at
+fast +0.110 ns at the top and +0.113 ns flat (run r140). The buffers lead
+the column's registers by 0.84 and 0.83 ns at slow and 0.37 and 0.36 ns
+at fast, and the sector pins stand 1.33 to 1.36 ns ahead at slow. The die
+is 9,338,566 um2, the bench checks entries up to *L* = 1023, and the top
+draws 183.25 mW at the peak workload by sign-off's figure and 190.14 mW
+with the buffers' counted power. Static drop at 1.25 times that power is
+1.062% on the worse rail as the sum of both levels, and current density
+at most 30.9% of the LEF limit (38.2% at 1.25 times).
 
 16 Release 4.0: speed grade
 ===========================
@@ -2299,27 +2300,28 @@ an extra bench.
 Release 4.0 is signed off as the levels ``mtp_sector_speed`` and
 ``mtp_top_speed``. The sector was synthesized from release 1.3's RTL at
 7.5606 ns (16,388 cells) and laid out on release 1.3's outline and pins
-(run r111); it holds 21,301 cells and 347,735 um2 of cells. Its sign-off
-run r115 passed all 30 checks with +0.341 ns of setup at slow, from
+(run r111); it holds 21,301 cells and 347,735 um2 of cells. The top-level
+repair of section 17 leaves its netlist unchanged. Its sign-off run r136
+passed all 30 checks with +0.341 ns of setup at slow, from
 ``u_interp1.result_fields[18]`` into the sorter, +0.106 ns of hold at
-fast and 46.21 mW at the peak workload. The top holds 10,148 cells and
-150,305 um2 of cells, and its run r116 passed all 31 checks with
-+0.532 ns of setup at slow, from sector 1's acknowledge into the register
-file's read data, +0.110 ns of hold at fast and 202.88 mW, 208.34 mW with
-the readout buffers' counted power. Flat timing across both levels gives
-+0.341 ns of setup and +0.110 ns of hold in every mode (run r117). The
-banks lead by 0.84 to 0.89 ns and the readout buffers by 0.767 and
-0.795 ns on sign-off's parasitics. At 1.25 times the workload's power,
-with the counted buffer current, the rail sums are 1.265% on VDD and
-1.110% on VSS, and the worst current density is 49.4% of the LEF limit,
-under 70% but above the 37% that section 16.5 estimates from release
-1.3's figures. The estimate scaled the sector's worst rail, while the
-worst wire of release 4.0 lies at the top: a 0.44 um Metal1 VSS rail
-beside a strap's via stack at (2649.19, 2290.68) among the merge's
-first-stage cells, which stand in a placement region of their own
-(section 16.4). It carries 31.7% at sign-off and 39.5% with the counted
-buffer current, against 28.3% on the sector's worst rail (run r117).
-
+fast and 46.21 mW at the peak workload. The repaired top holds 10,426
+cells and 154,014 um2 of cells, and its run r137 passed all 31 checks
+with +0.366 ns of setup at slow, from sector 0's acknowledge into the
+register file's read data, +0.067 ns of hold at fast, on the scan input
+of sector 3's first chain, and 202.87 mW, 208.33 mW with the readout
+buffers' counted power. Flat timing across both levels gives +0.341 ns of
+setup and +0.090 ns of hold in every mode (run r139). The banks lead by
+0.84 to 0.89 ns and the readout buffers by 0.700 and 0.699 ns on sign-off's
+parasitics. At 1.25 times the workload's power, with the counted buffer
+current, the rail sums are 1.311% on VDD and 1.110% on VSS, and the worst
+current density is 56.0% of the LEF limit, under 70% but above the 37%
+that section 16.5 estimates from release 1.3's figures. The estimate
+scaled the sector's worst rail, while the worst wire of release 4.0 lies
+at the top: a 0.44 um Metal1 VSS rail beside a strap's via stack at
+(2650.01, 2283.12) among the merge's first-stage cells, which stand in a
+placement region of their own (section 16.4). It carries 36.4% at
+sign-off and 44.8% with the counted buffer current, against 28.3% on the
+sector's worst rail (run r139).
 
 17 Top-level repair (releases 3.0 and 4.0)
 ==========================================

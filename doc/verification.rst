@@ -537,7 +537,8 @@ fails.
 7 Release 4.0
 =============
 
-Release 4.0 runs release 1.3's RTL at a core clock of 7.5606 ns. Its
+Release 4.0 runs release 1.3's RTL with the top-level repair of
+section 8 at a core clock of 7.5606 ns. Its
 bench is release 1.3's with ``eco/speed_bench.patch``, and the sign-off
 runs of both levels apply ``+period_ns=7.5606`` to its twelve runs. At
 that period a register write aimed by ``lane_phases`` or ``veto_all`` at
@@ -565,7 +566,7 @@ last. Sign-off's design check takes at most twelve runs of a bench, and
 release 1.3's twelve fill it, so both configurations run ``full_queue``
 as an extra bench. An extra bench counts for coverage and mutants but
 not at a release, where the figures of the twelve runs alone bind. The
-figures of runs r126 and r128 are given below.
+figures of runs r136 and r137, on the repaired RTL, are given below.
 
 =================================  ==========  ==========  ==============
 Figure                             mtp_top     mtp_sector  Bar
@@ -579,8 +580,10 @@ The same, twelve runs alone        96.7, 90 %  93.3, 95 %  85, 70 %
 
 One mutant of the sector's sample was proved equivalent to the design.
 The sector's survivor 16 keeps lane 0's full flag low, which no run of
-the ports reaches (section 6). The top's survivors are 20, 96 and 109,
-each of a kind listed in section 3. ``make speed-bench`` and ``make
+the ports reaches (section 6). The top's survivors are 21, 96 and 109,
+each of a kind listed in section 3 (21, a threshold gate's clock
+inverted, is of mutant 20's kind, which the new RTL moved in the
+draw). ``make speed-bench`` and ``make
 speed-bench-four-state`` run release 1.3's 20 runs and ``full_queue`` in
 the two simulators, and ``make speed-bench-full-bad`` fails
 ``full_queue`` in the four-state simulator on two broken copies of the
