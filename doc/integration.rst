@@ -940,7 +940,7 @@ release 1.3's top must make the changes listed below.
      - 20,489 core cycles from the start edge to done
    * - power at the peak workload
      - 180.7 mW (185.7 mW corrected)
-     - 183.3 mW (190.2 mW corrected)
+     - 183.2 mW (190.1 mW corrected, run r138)
 
 The corrected power counts each readout buffer's accesses at the
 Liberty's energies (Specification 15.6). Software that reads the ID can
@@ -949,6 +949,17 @@ tell the readout's depth, and a host must allow 20,489 cycles
 reset the readout returns empty slots until 1024 crossings have been
 written, against 512 in release 1.3. The JTAG IDCODE, the register map
 otherwise, the trigger output and every latency are release 1.3's.
+
+Releases 3.0 and 4.0 carry the top-level repair of Specification section
+17, which a chip's test program and firmware see in four places. The TAP
+moves at the first rising ``tck`` edge after ``trst_n`` rises, as IEEE
+1149.1 has it, with ``tms`` held at 1 while ``trst_n`` rises, where release
+1.3 needs two more edges in Test-Logic-Reset. The orbit's ``ttc_bc0`` is
+taken after every core reset wherever it falls. A register request whose
+``reg_ack`` the host has seen is not performed again after a reset, and a
+host must still lower ``reg_req`` before its next request. A TAP capture
+of MBIST_STATUS shows a change three or four ``tck`` edges after the core
+made it (Interface Specification, sections 4.2, 8.2, 8.3 and 10).
 
 Release 2.0's sector has release 1.3's pins, pin order and outline, so
 the top's wiring would take it, but release 3.0 was built and signed off
@@ -966,7 +977,8 @@ Specification, section 16). A chip that used release 1.3 keeps its
 wiring. Both levels keep release 1.3's pins, pin order and outline, the
 top keeps its TopMetal2 taps (section 3) and its supply grid, and the
 sector keeps its supply straps (section 2.2). The register map, the reset
-values, the ID and every latency in cycles are release 1.3's. Every layer
+values, the ID and every latency in cycles are release 1.3's, and the top
+carries the repair that section 14 describes for release 3.0. Every layer
 of both levels is new, so the chip takes release 4.0's views of both
 levels. The items that change for the chip are listed below.
 
@@ -991,7 +1003,7 @@ levels. The items that change for the chip are listed below.
      - 10,240 march cycles, 77.4 us at 7.5606 ns
    * - power at the peak workload
      - 180.7 mW, 185.7 mW with the buffers' counted power
-     - 202.9 mW, 208.3 mW with the buffers' counted power (run r116)
+     - 202.9 mW, 208.3 mW with the buffers' counted power (run r137)
    * - timing views
      - written with release 1.3's constraints at 8.3167 ns
      - written from the new layouts with the grade's constraints at 7.5606 ns
@@ -1005,9 +1017,9 @@ readout and 11 ns each way on the register port on its 40 MHz clock, with
 release 1.3's uncertainty and variation (section 6). The chip's own paths
 to the core's pins therefore keep their times, while the core's share of
 each cycle shrinks. At 1.25 times the measured power, with the readout
-buffers' counted current, the drop of both levels is 1.265% on VDD and
-1.110% on VSS against 2%, and the worst current density 49.4% of the LEF
-limit against 70% (run r117).
+buffers' counted current, the drop of both levels is 1.311% on VDD and
+1.110% on VSS against 2%, and the worst current density 56.0% of the LEF
+limit against 70% (run r139).
 
 The sector's Liberty views ask less hold on the candidate inputs than
 release 1.3's did. The sector constrains these inputs from 0.2 ns before

@@ -128,3 +128,13 @@ r130,8ac756b (working tree),mtp_sector_rev2 and mtp_top_rev2,release 2.1 RTL,sig
 r131,44173ed,all,clean clone,CI (make ci),,,,,,,,.ci/run in a clean clone with an empty HOME beside make signoff (r129): ci: every step passed in 11 min 43 s with five groups three at a time and release 2.1's extra bench
 r129,e093311,all release 4.0 3.0 and 2.1 levels,clean clone (empty build),sign-off (make signoff),,,,,,,,"make signoff RUN=r129 in a clean clone with an empty build and the lock beside it: 2 h 28 min; 51 passed 2 failed (release 2.1 OPEN on its pending rows); SIGNOFF PASS on both release 4.0 levels and release 3.0; --release PASS on both speed levels (326 s, 502 s); make handoff RELEASE=4.0 PASS 26 files; release 4.0 layouts equal the working build's"
 r132,d279a1e,all,clean clone,CI (make ci),,,,,,,,.ci/run in a clean clone with an empty HOME alone: ci: every step passed in 10 min 8 s with five groups three at a time
+r133,77898f6 (working tree),mtp_top_speed,release 1.3 RTL with the top repair (first TAP version),routed (flow),-2.995,,,,,,,"first repaired top: the fail flags taken without synchronizers under the synchronized done; placement timed u_tap.held_fail D as a core-to-tck path (-0.98 ns) and the check stage stopped at -2.995 ns slow; that version was dropped"
+r134,77898f6,mtp_top_speed and mtp_top_deep,release 4.0 and 3.0 RTL with the top repair,routed (flow),0.626,0.000,0.080,,0,154014,10426,"repaired tops with the status filter: 4.0 +0.626/+0.080 ns, 10,426 cells; 3.0 +0.709/+0.135 ns, 10,067 cells, 151,034 um2; pins frozen PASS on both; crossings 12 of 12 on both; scan check FAIL with 40 TAP flops off the chains until listed (ad2117c)"
+r135,c5f84c1,all release 4.0 and 3.0 bench runs,release 4.0 and 3.0 RTL with the top repair,bench,,,,,,,,"benches with the repair tests: 4.0 21 of 21 and 3.0 25 of 25 in both simulators; every new test fails on the unrepaired RTL; tap-status-crossing pass on both, tap-status-crossing-bad fails on release 1.3 with captures d3c1e f3b58 eb269 eb5ec"
+r136,c5f84c1,mtp_sector_speed,release 1.3 RTL at 7.5606 ns with the top repair in its bench,routed (sign-off),0.341,0.000,0.106,,0,347735,21301,"whole sign-off --record on a rebuilt machine: SIGNOFF PASS 30 passed; figures unchanged; 46.21 mW; coverage 100/100; mutants 29 of 30 and 20 of 20 (survivor 16); 2100 s beside other runs"
+r137,c5f84c1,mtp_top_speed,release 4.0 RTL with the top repair,routed (sign-off),0.366,0.000,0.067,,0,154014,10426,"whole sign-off --record: SIGNOFF PASS 31 passed; 202.87 mW; worst setup sector 0 ctl_ack into u_reg_file.access_rdata; worst hold scan_in[12] in func; coverage 99.76/99.74; mutants 96.7 and 90 % (survivors 21 96 109)"
+r138,c5f84c1,mtp_top_deep,release 3.0 RTL with the top repair,routed (sign-off),0.335,0.000,0.110,,0,151034,10067,"whole sign-off --record: SIGNOFF PASS 31 passed; 183.25 mW; coverage 99.77/99.74; mutants 96.7 and 90 % (survivors 21 96 109); 1795 s"
+r139,c5f84c1 (working tree),mtp_top_speed,release 4.0 RTL with the top repair,routed (project checks),0.341,0.000,0.090,,,,,"release 4.0 project checks on the working build: all 18 pass; flat +0.341/+0.090 ns; rail sums 1.311/1.110 % with counted buffer power; density 36.4 % sign-off 44.8 % counted 56.0 % at 1.25 times (VSS Metal1 at 2650.01 2283.12); buffers lead 0.700/0.699 ns; strict antenna PASS"
+r140,b341139 (working tree),mtp_top_deep,release 3.0 RTL with the top repair,routed (project checks),0.345,0.000,0.113,,,,,"release 3.0 project checks on the working build: all 16 pass; flat +0.345/+0.113 ns; buffers lead 0.840/0.833 ns at slow, read path +0.750 ns; rail sums 1.062/0.932 % with counted buffer power; density 30.9 % sign-off, 38.2 % at 1.25 times; MBIST 20,480 march cycles"
+r141,b341139 (working tree),mtp_sector_eco2 and mtp_sector_rev2,release 1.3 and 2.1 sectors,routed (sign-off),0.985,0.000,0.096,,0,,,"whole sign-off on the rebuilt machine: mtp_sector_eco2 SIGNOFF PASS 31 passed (16 min); mtp_sector_rev2 SIGNOFF OPEN 30 passed on its power goal row (15 min)"
+r142,bd7416d,all,clean clone,CI (make ci),,,,,,,,".ci/run in a clean clone with an empty HOME beside three sign-off runs and two bench builds: ci: every step passed in 31 min 45 s"
