@@ -566,7 +566,9 @@ last. Sign-off's design check takes at most twelve runs of a bench, and
 release 1.3's twelve fill it, so both configurations run ``full_queue``
 as an extra bench. An extra bench counts for coverage and mutants but
 not at a release, where the figures of the twelve runs alone bind. The
-figures of runs r136 and r137, on the repaired RTL, are given below.
+figures of runs r136 and r137, on the repaired RTL, are given below, with
+those of the twelve runs alone from the release runs of both levels (run
+r145).
 
 =================================  ==========  ==========  ==============
 Figure                             mtp_top     mtp_sector  Bar
