@@ -322,7 +322,7 @@ are listed below, all counted from the mean clock arrival.
      - the tester's margin at 20 MHz; outside shift only so that no endpoint is left unconstrained. Each port is timed on its chain's clock: ``reg_clk`` for chain 19, which holds the top's ``reg_clk`` flops, and ``core_clk`` for the others
    * - ``core_rst_n``, ``reg_rst_n``, ``trst_n``
      - one core period
-     - asynchronous; bounded to their synchronizers by a maximum delay, hold not checked
+     - asynchronous; bounded by a maximum delay to their synchronizers, and ``trst_n`` to the TAP's registers in releases 3.0 and 4.0; hold not checked
 
 4 Top level
 ===========

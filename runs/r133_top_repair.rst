@@ -139,7 +139,20 @@ Release 4.0's worst current density is a VSS Metal1 rail at (2650.01,
 run r117 (2649.19, 2290.68), at 36.4 % on sign-off's figures against
 31.7 % then.
 
-5. Not checked
+``signoff run --release`` on the working build gave SIGNOFF PASS on
+``mtp_sector_speed`` (31 passed, 1343 s) and ``mtp_top_speed`` (32
+passed, 1226 s), with the twelve runs alone catching 93.3 % and 95 % of
+the sector's mutants (survivors 13, 16 and 108) and 96.7 % and 90 % of
+the top's (21, 96 and 109), as before the repair (run r145). The release
+run of ``mtp_top_deep`` was stopped, to leave the machine to ``make
+signoff`` in the clean clone.
+
+5. Clean clone and CI (r142 to r144)
+====================================
+
+CLONE_TEXT
+
+6. Not checked
 ==============
 
 The status filter's argument (at most one mixed sample) rests on the
