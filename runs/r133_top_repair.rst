@@ -150,7 +150,17 @@ signoff`` in the clean clone.
 5. Clean clone and CI (r142 to r144)
 ====================================
 
-CLONE_TEXT
+CI in a clean clone of commit bd7416d with an empty HOME passed in
+31 min 45 s, with three sign-off runs and two bench builds beside it (run
+r142).
+
+``make signoff RUN=r143`` was started in a clean clone of commit b341139
+with an empty build folder and the lock beside it. Its layouts of
+releases 4.0, 3.0 and 2.1 equal the working build's byte for byte (the
+GDS and DEF of both release 4.0 levels and of release 3.0's top, release
+4.0's slow Liberty view, release 1.3's sector GDS and release 2.1's top
+GDS were compared), and its first sign-off run, ``mtp_sector_speed``, gave
+SIGNOFF PASS with 31 passed, its record check included.
 
 6. Not checked
 ==============
