@@ -153,6 +153,10 @@ signoff`` in the clean clone.
 CI in a clean clone of commit bd7416d with an empty HOME passed in
 31 min 45 s, with three sign-off runs and two bench builds beside it (run
 r142).
+CI in a clean clone of commit 4c0159f passed in 32 min 3 s beside ``make
+signoff`` (run r144). ``make deep-bench-bad`` still fails each of release
+3.0's bench checks on its bad case with the new bench (42 min), and ``make
+speed-bench-full-bad`` and ``make deep-bench-src-bad`` pass as before.
 
 ``make signoff RUN=r143`` was started in a clean clone of commit b341139
 with an empty build folder and the lock beside it. Its layouts of
