@@ -163,8 +163,10 @@ with an empty build folder and the lock beside it. Its layouts of
 releases 4.0, 3.0 and 2.1 equal the working build's byte for byte (the
 GDS and DEF of both release 4.0 levels and of release 3.0's top, release
 4.0's slow Liberty view, release 1.3's sector GDS and release 2.1's top
-GDS were compared), and its first sign-off run, ``mtp_sector_speed``, gave
-SIGNOFF PASS with 31 passed, its record check included.
+GDS were compared). Its sign-off runs of the two repaired releases gave
+SIGNOFF PASS with their record checks against the committed figures:
+``mtp_sector_speed`` and ``mtp_top_speed`` with 31 and 32 passed,
+``mtp_sector_eco2`` with 31 and ``mtp_top_deep`` with 32.
 
 6. Not checked
 ==============
