@@ -166,7 +166,16 @@ GDS and DEF of both release 4.0 levels and of release 3.0's top, release
 GDS were compared). Its sign-off runs of the two repaired releases gave
 SIGNOFF PASS with their record checks against the committed figures:
 ``mtp_sector_speed`` and ``mtp_top_speed`` with 31 and 32 passed,
-``mtp_sector_eco2`` with 31 and ``mtp_top_deep`` with 32.
+``mtp_sector_eco2`` with 31 and ``mtp_top_deep`` with 32. ``mtp_sector_rev2`` and
+``mtp_top_rev2`` gave SIGNOFF OPEN on their pending rows, as before. Of
+the project steps, the first 15 of release 4.0 had passed 2 h 40 min into
+the run (flat timing, clock skew, scan shift, reset outputs, MBIST, current
+density, TopMetal2 spacing, outline, abstract antenna, hand-off SDC, spare
+check, lead report, buffer current and both benches). The strict antenna
+deck, the status crossing check, the power reports and every step of
+releases 3.0 and 2.1 had not finished when this record was written, so
+the clean clone's verdict on them is not recorded here; the working
+build's runs of those steps passed (runs r139 and r140).
 
 6. Not checked
 ==============

@@ -140,3 +140,4 @@ r141,b341139 (working tree),mtp_sector_eco2 and mtp_sector_rev2,release 1.3 and 
 r142,bd7416d,all,clean clone,CI (make ci),,,,,,,,".ci/run in a clean clone with an empty HOME beside three sign-off runs and two bench builds: ci: every step passed in 31 min 45 s"
 r145,b341139 (working tree),mtp_sector_speed and mtp_top_speed,release 4.0 RTL with the top repair,routed (sign-off --release),0.366,0.000,0.067,,0,,,"signoff run --release on the working build: mtp_sector_speed SIGNOFF PASS 31 passed (coverage 99.49/99.26 %; mutants 93.3 and 95 %, survivors 13 16 108; 1343 s); mtp_top_speed SIGNOFF PASS 32 passed (99.53/99.47 %; 96.7 and 90 %, survivors 21 96 109; 1226 s); mtp_top_deep --release stopped to leave the machine to make signoff"
 r144,4c0159f,all,clean clone,CI (make ci),,,,,,,,".ci/run in a clean clone with an empty HOME beside make signoff (r143): ci: every step passed in 32 min 3 s"
+r143,b341139,all release 4.0 3.0 and 2.1 levels,clean clone (empty build),sign-off (make signoff),,,,,,,,"make signoff RUN=r143 in a clean clone with an empty build and the lock beside it: layouts equal the working build's byte for byte; SIGNOFF PASS on mtp_sector_speed (31) mtp_top_speed (32) mtp_sector_eco2 (31) mtp_top_deep (32); SIGNOFF OPEN on release 2.1's levels as before; first 15 release 4.0 project steps passed; the rest had not finished when recorded"
