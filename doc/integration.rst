@@ -958,8 +958,9 @@ moves at the first rising ``tck`` edge after ``trst_n`` rises, as IEEE
 taken after every core reset wherever it falls. A register request whose
 ``reg_ack`` the host has seen is not performed again after a reset, and a
 host must still lower ``reg_req`` before its next request. A TAP capture
-of MBIST_STATUS shows a change three or four ``tck`` edges after the core
-made it (Interface Specification, sections 4.2, 8.2, 8.3 and 10).
+of MBIST_STATUS shows a change at the fifth rising ``tck`` edge after the
+core made it, or at the sixth when a synchronizer's first stage resolves
+late (Interface Specification, sections 4.2, 8.2, 8.3 and 10).
 
 Release 2.0's sector has release 1.3's pins, pin order and outline, so
 the top's wiring would take it, but release 3.0 was built and signed off

@@ -714,15 +714,18 @@ In releases 3.0 and 4.0 each MBIST_STATUS capture shows a status that the
 core held at one time. The core changes running, done and the fail flags at
 one edge, and each bit is synchronized into ``tck`` on its own, so the TAP
 takes the status only when the synchronized bits agree at two successive
-``tck`` edges. A change then shows in a capture three or four ``tck`` edges
-after the core edge that made it. This holds while changes are at least
-three ``tck`` periods apart: a run lasts far longer, and a host that polls
-MBIST_STATUS before it starts the next run keeps that spacing, but a start
-from the register port within three ``tck`` periods of a run's end can show
-a mixed capture. In releases 1.0 to 2.1 each bit is captured as its
-synchronizer shows it, so a capture within one ``tck`` edge of a run's start
-or end can mix the two states, for example done with a fail flag still 0.
-This is a known fault of those releases.
+``tck`` edges. A capture loads the status at the rising edge that leaves
+Capture-DR, and a change first shows in a capture at the fifth rising
+``tck`` edge after the core edge that made it, or at the sixth when a first
+stage resolves late; a capture at an earlier edge shows the old status.
+This holds while changes are at least three ``tck`` periods apart: a run
+lasts far longer, and a host that polls MBIST_STATUS before it starts the
+next run keeps that spacing, but a start from the register port within
+three ``tck`` periods of a run's end can show a mixed capture. In releases
+1.0 to 2.1 each bit is captured as its synchronizer shows it, so a capture
+within one ``tck`` edge of a run's start or end can mix the two states, for
+example done with a fail flag still 0. This is a known fault of those
+releases.
 
 11 Memory BIST
 ==============
