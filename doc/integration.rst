@@ -951,16 +951,18 @@ written, against 512 in release 1.3. The JTAG IDCODE, the register map
 otherwise, the trigger output and every latency are release 1.3's.
 
 Releases 3.0 and 4.0 carry the top-level repair of Specification section
-17, which a chip's test program and firmware see in four places. The TAP
+17, which a chip's test program and firmware see in five places. The TAP
 moves at the first rising ``tck`` edge after ``trst_n`` rises, as IEEE
 1149.1 has it, with ``tms`` held at 1 while ``trst_n`` rises, where release
 1.3 needs two more edges in Test-Logic-Reset. The orbit's ``ttc_bc0`` is
 taken after every core reset wherever it falls. A register request whose
 ``reg_ack`` the host has seen is not performed again after a reset, and a
-host must still lower ``reg_req`` before its next request. A TAP capture
-of MBIST_STATUS shows a change at the fifth rising ``tck`` edge after the
-core made it, or at the sixth when a synchronizer's first stage resolves
-late (Interface Specification, sections 4.2, 8.2, 8.3 and 10).
+host must still lower ``reg_req`` before its next request. After power-up
+``reg_req`` must be low at a rising ``reg_clk`` edge before the first
+request is raised. A TAP capture of MBIST_STATUS shows a change at the
+fifth rising ``tck`` edge after the core made it, or at the sixth when a
+synchronizer's first stage resolves late (Interface Specification,
+sections 4.2, 5, 8.2, 8.3 and 10).
 
 Release 2.0's sector has release 1.3's pins, pin order and outline, so
 the top's wiring would take it, but release 3.0 was built and signed off

@@ -310,6 +310,11 @@ synchronizers, the access itself and, for a sector address, the sector's
 control port. Every address is acknowledged. Addresses that hold no register
 read as 0, and writes to them are ignored.
 
+In releases 3.0 and 4.0, after power-up ``reg_req`` must be low at one
+rising ``reg_clk`` edge or more before the host raises its first request.
+That edge may come while the resets are asserted. A request raised before
+it may never be acknowledged.
+
 Requests on one address from the register port and from the design itself
 meet as given in section 7. The register port is the only host, so its own
 requests are always performed in the order in which it makes them.
@@ -596,8 +601,9 @@ with ``core_rst_n`` sampled low, the top's registers enter reset at edge
 cycle after edge *k* + 2 is phase 0 of crossing 0, so the first candidate
 taken is one presented in the cycle that ends at edge *k* + 3. Candidates
 presented earlier are dropped. A register request held across the reset is
-performed after it. A BIST run in progress is abandoned; a BIST request held
-in the TAP does not start a new run (section 10).
+performed after it; after power-up in releases 3.0 and 4.0 this holds for a
+request raised as section 5 gives. A BIST run in progress is abandoned; a
+BIST request held in the TAP does not start a new run (section 10).
 
 8.2 Register-port reset
 -----------------------

@@ -2367,7 +2367,10 @@ and the sorter's four sets still suffice (section 3.7). The bridge's flag
 has no reset because both resets return the handshake to idle while
 ``reg_req`` may still be high. It still lets the held request of a transfer
 that a core reset cut short, which was never acknowledged, be performed
-after the reset.
+after the reset. At power-up the flag holds an unknown value until a rising
+``reg_clk`` edge sees ``reg_req`` low, and while it is set no request is
+taken, so the host keeps ``reg_req`` low at one such edge before its first
+request (Interface Specification, section 5).
 
 The TAP's release needs no synchronizer. IEEE 1149.1 holds TMS at 1 while
 TRST* rises, and in Test-Logic-Reset with TMS at 1 the next state of every
